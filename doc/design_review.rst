@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: ordinary operation,
+limits and mode changes, and the budgets. Every row below comes with its failing case. A second reading
+of the plan found the three cases S1 to S3. The fixes are part of the specification (KSIP slice
+design, and Interface of the KSIP slice).
+
+Testbench runs are named as in the bench (``workload``, ``digit_major``, ``small_tiles``, ``gaps``,
+``keys``, ``backpressure``, ``primes``, ``limits``, ``config``, ``resets``, ``reset_crossing``,
+``random``). The reference model's self-test (``python3 model/ksip_model.py selftest``) has been run and
+passes. No bench, gate-level, layout or sign-off run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 1,024-coefficient limb with three digits in limb-major order at full rate. Each final beat
+       makes two result beats and two sums per reducer. With all 512 final beats of the limb in one
+       pass, final beat ``k`` has its second result beat at ``17 + k`` edges, so the fifth misses the
+       20-cycle bound. Pacing them gave 2,048 cycles, not 1,536.
+     - high
+     - Resolved by the walk order (S1). Final beats come every third cycle and need no pacing, so the
+       limb takes 1,536 cycles within the bound. The 1,536-cycle goal is a target to meet, not a
+       listed miss.
+     - bench run ``workload`` (``limb_cycles``, ``result_latency``)
+   * - R2
+     - Limb B follows a paced final pass, or the NTT neighbour leaves a one-cycle gap. Beat 0 meets
+       the write-back of the beat two places before it, and a plain stall repeats at every later
+       beat, locking the stream at one beat every two cycles (3,072 cycles a limb).
+     - high
+     - A beat that meets a conflict waits until three edges after the previous acceptance, from where
+       consecutive beats do not conflict.
+     - bench runs ``gaps`` and ``digit_major``
+   * - R3
+     - At power-up the configuration registers' clock gate opens only on a register write. The
+       synchronous reset never loads, so geometry and prime table keep X (or all ones at gate level)
+       and pair addresses are wrong.
+     - high
+     - Every clock gate's enable includes its domain's synchronous reset.
+     - bench run ``resets``; the four-state reset simulation (Icarus) and gate-level runs from random
+       and all-ones starts, not yet run
+   * - R4
+     - One-pair tiles with one digit, back to back. Final beat A writes zero at edge 6, but beat B of
+       the next tile, accepted at edge 2, forwards A's sum and returns A's sum plus its own product.
+     - medium-high
+     - Forward the write-back data, which is zero after a final beat.
+     - bench run ``small_tiles``
+   * - R5
+     - A configuration reset drops the request of a prime write that the core is still executing
+       (about 40 cycles). A status read raises the request again, and the core's late acknowledge of
+       the write is taken as the read's reply with stale data.
+     - medium-high
+     - The core serves a request only after it has seen the request low, and gives no acknowledge for
+       a request that fell while it was busy. The write still commits.
+     - bench run ``reset_crossing``
+   * - R6
+     - The core reset arrives while the acknowledge of a read is crossing and clears the held read
+       data, so the port completes with zero or mixed bits while the core is in reset.
+     - medium
+     - Held data flops have no reset. The front end sees the core reset, holds the access without
+       ``reg_ack`` and replays it after the reset.
+     - bench runs ``reset_crossing`` and ``resets`` (access in the first cycle after each reset)
+   * - R7
+     - Entry 5 is rewritten from 268,369,921 to 268,435,399 while a final beat that uses it is in the
+       reducer. One stage takes the old ``mu`` and a later one the new ``q``, and lane 1 may use the
+       other prime entirely.
+     - medium
+     - Each final beat reads its entry once, at stage A, and carries it through both lanes. A commit
+       waits until no final beat is in flight and holds new final beats off meanwhile. Entries reset
+       to invalid, and an invalid entry gives zero residues and a sticky flag.
+     - bench run ``primes``
+   * - R8
+     - ``q`` = 134,215,681 is an NTT prime below 2^28 that the plan's fixed shift refused.
+     - medium
+     - A per-entry shift ``s`` with ``mu = floor(2^(s+37)/q)`` on the same 37x37 datapath.
+     - bench run ``primes`` with ``tests/cases/primes.memh``; model self-test (run, passes)
+   * - R9
+     - A tile of four pairs is cut to two after its first digit pass. Pairs 2 and 3 keep first-pass
+       sums that only a core reset clears.
+     - low to medium
+     - A ``GEOMETRY`` write is refused while a tile is open or the sweep runs, and flagged. CLEAR
+       abandons a tile and sweeps the banks.
+     - bench run ``config``
+   * - R10
+     - ``q = 2^28 - 1`` with maximum digits and keys for 257 digits. The sum wraps past 2^64 and the
+       residue is off by 256.
+     - low to medium
+     - The digit count is part of the geometry and is at most 256, and a write with more is refused,
+       so the walk cannot make a 257th digit.
+     - bench run ``limits``; model self-test (run, passes)
+   * - R11
+     - A credit is held about 20 cycles. Pacing spends two credits every two cycles, so 20 entries
+       just suffice without transport stages, and with three stages the final pass slows to 20/23
+       of the paced rate.
+     - medium
+     - The depth is derived from the loop: 20 credits at one result beat a cycle, one more for each
+       of the three transport stages the latency bound allows, and one of margin, 24 in all.
+     - bench runs ``backpressure`` and ``workload``
+   * - R12
+     - The banks are 84 um tall in a 112 um core. The FIFOs (33.6 um) do not fit under the component
+       0 pair, and reducer 1 with the queue needs more cell area than the strip under the component
+       1 pair offers.
+     - medium
+     - FIFOs east of the component 0 pair, reducers on the inner sides, the queue in the centre, and
+       only the channel mouths, the register block and the output registers under the pairs.
+     - first placement's utilization map and layout picture, not yet run
+   * - R13
+     - M6 and M8 are both horizontal. With straps on M5, M6, M8 and M9 only, the M9 pins reach M6
+       only where straps happen to overlap, against a 2% drop budget.
+     - medium
+     - M7 straps join M6 to M8.
+     - grid and static IR drop checks of the first full pass, not yet run
+   * - R14
+     - To pop one key pair a cycle from a two-entry prefetch, the FIFO read enable must follow
+       ``digit_valid`` in its own cycle, a path of 750 to 900 ps that breaks the port budget.
+     - medium
+     - Three prefetch entries per lane. The pop, the credits and the walk advance from D0.
+     - bench run ``workload`` (one beat a cycle); placed timing of paths from ``digit_valid``, not yet
+       run
+   * - S1
+     - The plan's limb-major order (limb slots, then digit passes, then pairs) bunches all final
+       beats of a limb into one pass and gave 2,048 cycles.
+     - high
+     - Limb-major order runs pairs outer and digits inner, so final beats are spread one every ``D``
+       cycles. Three digits give 1,536 cycles within the latency bound.
+     - bench run ``workload``
+   * - S2
+     - ``digit_last`` arrives in the same cycle as the transfer, after ``digit_ready`` is decided, so
+       final beats could not be held off for pacing, credits or a prime commit without a same-cycle
+       path from the digit port.
+     - high
+     - The digit count is part of the geometry, so the walk knows which beat is final in advance.
+       ``digit_last`` is checked against the walk and a disagreement sets ``last_mismatch``.
+     - bench runs ``config`` and ``random``
+   * - S3
+     - With an odd pair count, pair ``N-1`` and pair 0 share bank 0. The beat held by the conflict is
+       released three edges after the previous beat, which is the same-bank write-back of that beat.
+     - medium
+     - The conflict rule still applies at the release edge, so such a beat waits until four edges
+       after the previous beat.
+     - bench runs ``small_tiles`` and ``digit_major``

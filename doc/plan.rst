@@ -1,0 +1,451 @@
+KSIP slice design
+=================
+
+KSIP is the evaluation-key inner-product slice of the CKKS/BGV accelerator. For every coefficient of
+a tile it forms the sums of ``d*k0`` and ``d*k1`` over the digits of the tile, keeps them unreduced in
+64-bit accumulators, and reduces each sum once, by Barrett reduction modulo the pair's prime, when the
+last digit arrives. Residues, digits and keys are 28 bits and every prime lies below 2^28. The slice
+is one flat level on ASAP7, closed at 1.0 GHz and then recovered to the product Vt mix. Because it
+has no hierarchy, there is no separate flat timing run and the IR drop budget is not shared out.
+
+What is seen at the ports and registers, with every figure that verification uses, is specified in
+the interface document (Interface of the KSIP slice). This note covers how the slice is built.
+
+Units and data flow
+-------------------
+
+Data enters on the south edge and flows north into the accumulators, then back south to the result
+port:
+
+- Digit input register and sequencer. The sequencer walks the tile from ``GEOMETRY`` and decides
+  ``digit_ready`` for the next beat from registered state only. The D0 register captures an accepted
+  beat with its pair address, final flag and prime index, and the key pop, the credit count and the
+  walk all advance from D0.
+- Key path. ``key_data`` is captured into a key input register and pushed into both lane FIFOs in the
+  next cycle. Each lane has one ``fakeregfile_128x64`` macro holding 128 key pairs ``{k1, k0}``, and a
+  three-entry prefetch register in front of it keeps the head pair ready, so the FIFO read is decided
+  from registered state and a beat every cycle still finds its key pair. The FIFO does not read an entry
+  in the cycle in which it is written. ``key_ready`` comes from a count of held key pairs (the key
+  stream rules are in the interface document).
+- Multiplier lanes. Lane ``l`` has two 28x28 multipliers, ``d*k0`` and ``d*k1``, sharing the digit.
+  Each is a hand-written three-stage pipeline (M1 to M3). The digit is registered once more at D1
+  before it fans out to the four multipliers. The two ``k0`` multipliers sit beside the component 0
+  accumulators and the two ``k1`` multipliers beside component 1.
+- Lazy-accumulate stage. Component ``c`` has an even and an odd bank, each a ``fakeram_256x128``
+  single-port macro whose word holds both lanes' 64-bit sums. The forwarding mux and the 64-bit add
+  complete in one cycle (stage A).
+- Barrett reducers. One per component, each taking one 64-bit sum a cycle through nine stages, lane 0
+  first and lane 1 one cycle behind.
+- Prime table. 16 entries of ``{valid, q, s, mu}`` (1 + 28 + 5 + 37 = 71 bits, 1,136 bits in all) in
+  flops, with a serial divider that computes ``s`` and ``mu`` for a written ``q``.
+- Result queue and output register. The residues of the two lanes are paired into a component 0 beat
+  and a component 1 beat. The queue and the output register hold 24 beats.
+- Register block and crossing. The four-phase port is served in the ``cfg_clk`` domain by a small
+  front end. Registers, counters and the prime table live in the core domain.
+
+Pipeline
+--------
+
+Edges are counted from the acceptance edge of a beat, ``t`` = 0, at which D0 captures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - D0
+     - beat registered: digit, key pair from the prefetch, pair address, final flag, prime index
+   * - 1
+     - D1
+     - digit registered again for the fan-out to four multipliers
+   * - 2, 3, 4
+     - M1, M2, M3
+     - multiply; the bank captures the read at edge 3 and the read data is registered at edge 4, only
+       after a real read
+   * - 5
+     - A
+     - forwarding mux and 64-bit add per lane and component, sum registered; a final beat reads its
+       prime entry here
+   * - 6
+     - write-back
+     - the bank captures the write at edge 6 (the sum, or zero for a final beat)
+   * - 6 to 14
+     - R1 to R9
+     - Barrett, lane 0 (lane 1 runs one cycle behind, 7 to 15)
+   * - 16
+     - Q
+     - component 0 result beat loaded into the output register
+   * - 17
+     - Q
+     - component 1 result beat loaded
+
+The latency to the second result beat is 17 edges against the bound of 20, which leaves three edges
+for transport stages that placement may call for. Every such stage also lengthens the credit loop by
+one cycle (see below).
+
+Accumulator banking
+-------------------
+
+Pair address ``a`` (0 to 511) selects bank ``a[0]`` and word ``a[8:1]``. Lane 0's sum is bits 63:0 of
+the word and lane 1's sum bits 127:64. Two banks of 256 words with two lanes give 1,024 sums for each
+component, the size of a limb of 1,024 coefficients.
+
+Each beat reads its bank once, at edge ``t+3``, and writes it once, at edge ``t+6``. The macros are
+single-port, so a read and a write in the same bank at the same edge cannot both be served. Reads and
+write-backs are three edges apart, an odd distance. The macro's read data is undefined after a cycle
+without a read, so the read-data register loads only in the cycle after a real read.
+
+After the core reset and after CLEAR a sweep writes zero to every word of the four banks, 256
+cycles with one word of all four banks a cycle. It runs only with no beat in flight.
+
+Forwarding
+----------
+
+The add of the beat accepted at ``t`` runs in the cycle that ends at edge ``t+5``. The bank holds every
+write-back made up to edge ``t+2``. The three later beats write at ``t+4``, ``t+5`` and ``t+6``, so
+their data must be forwarded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Source beat
+     - Register
+     - Holds in the add cycle
+   * - ``t-1``
+     - A
+     - its sum or zero, written at ``t+5``
+   * - ``t-2``
+     - W1
+     - its write data, written at ``t+4``
+   * - ``t-3``
+     - W2
+     - its write data, written at ``t+3``
+
+The nearest match wins. A beat whose pair matches one of these skips the bank read. The forwarded
+value is the write-back data, which is zero after a final beat, so a pair that starts the next tile
+within three edges of its final beat starts from zero (R4). The forward mux thus has four inputs per
+lane: the bank word and the three registers.
+
+Conflicts and the hold rule
+---------------------------
+
+A beat accepted at ``e`` reads at ``e+3``, which is when the beat accepted at ``e-3`` writes. They
+collide only when both use the same bank and different pairs (the same pair is forwarded and makes no
+read). The sequencer therefore does not accept such a beat. The interface document gives the exact
+rule and the hold rule that follows a conflict.
+
+In limb-major order the digits of a pair come back to back, so beats three edges apart belong to the
+same pair or to neighbouring pairs, which lie in different banks. With ``D`` = 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 10 10 10 10 10 10 10
+
+   * - Edge
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Pair, digit
+     - 0, 0
+     - 0, 1
+     - 0, 2
+     - 1, 0
+     - 1, 1
+     - 1, 2
+     - 2, 0
+     - 2, 1
+     - 2, 2
+   * - Bank
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+   * - Reads at
+     - 3 (bank 0)
+     -
+     -
+     - 6 (bank 1)
+     -
+     -
+     - 9 (bank 0)
+     -
+     -
+   * - Writes at
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+
+Only digit 0 reads the bank, the later digits take the previous beat's sum from A. Pair 1 reads bank
+1 at edge 6 while pair 0 writes bank 0, and pair 2 reads bank 0 at edge 9 while pair 1 writes bank 1.
+A tile with an even pair count has no conflict, which is why this order was chosen. The tile wrap of
+an odd pair count puts pair ``N-1`` and pair 0 in bank 0, and costs three cycles. With ``D`` = 2 the
+digit 0 beat of pair ``a+2`` lands three edges after digit 1 of pair ``a`` in the same bank, so every
+second pair waits two cycles.
+
+In digit-major order consecutive beats alternate banks and an unbroken pass has no conflict. A gap
+in ``digit_valid`` brings beats two places apart to a distance of three edges, where they meet in one
+bank. A plain stall would then repeat at every beat and lock the stream at half rate (R2). The hold
+rule makes the beat that met the conflict wait until three edges after the previous beat, from where
+consecutive beats are again three edges apart in alternate banks.
+
+Pacing and throughput
+---------------------
+
+Every final beat makes four residues, that is two result beats and two sums for each reducer, so the
+result port and the reducers can take one final beat every two cycles. Final beats are paced to that
+rate. In limb-major order with ``D`` = 3 a final beat comes every third cycle, the result port and
+each reducer are busy two cycles in three, and a 1,024-coefficient limb takes 512 x 3 = 1,536 cycles
+with no stall. A digit-major tile runs its final pass at one beat every two cycles, 2,050 cycles for
+the same limb. The figures for other geometries are in the interface document. The reference model
+computes them from the acceptance rules (``python3 model/ksip_model.py throughput``).
+
+Barrett reduction
+-----------------
+
+For a prime ``q`` with ``2^s <= q < 2^(s+1)``, so ``s`` is the bit length of ``q`` less one, the table
+holds ``mu = floor(2^(s+37) / q)``. Because ``q`` is odd and at least 3, ``2^(s+37)/q`` lies strictly
+between 2^36 and 2^37, so ``mu`` has exactly 37 bits. A 64-bit sum ``x`` is reduced as follows:
+
+1. ``x1 = floor(x / 2^s)`` (37 bits while ``x < 2^(s+37)``)
+2. ``e = floor(x1 * mu / 2^37)``, the upper 37 bits of a 37x37 product
+3. ``r = (x - e*q) mod 2^30``, from the low 30 bits of ``x`` and of ``e*q``
+4. subtract ``q`` from ``r`` while ``r >= q``, at most twice
+
+Bound on the sum. Digits and keys are canonical, so each product is at most ``(q-1)^2 < 2^(2s+2)``.
+With at most 256 digits, ``x <= 256 (q-1)^2 < 2^(2s+10)``. Since ``q < 2^28`` gives ``s <= 27``,
+``2s+10 <= s+37``, and so ``x < 2^(s+37)``. For ``s`` = 27 this is ``x < 2^64``, the width of the
+accumulators, and a 257th digit could wrap the sum (R10), which is why ``D`` is limited to 256.
+
+Bound on the estimate. With ``Q = floor(x/q)``, ``e <= x1*mu/2^37 <= x/q``, so ``e <= Q``. A sum
+below ``2^s`` gives ``e = Q = 0``. For larger sums, ``x1 > x/2^s - 1 >= 0`` and
+``mu > 2^(s+37)/q - 1``, so
+
+``x1*mu / 2^37 > x/q - x/2^(s+37) - 2^s/q > x/q - 2``
+
+because ``x < 2^(s+37)`` and ``2^s <= q``. So ``e > x/q - 3``, which gives ``e >= Q-2``. The true
+remainder before correction is ``x - e*q < 3q < 3 * 2^28 < 2^30``, so the low 30 bits carry it exactly
+and two corrections reach ``[0, q)``. The result equals ``x mod q`` for every odd ``q`` from 3 to
+2^28 - 1, including the small primes and those below 2^27 (R8).
+
+The reference model implements these four steps bit for bit, asserts the bound on ``x`` and checks
+every residue against ``x % q``.
+
+Prime table and commit
+----------------------
+
+A ``PRIME`` write with an odd ``q`` of at least 3 starts the serial divider in the core domain, which
+computes ``s`` from the leading one and ``mu`` by restoring division in at most 48 cycles. The entry
+then waits for a commit slot. While it waits, the sequencer accepts no final beat, and the commit takes
+place once no final beat lies between acceptance and the last reducer stage. At that edge
+``{valid, q, s, mu}`` is written in one step and the register write is acknowledged.
+
+Every final beat reads its entry once, at stage A, and carries ``q``, ``s`` and ``mu`` with both lanes
+through the reducer. A rewrite therefore cannot split one reduction across two primes (R7), and
+every final beat accepted before the commit uses the old entry while every later one uses the new
+one. An invalid entry gives zero residues and sets ``invalid_prime``.
+
+Credit loop and queue depth
+---------------------------
+
+Final beats are accepted against credits for the result path, so results do not overflow under
+back-pressure while non-final beats keep flowing. A credit is held over this loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Edge
+   * - final beat accepted, two credits taken
+     - ``t``
+   * - result beats loaded into the output register
+     - ``t+16``, ``t+17``
+   * - transfers with ``result_ready`` high, captured in the transfer register
+     - ``t+17``, ``t+18``
+   * - credits counted, registered ``digit_ready`` loaded
+     - ``t+18``, ``t+19``
+   * - credits used by the next acceptances
+     - ``t+19``, ``t+20``
+
+The first credit is held 19 cycles and the second 20. The result port carries at most one beat a
+cycle, so the credits in use do not exceed the loop length in cycles. At the paced rate (final beats
+two cycles apart) a final beat accepted at ``e`` finds nine earlier final beats still holding their
+credits (those at ``e-2`` to ``e-18``), 18 credits, and needs two more. So 20 credits keep the paced
+rate with no transport stage. Each transport stage in the result path adds one cycle to the loop and
+one credit. The three stages that the latency bound leaves room for make 23, and we fix the capacity at
+24 (``QUEUE_DEPTH``) for one cycle of margin. In limb-major order with three digits a final beat comes
+every third cycle and the loop holds 14 credits at most.
+
+Register block and crossing
+---------------------------
+
+Each access crosses to ``clk`` as a synchronized request level, with the write flag, address and data
+held stable in flops of the ``cfg_clk`` front end, and returns as a synchronized acknowledge level with
+read data held in core flops. The held data flops on both sides have no reset (R6). Every synchronizer
+is a two-flop ``ksip_sync``.
+
+Front end states:
+
+- IDLE. An access starts when ``reg_req`` is high, the synchronized core reset is low and the
+  synchronized acknowledge is low. The write flag, address and data are captured and the request is
+  raised.
+- WAIT. On the synchronized acknowledge the core's read data is captured into ``reg_rdata`` and
+  ``reg_ack`` rises. If the synchronized core reset is seen instead, the request falls and the state
+  goes to HOLD.
+- ACKED. When ``reg_req`` falls, ``reg_ack`` and the request fall.
+- DRAIN. The front end waits for the synchronized acknowledge to fall, then returns to IDLE.
+- HOLD. The access is kept without ``reg_ack``. Once the synchronized core reset and the acknowledge
+  are both low, the request rises again and the state goes to WAIT.
+
+The core side sets ``armed`` whenever it sees the synchronized request low. From its idle state it
+takes a request only while ``armed``, latches the access, clears ``armed`` and ``dropped``, and executes
+it in one cycle, or until the prime commit. A request seen low while it executes sets ``dropped``. At
+completion it raises the acknowledge only if ``dropped`` is clear, and holds it until it sees the
+request low. A write completes in either case (R5). The core reset clears the acknowledge and
+``armed``, and the configuration reset returns the front end to IDLE.
+
+Clocking
+--------
+
+``clk`` (1.0 ns) drives everything except the register front end. ``cfg_clk`` (4.0 ns, asynchronous)
+drives the front end only, about a hundred flops at the west edge. The two clocks are asynchronous
+groups, and the only paths between them go through ``ksip_sync`` or through held data that is stable
+while its level crosses. The functional mode runs both clocks at speed, the shift mode both at 10 ns.
+
+Each clock has one tree. Clock gates are ``ksip_clock_gate`` (the kit's ICG cell with a test enable)
+on every register group that has an enable: pipeline stages by their valid, prime table entries,
+configuration registers and queue entries. Every gate's enable includes its domain's synchronous reset
+(R3). The flops reset synchronously, and a gate that stays closed during reset would keep them from
+ever loading their reset value.
+
+Resets
+------
+
+Both resets are asynchronous at the pins. ``ksip_reset_sync`` synchronizes assertion and release in
+each domain into an active-high synchronous ``reset``, because ASAP7 scan flops have no asynchronous
+reset. The core reset is synchronized into ``clk`` for the core and into ``cfg_clk`` for the front
+end, which must see it to hold an access. Datapath flops have no reset. Valid and control flops reset
+synchronously. The effect of each reset alone and together, and the 32 ns minimum length with its
+derivation, are given in the interface document.
+
+Scan
+----
+
+Every flop is a scan flop. There are eight ``clk`` chains and one ``cfg_clk`` chain, so no chain
+crosses a clock domain. The chains are stitched after placement in placement order, and ``scan_out``
+is tied to 0 in the RTL. ``scan_mode`` bypasses the reset synchronizers, so both resets are taken
+straight from the pins during test. ``scan_en`` drives the test enable of every clock gate, which opens
+them during shift. The macros are not scanned.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edge south, set at RTL freeze from a starting
+utilization of 54% (cells, taps and macros over the core area):
+
+``A_core = (A_cells + A_taps + A_macros) / 0.54``, width ``sqrt(2 A_core)``, height half the width.
+
+The macros are fixed: four ``fakeram_256x128`` of 16.72 x 84.0 um (1,404 um2 each) and two
+``fakeregfile_128x64`` of 8.36 x 33.6 um (281 um2 each), 6,180 um2 in all. The cells are estimated
+at 7,200 um2 for about 52,000 cells, and taps at about 1% of the row area. The first estimate is thus a
+core of about 25,000 um2, 224 x 112 um. The outline is set from the synthesized area at RTL freeze.
+
+::
+
+    north
+    +--------------------------------------------------------------------------+
+    |A0e  | ch0 |A0o  |     red0 mult0  prime  mult1 red1      |A1e  | ch1 |A1o  |
+    |     |     |     |  FIFO0 FIFO1                           |     |     |     |
+    |     |     |     |               sequencer                |     |     |     |
+    |reg/CDC  mouth     key regs   digit regs   result queue    mouth  out regs|
+    +--------------------------------------------------------------------------+
+    west          south pins: key | digit | result                             east
+
+- The four banks stand upright, flush with the north edge. The component 0 pair is at the west end and
+  the component 1 pair at the east end. In each pair the even bank is mirrored so that both pin edges
+  face a channel of about 18 um between them.
+- The channel holds the component's forwarding mux, the two 64-bit adders and the A, W1 and W2
+  registers with the read-data registers. Per lane that is about 256 flops, a 64-bit adder and a
+  four-input mux, about 450 um2 for both lanes (an estimate), against 1,512 um2 of channel
+  (18 x 84 um). The rest carries the 2 x 128 bank data nets of the pair.
+- The banks are 84 um tall in a core of about 112 um, which leaves a strip of about 28 um under each
+  pair. It holds only the mouth of the channel, the register block and crossing in the west, and the
+  result output registers in the east (R12).
+- The centre, about 120 um wide, holds the logic. Each reducer sits on the inner side of its pair with
+  the multipliers of its component beside it, so only 28-bit residues travel to the result queue. The
+  key FIFOs stand east of the component 0 pair with their pins facing east. The sequencer and the
+  digit registers sit behind the digit pins, and the result queue between them and the component 1
+  pair. The prime table sits in the centre between the two reducers, which both read it.
+
+Pins
+----
+
+The south edge carries all three streams, west to east as key, digit, result. Each stream begins with
+its handshake and sideband pins, then lane 0 and lane 1 data, LSB first:
+
+- key: ``key_valid``, ``key_ready``, ``key_data[0]`` to ``key_data[111]`` (114 pins)
+- digit: ``digit_valid``, ``digit_ready``, ``digit_prime[0..3]``, ``digit_last``, ``digit_data[0]`` to
+  ``digit_data[55]`` (63 pins)
+- result: ``result_valid``, ``result_ready``, ``result_data[0]`` to ``result_data[55]`` (58 pins)
+
+The 235 pins are spread evenly at about 0.95 um pitch, so the key pins lie under the component 0 pair
+and the FIFOs, the digit pins under the sequencer, and the result pins under the queue and the east
+strip. South pins are on M5. The west edge carries the clocks, both resets, the register port and scan
+(99 pins) on M4.
+
+Routing layers and power grid
+-----------------------------
+
+Signals route on M1 to M7. M8 and M9 carry power only, and the supply pins of the block are on M9.
+
+- M1 rails along the standard cell rows.
+- M5 and M6 straps over the core, which reach the macros' M4 supply pins.
+- M7 straps joining M6 to M8. M6 and M8 are both horizontal, so without them the mesh would reach M6
+  only where straps happen to overlap (R13). The via cut pitches follow the kit's rules.
+- M8 and M9 straps, and the supply pins on M9.
+
+Budgets and estimates
+---------------------
+
+- Cells. About 52,000 at ``LANES`` = 2, counted at the first synthesis. At 1 or 3 lanes the bank word
+  no longer matches the 256x128 macro, so 2 lanes are expected to stay.
+- Power. The macros take 3 mW each for the banks and 1.5 mW each for the FIFOs, 15 mW in all. We
+  expect about 55 mW for the slice (an estimate). Static IR drop stays within 2% of each rail, all of
+  it available to this level.
+- Vt. Closure uses LVT freely with SLVT at most 25% of cells. Leakage recovery then swaps cells to RVT
+  by slack until at least 35% of the cells are RVT, with every check still passing. Both mixes are
+  counted over placed standard cells, without fill, taps or decaps.
+
+The SRAM macros have typical timing models only. Every figure that rests on them (the bank read data
+arriving about 240 ps into the cycle, hold at the macro pins, the power figures above) is an estimate
+and carries a 10% derate.
+
+Risks
+-----
+
+- The reducer multipliers carry the worst paths and the least latency margin.
+- The forwarding mux and 64-bit add start from bank data that arrives late in the cycle.
+- 235 signal pins on the south edge, and a digit that fans out to both halves of the slice.
+- Hold at the SRAM pins and at every port register.
+- Reaching 35% RVT with setup still met at SS.
