@@ -25,24 +25,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ksip_tb",
-    "files": ["tb/ksip_tb.sv"],
+    "files": [
+      "tb/ksip_tb.sv"
+    ],
     "inc": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=digit_major +seed=2",
+      "+test=small_tiles +seed=3",
+      "+test=gaps +seed=4",
+      "+test=keys +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=primes +seed=7",
+      "+test=limits +seed=8",
+      "+test=config +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_crossing +seed=11",
+      "+test=random +seed=12"
+    ],
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ksip_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ksip_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ksip_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

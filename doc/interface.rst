@@ -280,7 +280,8 @@ ends at edge ``e`` exactly when all of these hold for the next beat, accepted at
 7. For a final beat: no prime commit is waiting.
 
 Every condition is exact except the second. A key pair transferred at edge ``k`` counts as held
-from an edge between ``k+1`` and ``k+6`` that the implementation sets. In addition ``digit_ready`` is
+from an edge between ``k+1`` and ``k+6`` that the implementation sets. When the slice has held no key
+pair for the eight edges before ``k``, the pair transferred at ``k`` is held from exactly ``k+2``. In addition ``digit_ready`` is
 low for up to two cycles while a ``GEOMETRY`` write executes, so that the write and the first beat of
 a tile do not take effect on the same edge.
 
@@ -799,7 +800,9 @@ pipelines, the credit count and the clock gates need a single ``clk`` edge with 
 high, because every gate's enable includes it.
 
 In test mode (``scan_mode`` high) both synchronizers are bypassed and the resets act straight from the
-pins.
+pins. With ``scan_en`` low the slice then works as in the functional mode, except that a domain is in
+reset in exactly the cycles in which its reset pin is low. After ``rst_n`` is sampled high at edge
+``r``, ``key_ready`` is high by ``r+2``.
 
 Scan
 ----
