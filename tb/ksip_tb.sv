@@ -10,6 +10,8 @@ module ksip_tb;
   localparam int QUEUE_DEPTH = 24;
   localparam int KEY_DEPTH = 128;
   localparam int KEY_LATENCY = 6;
+  localparam int KEY_EMPTY_LATENCY = 2;
+  localparam int KEY_EMPTY_EDGES = 8;
   localparam int RESULT_RISE = 16;
   localparam int LATENCY_BOUND = 20;
   localparam int SWEEP_CYCLES = 256;
@@ -19,6 +21,8 @@ module ksip_tb;
   localparam int ACK_BOUND = 16;
   localparam int PRIME_ACK_BOUND = 40;
   localparam real RESET_MIN_NS = 32.0;
+  localparam int RESET_SETTLE_EDGES = 5;
+  localparam int TEST_RESET_SETTLE_EDGES = 2;
   localparam int unsigned Q_TOP = 32'h0FFF_FFFF;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -128,6 +132,7 @@ module ksip_tb;
   typedef struct packed {
     logic [111:0] data;
     logic [63:0]  cycle;
+    logic         exact;                 // sent after a key gap, held from KEY_EMPTY_LATENCY on
   } held_key_t;
 
   typedef struct packed {
@@ -695,6 +700,8 @@ module ksip_tb;
   always @(posedge clk) begin
     bit in_reset;
     bit discard;
+    int settle_edges;
+    int quiet_edges;
     int address;
     int digit;
     bit next_final;
@@ -718,17 +725,21 @@ module ksip_tb;
 
     cycle = cycle + 1;
     in_reset = !rst_n;
+
+    // Test mode takes the reset from the pin, two edges ahead of the synchronizer
+    settle_edges = scan_mode ? TEST_RESET_SETTLE_EDGES : RESET_SETTLE_EDGES;
+    quiet_edges = scan_mode ? 0 : 2;
     if (in_reset) begin
       core_low_edges++;
     end else begin
       if (core_low_edges != 0) begin
         release_cycle = cycle;
-        sweep_zero_until = cycle + SWEEP_CYCLES + 1;
+        sweep_zero_until = cycle + (scan_mode ? SWEEP_CYCLES - 2 : SWEEP_CYCLES + 1);
         sweep_unknown_until = cycle + SWEEP_CYCLES + 8;
       end
       core_low_edges = 0;
     end
-    discard = in_reset || cycle <= release_cycle + 2;
+    discard = in_reset || cycle <= release_cycle + quiet_edges;
 
     if (transfer_delay2) credits_free++;
 
@@ -741,6 +752,7 @@ module ksip_tb;
     else c_sweep = 1;
     if (model_keys.size() == 0) c_key = 0;
     else if (cycle >= longint'(model_keys[0].cycle) + KEY_LATENCY) c_key = 1;
+    else if (model_keys[0].exact) c_key = cycle >= longint'(model_keys[0].cycle) + KEY_EMPTY_LATENCY ? 1 : 0;
     else c_key = 2;
     if (meet_state == MET) c_hold = cycle >= last_accept_cycle + 3 ? 1 : 0;
     else if (meet_state == MET_UNKNOWN) c_hold = cycle >= last_accept_cycle + 3 ? 1 : 2;
@@ -752,7 +764,7 @@ module ksip_tb;
     gate = and3(gate_no_commit, c_commit);
     prediction = and3(gate, and3(conflict_now ? 0 : 1, c_hold));
     if (geometry_window && prediction == 1) prediction = 2;
-    if (in_reset) prediction = core_low_edges >= 5 ? 0 : 2;
+    if (in_reset) prediction = core_low_edges >= settle_edges ? 0 : 2;
     if (prediction != 2) begin
       ready_checks++;
       if (digit_ready !== prediction[0])
@@ -779,16 +791,16 @@ module ksip_tb;
 
     // key_ready
     balance = keys_total - beats_total + (beat_at_previous_edge ? 1 : 0);
-    if (in_reset) key_prediction = core_low_edges >= 5 ? 0 : 2;
-    else if (cycle <= release_cycle + 2) key_prediction = 0;
-    else if (cycle == release_cycle + 3) key_prediction = 2;
+    if (in_reset) key_prediction = core_low_edges >= settle_edges ? 0 : 2;
+    else if (cycle <= release_cycle + quiet_edges) key_prediction = 0;
+    else if (cycle == release_cycle + quiet_edges + 1) key_prediction = 2;
     else key_prediction = balance < KEY_DEPTH ? 1 : 0;
     if (key_prediction != 2 && key_ready !== key_prediction[0])
       fail($sformatf("key_ready %b, expected %0d with %0d key pairs held", key_ready, key_prediction, balance));
 
     // result_valid
     if (in_reset) begin
-      valid_prediction = core_low_edges >= 5 ? 0 : 2;
+      valid_prediction = core_low_edges >= settle_edges ? 0 : 2;
     end else if (cycle <= release_cycle + 2) begin
       valid_prediction = 0;
     end else if (expected_results.size() == 0) begin
@@ -821,7 +833,8 @@ module ksip_tb;
         beat_at_previous_edge = 1;
       end
       if (key_transfer) begin
-        model_keys.push_back({key_data, 64'(cycle)});
+        // No pair held for KEY_EMPTY_EDGES edges when every earlier pair was used before them
+        model_keys.push_back({key_data, 64'(cycle), model_keys.size() == 0 && last_accept_cycle < cycle - KEY_EMPTY_EDGES});
         keys_total++;
       end
       if (result_transfer) begin
@@ -1000,7 +1013,7 @@ module ksip_tb;
     if (!rst_n || !cfg_rst_n) last_reset_cfg_cycle = cfg_cycle;
     quiet = !cfg_rst_n || cfg_high_edges <= 2;
 
-    if (!cfg_rst_n && cfg_low_edges >= 5 && reg_ack)
+    if (!cfg_rst_n && cfg_low_edges >= (scan_mode ? TEST_RESET_SETTLE_EDGES : RESET_SETTLE_EDGES) && reg_ack)
       fail("reg_ack high during the configuration reset");
     if (!quiet) begin
       if (reg_ack && !previous_ack && !previous_req) fail("reg_ack rose without a request");
@@ -1604,6 +1617,9 @@ module ksip_tb;
   task automatic test_keys();
     longint held;
     longint beats_before;
+    longint keys_before;
+    longint transfer_cycle;
+    int gap;
     bring_up(40.0);
     load_table(1);
     wait_sweep_done();
@@ -1649,6 +1665,42 @@ module ksip_tb;
     key_gap_percent = 1;
     key_gap_max = 150;
     stream_phase(3, 1, 1, 0, 200, 0);
+
+    // Single key pairs after a key gap, each beat of a limb-major and a digit-major tile
+    stream_defaults();
+    for (int phase = 0; phase < 2; phase++) begin
+      stop_digits();
+      key_hold = 1;
+      wait_idle(20000, "key gap probes");
+      if (keys_total != beats_total) fail($sformatf("%0d key pairs held before the key gap probes", keys_total - beats_total));
+      if (phase == 0) geometry_write(2, 1, 3, 0, 0);
+      else geometry_write(3, 1, 2, 1, 0);
+      push_tiles(2);
+      digit_hold = 0;
+      core_cycles(2);
+      while (digit_queue.size() != 0) begin
+        // Key transfer KEY_EMPTY_EDGES + 1 to 30 edges after the previous beat
+        gap = digit_queue.size() % 3 == 0 ? KEY_EMPTY_EDGES + 1 : random_range(RNG_TEST, KEY_EMPTY_EDGES + 1, 30);
+        while (cycle < last_accept_cycle + gap - 2) @(negedge clk);
+        if (!digit_valid) fail("digit beat not offered before the key gap probe");
+        keys_before = keys_total;
+        beats_before = beats_total;
+        key_hold = 0;
+        @(negedge clk);
+        key_hold = 1;
+        @(negedge clk);
+        transfer_cycle = cycle;
+        if (keys_total != keys_before + 1) fail($sformatf("%0d key transfers for one key gap probe", keys_total - keys_before));
+        while (beats_total == beats_before && cycle < transfer_cycle + 20) @(negedge clk);
+        if (beats_total == beats_before)
+          fail($sformatf("beat %0d not accepted within 20 edges of its key pair", beats_before));
+        else if (cycle != transfer_cycle + KEY_EMPTY_LATENCY)
+          fail($sformatf("beat %0d accepted %0d edges after its key pair, sent %0d edges after the previous beat, expected %0d",
+                         beats_before, cycle - transfer_cycle, gap, KEY_EMPTY_LATENCY));
+      end
+      wait_idle(20000, "key gap probes");
+    end
+    key_hold = 0;
     check_counters("keys");
   endtask
 
@@ -2154,6 +2206,10 @@ module ksip_tb;
     logic [31:0] data;
     bit aborted;
     bit inflight_write;
+    int follow;
+    int acked;
+    longint low_edge;
+    longint release_edge;
     bring_up(RESET_MIN_NS);
     load_table(1);
     value_cap = large_minimum;
@@ -2224,6 +2280,66 @@ module ksip_tb;
       check_counters("reset round end");
       stream_defaults();
     end
+
+    // TEST MODE WITH SCAN_EN LOW
+
+    // Core reset pulses of the minimum length, the first in mid-traffic and the others during the sweep
+    stop_digits();
+    scan_mode = 1;
+    core_cycles(4);
+    entries_random_large();
+    push_tiles(2);
+    digit_hold = 0;
+    core_cycles(200);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      core_reset_begin();
+      low_edge = cycle + 1;
+      repeat (32 + 9 * pulse) begin
+        @(negedge clk);
+        if (key_ready) fail($sformatf("key_ready high %0d edges into a core reset in test mode", cycle - low_edge + 1));
+      end
+      first_access = reg_issue(0, ADDR_GEOMETRY, '0, CHECK_GEOMETRY);
+      core_reset_end();
+      release_edge = cycle + 1;
+      core_cycles(2);
+      if (!key_ready) fail($sformatf("key_ready low at edge %0d, two edges after rst_n was sampled high in test mode", release_edge + 2));
+      reg_wait(first_access, data, aborted);
+      if (aborted) fail("access after a core reset in test mode aborted");
+      if (data !== GEOMETRY_RESET) fail($sformatf("GEOMETRY after a core reset in test mode reads 0x%08h", data));
+      core_cycles(random_range(RNG_TEST, 20, 200));
+    end
+
+    // Traffic and registers after the reset
+    wait_sweep_done();
+    write_prime(0, large_primes[0]);
+    check_prime(0);
+    entries_all(0);
+    stream_phase(8, 2, 3, 0, 3, 1);
+    stream_phase(5, 1, 2, 1, 3, 1);
+    reg_expect(ADDR_ID, ID_VALUE, "ID in test mode");
+    check_counters("test mode");
+    status_check(0, "test mode");
+
+    // Configuration reset across every phase of a read, then an access in its first cycle after
+    acked = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      first_access = reg_issue(0, offset % 2 == 0 ? ADDR_ID : ADDR_GEOMETRY, '0, offset % 2 == 0 ? CHECK_ID : CHECK_GEOMETRY);
+      wait_request(first_access, 3.0 * real'(offset) + 0.29);
+      if (reg_ack) acked++;
+      cfg_rst_n = 0;
+      #(RESET_MIN_NS);
+      follow = reg_issue(0, ADDR_PRIME, '0, CHECK_PRIME);
+      cfg_rst_n = 1;
+      reg_wait(first_access, data, aborted);
+      reg_wait(follow, data, aborted);
+      if (aborted) fail("access after a configuration reset in test mode aborted");
+    end
+    if (acked == 0) fail("no configuration reset in test mode came while reg_ack was high");
+
+    scan_mode = 0;
+    core_cycles(8);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after test mode");
+    stream_phase(4, 1, 3, 0, 2, 0);
   endtask
 
   // Wait until the master has raised reg_req for an access, then until offset_ns after that rise

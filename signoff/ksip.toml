@@ -1,0 +1,118 @@
+include = "signoff/ksip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ksip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ksip_shift.sdc"]
+
+# PORTS THE LOCKED LIMITS LEAVE OPEN
+# Clocks and resets in both modes, scan in both modes, and the streams and the register port in
+# the shift mode, where they keep their functional budgets.
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "key_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "digit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# The register request, the core acknowledge and the synchronized core reset each cross through a
+# two-flop ksip_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_frontend.core_req", "u_regs.core_ack", "u_reset_sync.stages"]
+reason = "register port request and acknowledge levels, and the core reset seen by the front end"
+
+# Address, write data and read data are held stable while the request or acknowledge level that
+# loads them crosses.
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_frontend.core_write", "u_reg_frontend.core_addr", "u_reg_frontend.core_wdata", "u_regs.core_rdata"]
+reason = "held for the whole four-phase access; the receiving side loads them only after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers and takes both resets straight from the pins, which are held inactive while shifting"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and the chains are stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# MUTANTS
+[[mutants.keep]]
+module = "fakeram_256x128"
+reason = "simulation model of a kit macro, not part of the design"
+
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "simulation model of a kit macro, not part of the design"
