@@ -1,0 +1,86 @@
+Verification of the KSIP slice
+==============================
+
+The slice is checked by one self-checking top-level bench, ``tb/ksip_tb.sv``, written from the
+interface specification without reference to the RTL. A scoreboard in the bench forms every expected
+residue directly, as the 64-bit sum of the digit and key products taken modulo ``q``, so it shares no
+arithmetic with the Barrett reducers. The bench follows the walk of the interface specification to
+drive the digit and key streams and to know which beats are final, and it checks ``digit_ready``,
+``key_ready`` and ``result_valid`` in every cycle against the acceptance rules.
+
+The prime list in ``tests/cases/primes.memh`` is written by the reference model
+(``python3 model/ksip_model.py cases tests/cases``), which also checks primality, computes ``s`` and
+``mu`` and checks the Barrett bound. ``python3 model/ksip_model.py selftest`` checks the model against
+direct modular arithmetic and against the throughput table of the interface specification.
+
+Bench runs
+----------
+
+The bench has twelve runs, each one plusargs entry of ``design.json``. They take about 8 s of
+simulation together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - seven back-to-back limbs of 1,024 coefficients and three digits, limb-major, keys and results
+       never stalled; prints ``FIGURE limb_cycles`` and ``FIGURE result_latency`` and gives the
+       activity for power
+   * - ``digit_major``
+     - digit-major tiles of several limbs, odd pass wraps, cycles per tile against the throughput table
+   * - ``small_tiles``
+     - one- and two-pair tiles back to back, ``P`` = 3 in both orders with ``D`` = 1 to 5, odd pair
+       counts, full limbs at ``D`` = 1 and 2
+   * - ``gaps``
+     - single-cycle and longer gaps in ``digit_valid``, withdrawn offers, recovery after gaps
+   * - ``keys``
+     - key FIFO full (exactly 128 pairs) and empty, long key gaps, bursts, and the two-edge key bypass
+   * - ``backpressure``
+     - long result back-pressure with non-final beats flowing, release in every phase, random ready
+   * - ``primes``
+     - every entry with corner and random values, the largest and smallest primes, refused writes,
+       an unwritten entry, a prime rewrite during a final pass
+   * - ``limits``
+     - 256 maximum-value digits exact, ``D`` = 257 and ``T*P`` > 512 refused, largest legal tiles
+   * - ``config``
+     - the register map, write-1-to-clear, counters, a geometry write in mid-tile, ``digit_last``
+       mismatch, CLEAR in mid-tile and under back-pressure
+   * - ``resets``
+     - each reset alone and both together in mid-traffic at the 32 ns minimum and longer, an access in
+       the first cycle after release, and a test-mode phase (``scan_mode`` high) with resets from the pins
+   * - ``reset_crossing``
+     - each reset swept in 1 ns steps across register reads and writes, with the outcomes of the
+       crossing rules
+   * - ``random``
+     - 40 rounds of random geometry, handshakes, prime rewrites, refused writes, CLEARs and reads
+
+The latency bound of 20 cycles is asserted in every run without result back-pressure.
+
+Mutants
+-------
+
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 in control logic.
+The two macro models are kept out of mutation because they are not part of the design. In run
+``build/mutants_run`` at commit ``40a5fe6`` the bench caught 27 of 30 and 20 of 20. Three mutants
+survive, and each one changes nothing that reaches a port:
+
+- Survivor 11 holds the test enable of one clock gate high. The gated register then loads in every
+  cycle, but nothing reads it unless its valid bit is set, so only power changes.
+- Survivor 17 holds the write enable of one bank high. A read then also writes the bus data into the
+  word it reads, but the macro returns the old word and the beat's own write-back overwrites the word
+  three cycles later, before any other read can reach it (a nearer read is forwarded).
+- Survivor 18 inverts the write clock of a key FIFO macro, which moves the write half a cycle
+  earlier. The write inputs come from registers and are stable for the whole cycle, and the FIFO never
+  reads the entry it writes in that cycle, so zero-delay simulation shows no difference.
+
+Not yet run
+-----------
+
+The gate-level runs on the final netlist, the scan shift simulation through every chain and the
+four-state reset simulation on the final netlist need the routed database, which does not exist yet.
+The gate-level runs on the synthesized netlist (three random starts and all ones) passed in a scratch
+sign-off run on the current RTL; they are repeated by
+``make signoff``.
