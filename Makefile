@@ -81,3 +81,21 @@ early: $(FLOW_DIR)/3_place.odb
 
 clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_HOME)
+
+# CONTINUOUS INTEGRATION
+# Function checks on the RTL, the model's own test, then the flow through placement with the early
+# sign-off run and the floorplan and scan targets. CI_OUT keeps each run's reports apart.
+CI_OUT ?= build/ci
+
+.PHONY: ci ci-function ci-model ci-flow
+
+ci: ci-model ci-function ci-flow
+
+ci-model:
+	python3 model/ksip_model.py selftest
+
+ci-function:
+	signoff run signoff/ksip.toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j $(THREADS)
+
+ci-flow: check
+	signoff run signoff/ksip.toml --early $(FLOW_DIR)/3_place.odb --out $(CI_OUT)/early -j $(THREADS)
