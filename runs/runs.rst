@@ -1,0 +1,54 @@
+Runs
+====
+
+Every figure below was read from the run's own reports. Slack is in picoseconds at the SS corner for
+setup and at the FF corner for hold, in the functional mode, with OCV derates and the specification's
+uncertainty. Before the clock tree is built the clocks are ideal and hold is not yet repaired, so the
+hold figures of placement runs are not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 9 12 10 8 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth-1``
+     - ``818e20b``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,962 (7,782 cells, 6,180 macros)
+   * - ``place-0``
+     - before ``1b9f5f8``
+     - placement
+     - -2,255.8
+     - -17,437
+     - -92.0
+     - not routed
+     - not routed
+     - 14,681
+   * - ``place-1``
+     - ``1b9f5f8``
+     - placement, trial global route
+     - +41.3 (+29.5 after trial global route)
+     - 0
+     - -92.1
+     - 0
+     - not routed
+     - 14,680
+
+Records of the runs that decided something:
+
+- ``synth-1.rst``: first synthesis at full size, cell count and the lane count.
+- ``place-1.rst``: first placement at 1.0 GHz, scan port constraints and the power grid.
+- ``mutants-1.rst``: the first mutant runs and the tests that answered the survivors.
