@@ -8,8 +8,10 @@ design, and Interface of the KSIP slice).
 
 Testbench runs are named as in the bench (``workload``, ``digit_major``, ``small_tiles``, ``gaps``,
 ``keys``, ``backpressure``, ``primes``, ``limits``, ``config``, ``resets``, ``reset_crossing``,
-``random``). The reference model's self-test (``python3 model/ksip_model.py selftest``) has been run and
-passes. No bench, gate-level, layout or sign-off run has been made yet.
+``random``). The reference model's self-test (``python3 model/ksip_model.py selftest``) passes, and all
+twelve bench runs pass on the RTL at commit ``40a5fe6``. The gate-level runs on the synthesized
+netlist passed in a trial sign-off run. Rows whose covering item is a layout or sign-off run say so,
+and those runs have not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -110,20 +112,22 @@ passes. No bench, gate-level, layout or sign-off run has been made yet.
      - medium
      - FIFOs east of the component 0 pair, reducers on the inner sides, the queue in the centre, and
        only the channel mouths, the register block and the output registers under the pairs.
-     - first placement's utilization map and layout picture, not yet run
+     - run ``place-1``: the macros stand as planned (``runs/place-1/layout.png``), 55.7% placed
+       utilization, and a trial global route without overflow
    * - R13
      - M6 and M8 are both horizontal. With straps on M5, M6, M8 and M9 only, the M9 pins reach M6
        only where straps happen to overlap, against a 2% drop budget.
      - medium
      - M7 straps join M6 to M8.
-     - grid and static IR drop checks of the first full pass, not yet run
+     - the grid is built with M7 straps and VDD and VSS are connected in run ``place-1``; the IR
+       figure there is an estimate, and the sign-off drop check has not been run
    * - R14
      - To pop one key pair a cycle from a two-entry prefetch, the FIFO read enable must follow
        ``digit_valid`` in its own cycle, a path of 750 to 900 ps that breaks the port budget.
      - medium
      - Three prefetch entries per lane. The pop, the credits and the walk advance from D0.
-     - bench run ``workload`` (one beat a cycle); placed timing of paths from ``digit_valid``, not yet
-       run
+     - bench run ``workload`` (one beat a cycle); run ``place-1``: the worst path from the digit port
+       ends at the ``digit_ready`` flop with +278 ps at SS (``runs/place-1/digit_port_paths.txt``)
    * - S1
      - The plan's limb-major order (limb slots, then digit passes, then pairs) bunches all final
        beats of a limb into one pass and gave 2,048 cycles.
