@@ -46,9 +46,19 @@ hold figures of placement runs are not judged.
      - 0
      - not routed
      - 14,680
+   * - ``signoff-0``
+     - ``1b9f5f8``
+     - sign-off, function and logic groups only (no routed database)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records of the runs that decided something:
 
 - ``synth-1.rst``: first synthesis at full size, cell count and the lane count.
 - ``place-1.rst``: first placement at 1.0 GHz, scan port constraints and the power grid.
+- ``signoff-0.rst``: the first whole sign-off run, before routing.
 - ``mutants-1.rst``: the first mutant runs and the tests that answered the survivors.

@@ -26,6 +26,7 @@ Vt mix.
 | RVT share after recovery | at least 35% of cells | 0% (recovery not run) | open |
 | Static IR drop | within 2% per rail | not measured at sign-off; an estimate at 185 mW gives 5.5 to 5.9%, which scales to under 2% at the planned 55 mW | `place-1`, `1b9f5f8` |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 | `mutants_run`, `40a5fe6` |
+| Coverage of lines and branches | 90% | 97.9% and 98.3% | `signoff-0`, `1b9f5f8` |
 | Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | not run | open |
 
 Figures rest on the typical-only SRAM Liberty with a 10% derate, so the timing figures are estimates.
