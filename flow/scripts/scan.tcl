@@ -127,21 +127,39 @@ proc connect_chain {chain scan_in scan_out} {
     }
   }
 
-  # The RTL ties scan_out low, so the tie cell goes and the port joins the last flop's output
+  # The RTL ties scan_out low, so the port joins the last flop's output and the constant goes
   set out_term [$block findBTerm $scan_out]
   set tied [$out_term getNet]
   $out_term disconnect
   $out_term connect $from
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+  remove_dead_driver $tied
+}
+
+# Synthesis may put buffers between the tie cell and the port, so the whole driving chain goes,
+# up to a net that still has a load. A buffer left behind would drive a net of the port's name.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if {[llength [$tied getITerms]] == 0} {
-      odb::dbNet_destroy $tied
+    if {$loads > 0 || $driver eq ""} {
+      return
     }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
   }
 }
 
