@@ -46,6 +46,15 @@ hold figures of placement runs are not judged.
      - 0
      - not routed
      - 14,680
+   * - ``place-2``
+     - ``8ac88d8``
+     - placement (CI run)
+     - +74.7
+     - 0
+     - -92.0
+     - not routed
+     - not routed
+     - 14,676
    * - ``signoff-0``
      - ``1b9f5f8``
      - sign-off, function and logic groups only (no routed database)
@@ -60,5 +69,7 @@ Records of the runs that decided something:
 
 - ``synth-1.rst``: first synthesis at full size, cell count and the lane count.
 - ``place-1.rst``: first placement at 1.0 GHz, scan port constraints and the power grid.
+- ``checks-1.rst``: the scan shift and four-state reset simulations, and the scan_out defect.
+- ``place-2.rst``: placement with the fixed scan stitching, from the CI run.
 - ``signoff-0.rst``: the first whole sign-off run, before routing.
 - ``mutants-1.rst``: the first mutant runs and the tests that answered the survivors.
