@@ -90,7 +90,10 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(call content,flow/scripts/cts.t
 # ROUTING
 route: $(FLOW_DIR)/5_route.odb
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(call content,flow/scripts/route.tcl flow/scripts/slack_table.tcl)
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_cts.odb $(call content,flow/scripts/global_route.tcl flow/scripts/slack_table.tcl)
+	$(call stage,flow/scripts/global_route.tcl)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(call content,flow/scripts/route.tcl flow/scripts/slack_table.tcl)
 	$(call stage,flow/scripts/route.tcl)
 
 # FINISHING

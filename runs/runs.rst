@@ -55,6 +55,15 @@ hold figures of placement runs are not judged.
      - not routed
      - not routed
      - 14,676
+   * - ``cts-1``
+     - ``8ac88d8``
+     - global route (detailed route stopped at 5,058 violations)
+     - +3.3
+     - 0
+     - +19.2
+     - 0
+     - 5,058 (unfinished)
+     - 16,335
    * - ``signoff-0``
      - ``1b9f5f8``
      - sign-off, function and logic groups only (no routed database)
@@ -71,5 +80,6 @@ Records of the runs that decided something:
 - ``place-1.rst``: first placement at 1.0 GHz, scan port constraints and the power grid.
 - ``checks-1.rst``: the scan shift and four-state reset simulations, and the scan_out defect.
 - ``place-2.rst``: placement with the fixed scan stitching, from the CI run.
+- ``cts-1.rst``: clock trees and global routing on the ``place-1`` database.
 - ``signoff-0.rst``: the first whole sign-off run, before routing.
 - ``mutants-1.rst``: the first mutant runs and the tests that answered the survivors.

@@ -29,7 +29,8 @@ estimate_parasitics -placement
 # Every clock pin must stay under 60 ps of slew, measured at SS, so the tree repair works to that
 # limit on clock paths.
 set_max_transition -clock_path 60 [all_clocks]
-# Repair after the tree stops on the non-default rules of the root nets (ODB-0445), so none is applied
+# Timing repair after the tree can stop on the root nets' non-default rules (ODB-0445), so none
+# is applied
 clock_tree_synthesis \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL \
@@ -152,9 +153,12 @@ estimate_parasitics -placement
 
 # REPORTS
 set report $reports_dir/4_cts_clock.txt
-report_clock_skew -setup -digits 1 > $report
-report_clock_skew -hold -digits 1 >> $report
-report_clock_latency -digits 1 >> $report
+file delete $report
+foreach corner {ss ff} {
+  report_clock_latency -scenes $corner -digits 1 >> $report
+  report_clock_skew -setup -scenes $corner -digits 1 >> $report
+  report_clock_skew -hold -scenes $corner -digits 1 >> $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_slack_table $reports_dir/4_cts_timing.txt
 report_checks -scenes ss -path_delay max -group_path_count 10 -sort_by_slack -digits 1 >> $reports_dir/4_cts_timing.txt

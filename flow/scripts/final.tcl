@@ -5,8 +5,9 @@ source flow/scripts/slack_table.tcl
 set_propagated_clock [all_clocks]
 
 # FILLER CELLS
-# Plain fillers only, because decap cells added after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, because decap cells added after routing can break spacing to the wires. Each
+# gap takes the filler of its neighbours' Vt implant, so all three flavours are offered.
+filler_placement [concat {*}[lmap vt {L SL R} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 global_connect
 

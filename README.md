@@ -8,16 +8,16 @@ flat block on ASAP7 at 1.0 GHz, about 57,000 placed cells and six SRAM macros.
 
 ![Placed layout, run place-2](runs/place-2/layout.png)
 
-**Status: not signed off.** The design is placed at 1.0 GHz with positive setup slack. The clock
-tree, routing, GDS and the full sign-off run are still open, as is leakage recovery to the product
-Vt mix.
+**Status: not signed off.** The design is placed at 1.0 GHz with positive setup slack, and a first
+clock tree and global route closed setup and hold on estimated wires. Detailed routing, the GDS and
+the full sign-off run are still open, as is leakage recovery to the product Vt mix.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +74.7 ps placed, ideal clocks | `place-2`, `8ac88d8` |
-| Hold at FF (and SS) | slack >= 0 | not repaired yet (-92.0 ps before the clock tree) | `place-2`, `8ac88d8` |
+| Hold at FF (and SS) | slack >= 0 | +19.2 ps at FF and +42.5 ps at SS on global-route wires, before detailed routing (on the older `place-1` database) | `cts-1`, `8ac88d8` |
 | Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `40a5fe6` |
 | Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `40a5fe6` |
 | Cell count | about 52,000 | 59,478 synthesized (macros included), 56,966 placed | `synth-1` `818e20b`, `place-2` `8ac88d8` |
@@ -43,7 +43,8 @@ Closed:
   placement on the designed floorplan, held by the early sign-off run and our floorplan and Vt checks.
 
 Open (each stands in `signoff/pending` where sign-off judges it):
-- Clock trees, hold repair, routing, fill and GDS, then `make signoff` in full.
+- Clock trees to the 60 ps slew limit, detailed routing, fill and GDS, then a `make signoff` target
+  that runs the command in full with our own checks.
 - RTL freeze and the final outline.
 - Leakage recovery to at least 35% RVT.
 - The scan shift and four-state reset simulations on the final netlist (they pass on the placed one).
