@@ -84,8 +84,11 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_scan.odb $(call content,flow/scripts/pl
 # CLOCK TREE
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(call content,flow/scripts/cts.tcl flow/scripts/slack_table.tcl)
+$(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb $(call content,flow/scripts/cts.tcl flow/scripts/slack_table.tcl)
 	$(call stage,flow/scripts/cts.tcl)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(call content,flow/scripts/cts_repair.tcl flow/scripts/slack_table.tcl)
+	$(call stage,flow/scripts/cts_repair.tcl)
 
 # ROUTING
 route: $(FLOW_DIR)/5_route.odb
@@ -96,13 +99,43 @@ $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_cts.odb $(call content,flow/scri
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(call content,flow/scripts/route.tcl flow/scripts/slack_table.tcl)
 	$(call stage,flow/scripts/route.tcl)
 
+# LEAKAGE RECOVERY
+# Logic cells with setup slack move to RVT on the routed database; the wires stay as they are
+recover: $(FLOW_DIR)/5_recover.odb
+
+$(FLOW_DIR)/5_recover.odb: export RECOVER_INPUT = 5_route.odb
+$(FLOW_DIR)/5_recover.odb: $(FLOW_DIR)/5_route.odb $(call content,flow/scripts/recover.tcl flow/scripts/slack_table.tcl)
+	$(call stage,flow/scripts/recover.tcl)
+
 # FINISHING
 # The layout picture needs a display, which Qt's offscreen platform stands in for
 final: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/6_final.gds: export QT_QPA_PLATFORM = offscreen
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_route.odb $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl)
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_recover.odb $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl)
 	$(call stage,flow/scripts/final.tcl)
+
+# HAND-OFF VIEWS
+# Liberty at each corner, the abstract LEF and self-contained copies of the two modes'
+# constraints, each from a session of its own; with the GDS, the netlist and the SPEF of the
+# finishing stage they make the hand-off set in build/flow/views.
+VIEWS := SS TT FF lef func shift
+VIEW_FILES := $(FLOW_DIR)/views/ksip_ss.lib $(FLOW_DIR)/views/ksip_tt.lib $(FLOW_DIR)/views/ksip_ff.lib \
+	$(FLOW_DIR)/views/ksip.lef $(FLOW_DIR)/views/ksip_func.sdc $(FLOW_DIR)/views/ksip_shift.sdc
+VIEW_DEPENDS = $(FLOW_DIR)/6_final.gds $(call content,flow/scripts/views.tcl scripts/corner_liberty.tcl $(wildcard constraints/*))
+
+.PHONY: views
+views: $(VIEW_FILES)
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/views/
+
+$(FLOW_DIR)/views/ksip_%.lib: $(VIEW_DEPENDS)
+	VIEW=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/scripts/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1
+
+$(FLOW_DIR)/views/ksip.lef: $(VIEW_DEPENDS)
+	VIEW=lef $(OPENROAD) flow/scripts/views.tcl > $(FLOW_DIR)/logs/views_lef.log 2>&1
+
+$(FLOW_DIR)/views/ksip_func.sdc $(FLOW_DIR)/views/ksip_shift.sdc: $(FLOW_DIR)/views/ksip_%.sdc: $(VIEW_DEPENDS)
+	VIEW=$* $(OPENROAD) flow/scripts/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1
 
 # REPORTS AND CHECKS
 # The layout picture needs a display, which Qt's offscreen platform stands in for
@@ -157,3 +190,42 @@ scan-check: $(SCAN_NETLIST)
 
 reset-check: $(RESET_NETLISTS)
 	scripts/reset_check.sh $(RESET_NETLISTS)
+
+# SIGN-OFF
+# The installed signoff command on the final database, its figures recorded in runs/signoff.csv,
+# then the project's own checks of what it doesn't measure: scan shift through every chain and
+# the four-state reset on the final netlist, the Vt mix (SLVT at most 25%, RVT at least 35%) and
+# the utilization and floorplan of the final database, and the clock trees (slew at every tree
+# pin, insertion delay and skew) at each corner in each mode. Every check runs even when one
+# fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/ksip
+FINAL_CHECKS := final-scan final-reset final-vt final-floorplan \
+	$(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
+
+.PHONY: signoff signoff-own $(FINAL_CHECKS)
+
+signoff: $(FLOW_DIR)/6_final.gds views
+	status=0; \
+	signoff run signoff/ksip.toml -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	exit $$status
+
+signoff-own: $(FINAL_CHECKS)
+
+final-scan: $(FLOW_DIR)/6_final.gds
+	scripts/scan_check.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt $(CHECK_DIR)/scan_final
+
+final-reset: $(FLOW_DIR)/6_final.gds
+	scripts/reset_check.sh $(FLOW_DIR)/6_final.v
+
+final-vt: $(FLOW_DIR)/6_final.gds
+	RVT_MIN_PCT=35 $(OPENROAD) -db $(FLOW_DIR)/6_final.odb scripts/vt_mix.tcl
+
+final-floorplan: $(FLOW_DIR)/6_final.gds
+	$(OPENROAD) -db $(FLOW_DIR)/6_final.odb scripts/check_floorplan.tcl
+
+clock-%: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(CHECK_DIR)/clock
+	CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(FLOW_DIR)/6_final.spef \
+	  CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
+	  CHECK_REPORT=$(CHECK_DIR)/clock/$*.txt $(OPENROAD) scripts/clock_check.tcl

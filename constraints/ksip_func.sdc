@@ -17,6 +17,9 @@ set scan_budget 3000
 source constraints/clocks.tcl
 source constraints/derates.tcl
 
+# Every pin of the clock trees stays under 60 ps of slew, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # Scan is off in the functional mode, so the shift paths are not timed
 set_case_analysis 0 [get_ports scan_en]
 # The reset synchronizers are in use in the functional mode

@@ -17,6 +17,9 @@ set scan_budget 3000
 source constraints/clocks.tcl
 source constraints/derates.tcl
 
+# Every pin of the clock trees stays under 60 ps of slew, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # Shift: every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 # Test mode stays on through the test, so the resets come straight from their pins

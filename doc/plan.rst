@@ -339,6 +339,26 @@ configuration registers and queue entries. Every gate's enable includes its doma
 (R3). The flops reset synchronously, and a gate that stays closed during reset would keep them from
 ever loading their reset value.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree, built by ``flow/scripts/cts.tcl`` from a strong buffer beside its pin on the
+west edge. The tree is held to these budgets, which ``scripts/clock_check.tcl`` measures on the final
+layout with its extracted wires, at SS, TT and FF in both modes:
+
+- Slew at every pin of the tree (buffer, inverter and clock gate inputs, and the clock pins of the
+  flops and macros): at most 60 ps at every corner. The sign-off modes set this limit on clock paths.
+- Insertion delay: at most 400 ps at SS to any flop or macro. With 5% derates early and late, the part
+  of the tree that two registers don't share costs up to a tenth of its delay on every path; past
+  about 250 ps of unshared tree that equals the 30 ps of setup uncertainty.
+- Skew: at most 100 ps at SS between any two flops or macros of one clock. Clock gates sit inside the
+  tree ahead of their registers and are not counted.
+
+The SRAM and register-file clock pins are hung on the register tree after it is built (the tree
+builder would otherwise give them a tree of their own, clocked well ahead of their flops), each
+through two buffers of its own. The registers behind clock gates arrive later than the free-running
+ones, so leaf buffers more than 20 ps ahead of their clock's mean get a buffer in front.
+
 Resets
 ------
 
@@ -370,6 +390,34 @@ The macros are fixed: four ``fakeram_256x128`` of 16.72 x 84.0 um (1,404 um2 eac
 ``fakeregfile_128x64`` of 8.36 x 33.6 um (281 um2 each), 6,180 um2 in all. The cells are estimated
 at 7,200 um2 for about 52,000 cells, and taps at about 1% of the row area. The first estimate is thus a
 core of about 25,000 um2, 224 x 112 um. The outline is set from the synthesized area at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``818e20b``. A later RTL change needs a reason from a report, a review
+or a failing test, and is recorded with it. The outline follows from the synthesized netlist of that
+commit (``build/flow/reports/floorplan.txt``, written by ``flow/scripts/floorplan.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized standard cells
+     - 59,472 cells (macros not counted), 7,907.8 um2 of footprint (7,782 um2 of Liberty area)
+   * - Macros
+     - 6, 6,179.7 um2
+   * - Taps (estimate)
+     - 5,076, 148.0 um2
+   * - Core at 54%
+     - 230.58 x 114.21 um (423 rows), 54.1% as sized
+   * - Die, 2:1, long edge south
+     - 232.74 x 116.37 um
+
+The sign-off reports after the freeze call for no RTL change: the worst setup path (the forwarding
+select of the accumulator, fanned out to 128 multiplexer bits) closes in the final layout. Duplicating
+that select register for each 64-bit half is the change that would give the path margin, should a
+later report call for it.
 
 ::
 

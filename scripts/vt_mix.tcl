@@ -26,4 +26,12 @@ if {$slvt_share > 25.0} {
   puts [format "FAIL: SLVT is %.1f%% of the cells, above 25%%" $slvt_share]
   exit 1
 }
+# After leakage recovery the RVT share has a floor as well
+if {[info exists ::env(RVT_MIN_PCT)]} {
+  set rvt_share [expr {100.0 * [dict get $counts RVT] / $total}]
+  if {$rvt_share < $::env(RVT_MIN_PCT)} {
+    puts [format "FAIL: RVT is %.1f%% of the cells, below %s%%" $rvt_share $::env(RVT_MIN_PCT)]
+    exit 1
+  }
+}
 puts "PASS"

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set design_input $::env(FLOW_DIR)/5_route.odb
+set design_input $::env(FLOW_DIR)/5_recover.odb
 source flow/scripts/setup.tcl
 source flow/scripts/slack_table.tcl
 set_propagated_clock [all_clocks]

@@ -25,7 +25,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 20 -max_buffer_percent 40 -verbose
+# Setup first with the closure cells, then hold with the RVT delay cells, as after the tree
+repair_timing -setup -verbose
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
