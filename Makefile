@@ -43,7 +43,7 @@ $(STAMPS)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts route final reports check early clean
+.PHONY: synth floorplan place cts route eco recover final reports check early clean
 
 # SYNTHESIS
 synth: $(FLOW_DIR)/1_synth.v
@@ -99,12 +99,20 @@ $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_cts.odb $(call content,flow/scri
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(call content,flow/scripts/route.tcl flow/scripts/slack_table.tcl)
 	$(call stage,flow/scripts/route.tcl)
 
+# ECO
+# Slew, capacitance, fanout, setup and hold repaired on extracted wires, and the touched nets
+# routed again
+eco: $(FLOW_DIR)/5_2_eco.odb
+
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb $(call content,flow/scripts/eco.tcl flow/scripts/slack_table.tcl)
+	$(call stage,flow/scripts/eco.tcl)
+
 # LEAKAGE RECOVERY
 # Logic cells with setup slack move to RVT on the routed database; the wires stay as they are
 recover: $(FLOW_DIR)/5_recover.odb
 
-$(FLOW_DIR)/5_recover.odb: export RECOVER_INPUT = 5_route.odb
-$(FLOW_DIR)/5_recover.odb: $(FLOW_DIR)/5_route.odb $(call content,flow/scripts/recover.tcl flow/scripts/slack_table.tcl)
+$(FLOW_DIR)/5_recover.odb: export RECOVER_INPUT = 5_2_eco.odb
+$(FLOW_DIR)/5_recover.odb: $(FLOW_DIR)/5_2_eco.odb $(call content,flow/scripts/recover.tcl flow/scripts/slack_table.tcl)
 	$(call stage,flow/scripts/recover.tcl)
 
 # FINISHING

@@ -98,6 +98,13 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers and takes both resets straight from the pins, which are held inactive while shifting"
 
+# No register is wider than 28 bits, so writes ignore the top four data bits (doc/interface.rst,
+# register map) and synthesis keeps no flop for them.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register is at most 28 bits wide and writes ignore bits 31 to 28 of reg_wdata"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

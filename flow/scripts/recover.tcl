@@ -16,12 +16,10 @@ set target_share 0.37
 set setup_guard 2.0
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $flow_dir/5_recover_input.spef
-write_spef $spef
+# Those that the ECO stage extracted after writing its database. Extraction here would drop the
+# router's patches from the database written below, and the swaps change no wire.
 foreach corner {ss ff} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $flow_dir/[file rootname $::env(RECOVER_INPUT)].spef
 }
 write_slack_table $reports_dir/5_recover_before.txt
 

@@ -1,0 +1,142 @@
+# ECO ON THE ROUTED DATABASE
+# Repairs what the extracted wires show and the estimates did not: slew, capacitance and fanout
+# misses (in the first routed database, 87 pins from 320 to 353 ps against the 320 ps limit, behind
+# two high-fanout buffers), then setup and hold. Only the nets whose cells were added, resized or
+# moved lose their wires, and the router routes them again.
+set ::clock_tree_built 1
+set design_input $::env(FLOW_DIR)/5_route.odb
+source flow/scripts/setup.tcl
+source flow/scripts/slack_table.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.35
+
+# EXTRACTED PARASITICS
+# Those of the routing stage. Extraction in this session would drop the router's patches from the
+# database that is written below (a first trial lost 21 M2 shapes between the database and the GDS).
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_dir/5_route.spef
+}
+set report $reports_dir/5_2_eco_before.txt
+write_slack_table $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# CELLS BEFORE THE ECO
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# The global routes stay in place, so the repairs see global-route wires for what they change
+global_route -start_incremental
+repair_design
+repair_timing -setup -verbose
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+# WIRES TO REDO
+# Every net of a cell that is new, has another master or has moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# The cells beside a changed one can lose their pin access points (DRT-1231 in a first trial, on
+# an untouched flop's SE pin), so every net of a cell within 2 um of a changed cell is routed again
+# as well.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed_boxes [$inst getBBox]
+  }
+}
+set margin 2000
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach changed_box $changed_boxes {
+    if {[$box xMax] + $margin < [$changed_box xMin] || [$changed_box xMax] + $margin < [$box xMin]
+        || [$box yMax] + $margin < [$changed_box yMin] || [$changed_box yMax] + $margin < [$box yMin]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    break
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: $changed cells added, resized or moved; [dict size $touched] nets to route again"
+global_route -end_incremental
+global_connect
+
+# DETAILED ROUTE
+# The router can stop on a pin with no access point (DRT-1231) on a net that the ECO did not
+# touch, next to a changed cell. Every net of that pin's cell then loses its wires as well and the
+# route is run again, up to five times.
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -droute_end_iter 30 \
+                 -verbose 1} message]} {
+    break
+  }
+  puts "detailed route attempt $attempt: $message"
+  set log [exec tail -n 400 $::env(FLOW_DIR)/logs/5_2_eco.log]
+  set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $log]
+  if {[llength $pins] == 0 || $attempt == 5} {
+    error "detailed route failed: $message"
+  }
+  foreach {match inst_name} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        puts "wires removed from [$net getName] beside $inst_name"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+write_db $flow_dir/5_2_eco.odb
+
+set markers 0
+foreach category [$block getMarkerCategories] {
+  incr markers [$category getMarkerCount]
+}
+puts "router violations: $markers"
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/5_2_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_dir/5_2_eco.spef
+}
+set report $reports_dir/5_2_eco_timing.txt
+write_slack_table $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
