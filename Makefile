@@ -207,8 +207,8 @@ reset-check: $(RESET_NETLISTS)
 # pin, insertion delay and skew) at each corner in each mode. Every check runs even when one
 # fails, and the target fails if any did.
 SIGNOFF_OUT ?= build/signoff/ksip
-FINAL_CHECKS := final-scan final-reset final-vt final-floorplan \
-	$(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
+CLOCK_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
+FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS)
 
 .PHONY: signoff signoff-own $(FINAL_CHECKS)
 
@@ -232,7 +232,8 @@ final-vt: $(FLOW_DIR)/6_final.gds
 final-floorplan: $(FLOW_DIR)/6_final.gds
 	$(OPENROAD) -db $(FLOW_DIR)/6_final.odb scripts/check_floorplan.tcl
 
-clock-%: $(FLOW_DIR)/6_final.gds
+# A static pattern, since make looks up no implicit rule for a phony target
+$(CLOCK_CHECKS): clock-%: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/clock
 	CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(FLOW_DIR)/6_final.spef \
 	  CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \

@@ -348,10 +348,10 @@ layout with its extracted wires, at SS, TT and FF in both modes:
 
 - Slew at every pin of the tree (buffer, inverter and clock gate inputs, and the clock pins of the
   flops and macros): at most 60 ps at every corner. The sign-off modes set this limit on clock paths.
-- Insertion delay: at most 400 ps at SS to any flop or macro. With 5% derates early and late, the part
+- Insertion delay: at most 400 ps at SS in the functional mode to any flop or macro. With 5% derates early and late, the part
   of the tree that two registers don't share costs up to a tenth of its delay on every path; past
   about 250 ps of unshared tree that equals the 30 ps of setup uncertainty.
-- Skew: at most 100 ps at SS between any two flops or macros of one clock. Clock gates sit inside the
+- Skew: at most 100 ps at SS in the functional mode between any two flops or macros of one clock. Clock gates sit inside the
   tree ahead of their registers and are not counted.
 
 The SRAM and register-file clock pins are hung on the register tree after it is built (the tree

@@ -76,6 +76,43 @@ survive, and each one changes nothing that reaches a port:
   earlier. The write inputs come from registers and are stable for the whole cycle, and the FIFO never
   reads the entry it writes in that cycle, so zero-delay simulation shows no difference.
 
+Own checks
+----------
+
+The sign-off command does not trace scan chains, simulate from unknown flops, count the Vt mix or
+judge the clock trees' own budgets. Five short scripts cover these, and ``make signoff`` runs each
+on the final database or netlist after the command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Script
+     - What it checks
+     - Seen to fail on
+   * - ``scripts/scan_check.sh``
+     - traces every chain in the netlist against the stitching report, then shifts a pattern through
+       all nine chains in Icarus with the kit's cell models
+     - the constant second driver on ``scan_out`` (``runs/checks-1.rst``), swapped SI pins, a scan
+       enable tied low
+   * - ``scripts/reset_check.sh``
+     - four-state simulation from unknown flops and macros: no control output is unknown after each
+       reset (R3)
+     - a netlist with the ``reg_ack`` flop's reset removed (``runs/checks-1.rst``)
+   * - ``scripts/vt_mix.tcl``
+     - SLVT at most 25% of the placed standard cells; with ``RVT_MIN_PCT`` set, RVT at least that share
+     - the placed database of ``place-2`` against the 35% floor (RVT 0.0%)
+   * - ``scripts/check_floorplan.tcl``
+     - the 2:1 outline, utilization from 54 to 70%, macro places and orientations, pin sides and order,
+       chain count and routing layers
+     - the database before macro placement (``2_1_floorplan.odb``): utilization 53.5%, every macro
+       misplaced (``runs/route-1.rst``)
+   * - ``scripts/clock_check.tcl``
+     - at SS, TT and FF in both modes: slew at every clock tree pin at most 60 ps, and at SS in the functional mode the
+       insertion delay (at most 400 ps) and skew (at most 100 ps) of each clock over its flops and
+       macros
+     - a trial tree of ``runs/route-1.rst`` (33 tree pins over 60 ps, 93.9 ps at the tree root)
+
 Not yet run
 -----------
 

@@ -4,7 +4,8 @@
 #   - the slew at every pin of each clock tree (buffer, inverter and clock gate inputs, and the
 #     clock pins of flops and macros), against the 60 ps limit on clock paths;
 #   - the insertion delay (least and greatest clock latency) and the skew of each clock, against
-#     the clock budgets of the specification (doc/plan.rst, Clocking).
+#     the clock budgets of the specification (doc/plan.rst, Clock trees), judged at SS in the
+#     functional mode and reported elsewhere.
 # Environment: CHECK_DB, CHECK_SPEF, CHECK_CORNER (SS, TT or FF), CHECK_MODE (func or shift),
 # CHECK_REPORT. Exits 1 on any miss, and on anything that can't be read.
 set platform $::env(PLATFORM_DIR)
@@ -13,7 +14,7 @@ set mode $::env(CHECK_MODE)
 set report_file $::env(CHECK_REPORT)
 
 # CLOCK BUDGETS, in ps (doc/plan.rst). The slew limit is the one that constraints/clocks.tcl sets
-# on clock paths, at every corner; insertion delay and skew are judged at SS.
+# on clock paths, at every corner; insertion delay and skew are judged at SS in the functional mode.
 set slew_limit 60.0
 set budgets [dict create \
   clk     {insertion_max 400.0 skew_max 100.0} \
@@ -34,7 +35,7 @@ proc miss {text} {
 
 # LIBRARIES
 source scripts/corner_liberty.tcl
-read_corner_liberty $platform $ending
+read_corner_liberty $platform $corner
 
 # DESIGN, CONSTRAINTS AND PARASITICS
 read_db $::env(CHECK_DB)
@@ -111,6 +112,7 @@ foreach port {clk cfg_clk} {
 # The least and greatest latency of the rising clock edge at the clock pins of each clock's flops
 # and macros. Clock gates are left out: they sit inside the tree, ahead of their own registers.
 set sinks [dict create]
+set unreached 0
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set clocks [get_property $pin clocks]
@@ -123,7 +125,17 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
     miss "no clock arrival at [get_full_name $pin]"
     continue
   }
+  # In the shift mode the clock gates' test enable is held at 1, and OpenSTA then passes no rising
+  # edge through them: their registers have no arrival there. They are counted, not judged; the
+  # tree is the same in both modes, and the functional mode judges it.
+  if {$mode eq "shift" && $arrival < -1e20} {
+    incr unreached
+    continue
+  }
   dict lappend sinks [get_full_name $clocks] [list $arrival [get_full_name $pin]]
+}
+if {$unreached > 0} {
+  note "$unreached flop clock pins behind clock gates have no arrival in this mode and are not counted"
 }
 foreach clock {clk cfg_clk} {
   if {![dict exists $sinks $clock]} {
@@ -136,7 +148,7 @@ foreach clock {clk cfg_clk} {
   set skew [expr {$high - $low}]
   note [format "%-8s %6d sinks, insertion %.1f ps at %s to %.1f ps at %s, skew %.1f ps" \
     $clock [llength $sorted] $low $low_pin $high $high_pin $skew]
-  if {$corner eq "SS"} {
+  if {$corner eq "SS" && $mode eq "func"} {
     set budget [dict get $budgets $clock]
     if {$high > [dict get $budget insertion_max]} {
       miss [format "%s insertion %.1f ps above %.0f ps" $clock $high [dict get $budget insertion_max]]

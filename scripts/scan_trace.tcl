@@ -34,6 +34,8 @@ foreach statement [split $netlist ";"] {
     dict set connection $pin [net_name $net]
   }
   set instance [net_name $instance]
+  # The clock tree's dummy loads are buffers and inverters whose output drives nothing
+  if {[regexp {^(BUF|HB|INV)} $cell] && ![dict exists $connection Y]} continue
   if {[string match SDFH* $cell]} {
     incr scan_flops
     add_driver [dict get $connection QN] flop [dict get $connection SI] 1 $instance
