@@ -74,12 +74,24 @@ Scan
 
 Nine chains: ``scan_in[7:0]`` and ``scan_out[7:0]`` on ``clk``, ``scan_in[8]`` and ``scan_out[8]`` on
 ``cfg_clk``. ``scan_mode`` is held high in test and low in function. ``scan_en`` selects shift and opens
-every clock gate. The SRAM and FIFO macros are not on a chain. Chain lengths are reported with the
-placed design.
+every clock gate. The SRAM and FIFO macros are not on a chain. There are nine chains: seven of 1,065
+flops and one of 1,060 on ``clk`` (``scan_in[0..7]`` to ``scan_out[0..7]``), and one of 83 flops on
+``cfg_clk`` (``scan_in[8]`` to ``scan_out[8]``). The SDFH scan flops have only an inverted output, so
+each chain inverts once per flop: an odd-length chain returns the shifted pattern inverted.
 
 Hand-off views
 --------------
 
-The make targets build the routed GDS, the abstract LEF, the Liberty view, the final netlist, the SPEF
-and the SDC for each mode (``func`` and ``shift``). Timing in the Liberty view rests on typical-only
-SRAM models and is an estimate.
+``make views`` builds the hand-off set in ``build/flow/views``: the routed GDS (``6_final.gds``), the
+abstract LEF (``ksip.lef``, 232.74 x 116.37 um, pins on M4 west and M5 south, supplies on M9), a
+Liberty timing model at SS, TT and FF (``ksip_ss.lib``, ``ksip_tt.lib``, ``ksip_ff.lib``, each
+written in a session with that corner alone, from ``constraints/ksip_views.sdc``, which sets no
+driving cell), the final netlist (``6_final.v``), the extracted SPEF (``6_final.spef``, one rule set
+for every corner on ASAP7), and the ``func`` and ``shift`` constraints written out in full
+(``ksip_func.sdc``, ``ksip_shift.sdc``). Timing in the Liberty views rests on typical-only SRAM
+models and is an estimate. The views are built, not committed; the sign-off run does not compare them
+(no ``[[rebuilt]]`` entry).
+
+The Vt mix of the final netlist, counted over placed standard cells without fill or taps: LVT 36,732
+(55.4%), SLVT 4,013 (6.1%), RVT 25,536 (38.5%); before leakage recovery LVT 54,220 (81.8%), SLVT 4,525
+(6.8%), RVT 7,536 (11.4%, the hold delay cells). Run ``route-1``.

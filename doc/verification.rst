@@ -113,11 +113,15 @@ on the final database or netlist after the command:
        macros
      - a trial tree of ``runs/route-1.rst`` (33 tree pins over 60 ps, 93.9 ps at the tree root)
 
-Not yet run
------------
+Sign-off run
+------------
 
-The gate-level runs on the final netlist, the scan shift simulation through every chain and the
-four-state reset simulation on the final netlist need the routed database, which does not exist yet.
-The gate-level runs on the synthesized netlist (three random starts and all ones) passed in a scratch
-sign-off run on the current RTL; they are repeated by
-``make signoff``.
+In run ``signoff-2`` (``runs/signoff-2.rst``) the twelve bench runs pass on the RTL, the gate-level
+runs pass on the synthesized and the final netlists (three random starts and all ones), line
+coverage is 97.9% and branch coverage 98.3%, and the mutants are caught as above. The own checks pass
+on the final database (``runs/route-1.rst``).
+
+What was not run: ``make signoff`` as one command from a clean checkout. The recorded database was
+built stage by stage with ``make`` at twelve threads (the ECO stage at ten), and the sign-off command
+and the own checks were run by their make targets on it. A rebuild at another thread count may place
+or route differently; the ``record`` check then holds its figures to ``runs/signoff.csv``.

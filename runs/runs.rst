@@ -74,6 +74,34 @@ hold figures of placement runs are not judged.
      - n/a
      - n/a
 
+   * - ``route-1``
+     - ``58a51b1``, ``72db9e6``
+     - GDS: trees, routing, ECO, recovery, fill (``THREADS=12``)
+     - +7.2
+     - 0
+     - +11.1
+     - 0
+     - 0 (router), see ``signoff-2``
+     - 15,863
+   * - ``signoff-1``
+     - ``58a51b1``
+     - whole sign-off run on the first routed database (before the ECO)
+     - +7.2
+     - 0
+     - +11.1
+     - 0
+     - 15,960 minimum-area and about 5,500 corner-spacing markers (patches lost in recovery)
+     - 15,862
+   * - ``signoff-2``
+     - ``72db9e6``
+     - whole sign-off run on the final database, recorded
+     - +7.2
+     - 0
+     - +11.1
+     - 0
+     - 0; SIGNOFF PASS
+     - 15,863
+
 Records of the runs that decided something:
 
 - ``synth-1.rst``: first synthesis at full size, cell count and the lane count.
@@ -83,3 +111,6 @@ Records of the runs that decided something:
 - ``cts-1.rst``: clock trees and global routing on the ``place-1`` database.
 - ``signoff-0.rst``: the first whole sign-off run, before routing.
 - ``mutants-1.rst``: the first mutant runs and the tests that answered the survivors.
+- ``route-1.rst``: the clock trees rebuilt, routing, the ECO stage, leakage recovery and finishing,
+  with the first whole sign-off run on a routed database (``signoff-1``) and what it found.
+- ``signoff-2.rst``: the whole sign-off run on the final database, recorded in ``signoff.csv``.
