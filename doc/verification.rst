@@ -121,7 +121,8 @@ runs pass on the synthesized and the final netlists (three random starts and all
 coverage is 97.9% and branch coverage 98.3%, and the mutants are caught as above. The own checks pass
 on the final database (``runs/route-1.rst``).
 
-What was not run: ``make signoff`` as one command from a clean checkout. The recorded database was
-built stage by stage with ``make`` at twelve threads (the ECO stage at ten), and the sign-off command
-and the own checks were run by their make targets on it. A rebuild at another thread count may place
+What was not run: ``make signoff`` from a clean checkout. The recorded database was built stage by
+stage with ``make`` at twelve threads (the ECO stage at ten). ``make signoff THREADS=8`` then ran on
+that build: it rebuilt nothing, the command gave SIGNOFF PASS with the figures already in
+``runs/signoff.csv``, and every own check passed. A rebuild at another thread count may place
 or route differently; the ``record`` check then holds its figures to ``runs/signoff.csv``.

@@ -50,10 +50,11 @@ Closed:
   our own checks (scan shift, four-state reset, Vt mix, floorplan, clock trees) on the final database.
 
 Open (sign-off itself has none: `signoff/pending` is empty):
-- `make signoff` has not been run as one command from a clean checkout (about two hours). The
-  recorded database was built stage by stage with `make` at `THREADS=12` (the ECO stage at 10), and
-  the command and the own checks ran through their make targets. A rebuild at another thread count
-  may route differently; the `record` check holds it to `runs/signoff.csv`.
+- `make signoff` has not been run from a clean checkout (about two hours). The recorded database
+  was built stage by stage with `make` at `THREADS=12` (the ECO stage at 10); `make signoff
+  THREADS=8` then ran on that build, rebuilt nothing, gave SIGNOFF PASS with the same figures in
+  `runs/signoff.csv`, and every own check passed. A rebuild at another thread count may route
+  differently; the `record` check holds it to `runs/signoff.csv`.
 - The hand-off views are built by `make views` but not committed, so sign-off compares none of them
   (`rebuilt` is N/A).
 - Setup margin is thin: +7.2 ps at SS, on the accumulator's forwarding select fanned out to 128
@@ -98,8 +99,8 @@ sign-off run about 20 more.
 
 The test command is `make ci`. It runs the model's self-test, `signoff run signoff/ksip.toml --only
 lock,design,bench,mutants`, the flow through placement, the floorplan and Vt checks, the scan shift
-and four-state reset simulations, and `signoff run --early` on the placed database. It took 35
-minutes on three threads on a clean clone with an empty home folder (commit `58a51b1`), and does not
+and four-state reset simulations, and `signoff run --early` on the placed database. It took 27
+minutes on eight threads on a clean clone with an empty home folder (commit `1f680f6`), and does not
 run the routing stages or the whole sign-off, which `make signoff` does.
 
 ## Tools
