@@ -1,3 +1,7 @@
+# Every flow stage runs at this one thread count, the one that built the recorded database: the
+# placer, the tree builder and the router give the same result again only at the same count.
+FLOW_THREADS := 8
+# Sign-off and CI jobs, which change no result
 THREADS      ?= 8
 FLOW_VARIANT ?= base
 DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
@@ -12,12 +16,12 @@ export FLOW_DIR PLATFORM_DIR
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
-	WORK_HOME=$(SYNTH_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) \
+	WORK_HOME=$(SYNTH_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(DONT_USE)'
 SYNTH_RESULTS := $(SYNTH_HOME)/results/asap7/ksip/$(FLOW_VARIANT)
 SYNTH_REPORTS := $(SYNTH_HOME)/reports/asap7/ksip/$(FLOW_VARIANT)
 
-OPENROAD := openroad -threads $(THREADS) -exit -no_init
+OPENROAD := openroad -threads $(FLOW_THREADS) -exit -no_init
 STAGE_SOURCES := flow/scripts/setup.tcl constraints/ksip_flow.sdc $(wildcard constraints/*.tcl)
 STAGE_DEPENDS = $(call content,$(STAGE_SOURCES))
 
@@ -200,23 +204,29 @@ reset-check: $(RESET_NETLISTS)
 	scripts/reset_check.sh $(RESET_NETLISTS)
 
 # SIGN-OFF
-# The installed signoff command on the final database, its figures recorded in runs/signoff.csv,
-# then the project's own checks of what it doesn't measure: scan shift through every chain and
-# the four-state reset on the final netlist, the Vt mix (SLVT at most 25%, RVT at least 35%) and
-# the utilization and floorplan of the final database, and the clock trees (slew at every tree
-# pin, insertion delay and skew) at each corner in each mode. Every check runs even when one
-# fails, and the target fails if any did.
+# The installed signoff command on the final database, its main figures compared with
+# runs/signoff.csv (the 'record' check), then the project's own checks of what it doesn't measure:
+# scan shift through every chain and the four-state reset on the final netlist, the Vt mix (SLVT at
+# most 25%, RVT at least 35%) and the utilization and floorplan of the final database, and the
+# clock trees (slew at every tree pin, a clock at every sink, insertion delay and skew, and in the
+# shift mode a hold check on every scan hop) at each corner in each mode. Every check runs even
+# when one fails, and the target fails if any did.
+# signoff-record runs the command again with --record, which rewrites runs/signoff.csv; it is run
+# on purpose, after a change that moves the figures, and the file is committed with the change.
 SIGNOFF_OUT ?= build/signoff/ksip
 CLOCK_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
 FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS)
 
-.PHONY: signoff signoff-own $(FINAL_CHECKS)
+.PHONY: signoff signoff-record signoff-own $(FINAL_CHECKS)
 
 signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; \
-	signoff run signoff/ksip.toml -j $(THREADS) --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ksip.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
+
+signoff-record: $(FLOW_DIR)/6_final.gds views
+	signoff run signoff/ksip.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)
 
 signoff-own: $(FINAL_CHECKS)
 

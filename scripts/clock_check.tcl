@@ -3,9 +3,12 @@
 # database with its extracted parasitics and the mode's constraints, then:
 #   - the slew at every pin of each clock tree (buffer, inverter and clock gate inputs, and the
 #     clock pins of flops and macros), against the 60 ps limit on clock paths;
-#   - the insertion delay (least and greatest clock latency) and the skew of each clock, against
-#     the clock budgets of the specification (doc/plan.rst, Clock trees), judged at SS in the
-#     functional mode and reported elsewhere.
+#   - a clock arrival at every flop and macro clock pin, in both modes;
+#   - the insertion delay (least and greatest clock latency) and the skew of each clock over every
+#     sink, against the clock budgets of the specification (doc/plan.rst, Clock trees), judged at
+#     SS in both modes and reported at TT and FF;
+#   - in the shift mode, that every scan hop is timed: the count of flop scan inputs with no hold
+#     check, and the worst hold path into a scan input.
 # Environment: CHECK_DB, CHECK_SPEF, CHECK_CORNER (SS, TT or FF), CHECK_MODE (func or shift),
 # CHECK_REPORT. Exits 1 on any miss, and on anything that can't be read.
 set platform $::env(PLATFORM_DIR)
@@ -14,7 +17,7 @@ set mode $::env(CHECK_MODE)
 set report_file $::env(CHECK_REPORT)
 
 # CLOCK BUDGETS, in ps (doc/plan.rst). The slew limit is the one that constraints/clocks.tcl sets
-# on clock paths, at every corner; insertion delay and skew are judged at SS in the functional mode.
+# on clock paths, at every corner; insertion delay and skew are judged at SS, in both modes.
 set slew_limit 60.0
 set budgets [dict create \
   clk     {insertion_max 400.0 skew_max 100.0} \
@@ -125,18 +128,16 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
     miss "no clock arrival at [get_full_name $pin]"
     continue
   }
-  # In the shift mode the clock gates' test enable is held at 1, and OpenSTA then passes no rising
-  # edge through them: their registers have no arrival there. They are counted, not judged; the
-  # tree is the same in both modes, and the functional mode judges it.
-  if {$mode eq "shift" && $arrival < -1e20} {
+  if {$arrival < -1e20} {
     incr unreached
+    if {$unreached <= 20} {
+      miss "no clock edge reaches [get_full_name $pin]"
+    }
     continue
   }
   dict lappend sinks [get_full_name $clocks] [list $arrival [get_full_name $pin]]
 }
-if {$unreached > 0} {
-  note "$unreached flop clock pins behind clock gates have no arrival in this mode and are not counted"
-}
+note "$unreached register clock pins have no clock arrival in this mode"
 foreach clock {clk cfg_clk} {
   if {![dict exists $sinks $clock]} {
     miss "$clock reaches no flop or macro"
@@ -148,7 +149,7 @@ foreach clock {clk cfg_clk} {
   set skew [expr {$high - $low}]
   note [format "%-8s %6d sinks, insertion %.1f ps at %s to %.1f ps at %s, skew %.1f ps" \
     $clock [llength $sorted] $low $low_pin $high $high_pin $skew]
-  if {$corner eq "SS" && $mode eq "func"} {
+  if {$corner eq "SS"} {
     set budget [dict get $budgets $clock]
     if {$high > [dict get $budget insertion_max]} {
       miss [format "%s insertion %.1f ps above %.0f ps" $clock $high [dict get $budget insertion_max]]
@@ -156,6 +157,45 @@ foreach clock {clk cfg_clk} {
     if {$skew > [dict get $budget skew_max]} {
       miss [format "%s skew %.1f ps above %.0f ps" $clock $skew [dict get $budget skew_max]]
     }
+  }
+}
+
+# SCAN HOPS
+# In the shift mode every scan flop takes its scan input, so each hop from one flop to the next
+# must have a hold check. Setup and hold are judged by the sign-off run; this counts the scan
+# inputs that have none and reports the worst hold path into one.
+if {$mode eq "shift"} {
+  set scan_inputs 0
+  set untimed 0
+  set worst_hold ""
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "SI"} continue
+    incr scan_inputs
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || abs($slack) > 1e20} {
+      incr untimed
+      if {$untimed <= 20} {
+        miss "the scan input [get_full_name $pin] has no hold check"
+      }
+      continue
+    }
+    if {$worst_hold eq "" || $slack < $worst_hold} {
+      set worst_hold $slack
+      set worst_pin [get_full_name $pin]
+      set worst_object $pin
+    }
+  }
+  if {$scan_inputs == 0} {
+    miss "no flop scan inputs found"
+  }
+  note [format "scan hops: %d flop scan inputs, %d with no hold check" $scan_inputs $untimed]
+  if {$worst_pin ne ""} {
+    note [format "worst hold slack into a scan input: %.1f ps at %s" $worst_hold $worst_pin]
+    sta::redirect_string_begin
+    report_checks -path_delay min -to $worst_object -format full_clock_expanded
+    set path_report [sta::redirect_string_end]
+    foreach line [split $path_report "\n"] { note $line }
   }
 }
 

@@ -76,3 +76,8 @@ max = 1536
 [[goal]]
 figure = "bench_result_latency"
 max = 20
+
+# Outline set at RTL freeze: 2:1, long edge south, 54% starting utilization (232.74 x 116.37 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27100
