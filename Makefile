@@ -149,6 +149,37 @@ $(FLOW_DIR)/views/ksip.lef: $(VIEW_DEPENDS)
 $(FLOW_DIR)/views/ksip_func.sdc $(FLOW_DIR)/views/ksip_shift.sdc: $(FLOW_DIR)/views/ksip_%.sdc: $(VIEW_DEPENDS)
 	VIEW=$* $(OPENROAD) flow/scripts/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1
 
+# The abstract and the Liberty views are committed in views/, and sign-off holds them equal to
+# those just built ('rebuilt'). Copy them after a change that moves them, and commit the copies.
+COMMITTED_VIEWS := $(FLOW_DIR)/views/ksip.lef $(FLOW_DIR)/views/ksip_ss.lib \
+	$(FLOW_DIR)/views/ksip_tt.lib $(FLOW_DIR)/views/ksip_ff.lib
+
+.PHONY: views-commit
+
+views-commit: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+
+# The views as the chip level reads them: pins, obstructions and supply pins of the abstract, and
+# at each corner the Liberty view's port figures against the final database
+REVIEW_DIR = $(CHECK_DIR)/views
+VIEW_REVIEWS := view-review-lef $(foreach c,SS TT FF,view-review-$(c))
+
+.PHONY: view-review $(VIEW_REVIEWS)
+
+view-review: $(VIEW_REVIEWS)
+
+view-review-lef: $(FLOW_DIR)/views/ksip.lef
+	REVIEW=lef REVIEW_VIEWS=$(FLOW_DIR)/views REVIEW_REPORT=$(REVIEW_DIR)/lef.txt \
+	  openroad -threads $(THREADS) -exit -no_init scripts/view_review.tcl
+
+$(foreach c,SS TT FF,view-review-$(c)): view-review-%: $(COMMITTED_VIEWS)
+	REVIEW=model REVIEW_CORNER=$* REVIEW_VIEWS=$(FLOW_DIR)/views REVIEW_REPORT=$(REVIEW_DIR)/$*_liberty.txt \
+	  openroad -threads $(THREADS) -exit -no_init scripts/view_review.tcl
+	REVIEW=block REVIEW_CORNER=$* REVIEW_VIEWS=$(FLOW_DIR)/views REVIEW_REPORT=$(REVIEW_DIR)/$*.txt \
+	  REVIEW_DB=$(FLOW_DIR)/6_final.odb REVIEW_SPEF=$(FLOW_DIR)/6_final.spef \
+	  openroad -threads $(THREADS) -exit -no_init scripts/view_review.tcl
+
 # REPORTS AND CHECKS
 # The layout picture needs a display, which Qt's offscreen platform stands in for
 reports: $(FLOW_DIR)/3_place.odb
@@ -166,23 +197,31 @@ clean:
 	rm -rf $(FLOW_DIR) $(SYNTH_HOME)
 
 # CONTINUOUS INTEGRATION
-# Function checks on the RTL, the model's own test, then the flow through placement with the
-# floorplan and scan targets, the scan shift and four-state reset simulations, and the early
-# sign-off run. CI_OUT keeps each run's reports apart.
+# The model's own test, function checks and coverage on the RTL, then the flow through placement
+# with the floorplan and scan targets, the scan shift and four-state reset simulations, and the
+# early sign-off run. CI_OUT keeps each run's reports apart.
+# The function checks need only the sources, so they run beside synthesis and placement, and the
+# four checks of the placed design run side by side. Each sign-off run takes CI_THREADS threads,
+# which with the flow's eight keeps CI within 15 cores.
 CI_OUT ?= build/ci
+CI_JOBS ?= 4
+CI_THREADS ?= 4
 
-.PHONY: ci ci-function ci-model ci-flow
+.PHONY: ci ci-function ci-model ci-flow ci-early
 
-ci: ci-model ci-function ci-flow
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-model ci-function ci-flow
 
 ci-model:
 	python3 model/ksip_model.py selftest
 
 ci-function:
-	signoff run signoff/ksip.toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j $(THREADS)
+	signoff run signoff/ksip.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(CI_THREADS)
 
-ci-flow: check scan-check reset-check
-	signoff run signoff/ksip.toml --early $(FLOW_DIR)/3_place.odb --out $(CI_OUT)/early -j $(THREADS)
+ci-flow: check scan-check reset-check ci-early
+
+ci-early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/ksip.toml --early $(FLOW_DIR)/3_place.odb --out $(CI_OUT)/early -j $(CI_THREADS)
 
 # GATE-LEVEL CHECKS
 # Scan shift through every chain, and a four-state reset from unknown flops, in Icarus. The scan

@@ -57,24 +57,81 @@ simulation together.
    * - ``random``
      - 40 rounds of random geometry, handshakes, prime rewrites, refused writes, CLEARs and reads
 
-The latency bound of 20 cycles is asserted in every run without result back-pressure.
+The latency bound of 20 cycles is asserted in every run without result back-pressure. Every run
+ends with 96 cycles in which both streams are held and nothing is outstanding, so that the probes
+below see an idle slice.
 
 Mutants
 -------
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 in control logic.
 The two macro models are kept out of mutation because they are not part of the design. In run
-``build/mutants_run`` at commit ``40a5fe6`` the bench caught 27 of 30 and 20 of 20. Three mutants
-survive, and each one changes nothing that reaches a port:
+``build/mutants_run`` at commit ``40a5fe6`` the bench caught 27 of 30 and 20 of 20. The three
+survivors changed nothing that reaches a port:
 
-- Survivor 11 holds the test enable of one clock gate high. The gated register then loads in every
-  cycle, but nothing reads it unless its valid bit is set, so only power changes.
-- Survivor 17 holds the write enable of one bank high. A read then also writes the bus data into the
-  word it reads, but the macro returns the old word and the beat's own write-back overwrites the word
-  three cycles later, before any other read can reach it (a nearer read is forwarded).
+- Survivor 11 holds the test enable of one clock gate (``u_accumulator_k0.u_gate_w2``) high. The
+  gated register then loads in every cycle, but it loads the value that it already holds, so only
+  power changes.
+- Survivor 17 holds the write enable of one bank (component 1, even) high. A read then also writes
+  the bus data into the word it reads, but the macro returns the old word and the beat's own
+  write-back overwrites the word three cycles later, before any other read can reach it (a nearer
+  read is forwarded).
 - Survivor 18 inverts the write clock of a key FIFO macro, which moves the write half a cycle
-  earlier. The write inputs come from registers and are stable for the whole cycle, and the FIFO never
-  reads the entry it writes in that cycle, so zero-delay simulation shows no difference.
+  earlier. The write inputs come from registers and are stable for the whole cycle, and the FIFO
+  never reads the entry it writes in that cycle, so no zero-delay simulation shows a difference at
+  the ports.
+
+The bench itself sees only the ports, because the design check of the sign-off command fails a bench
+that reaches inside the design. The answer to the three survivors is therefore a second build of
+the same bench with pin probes, ``tb/ksip_probes.sv``, declared as an extra bench in
+``signoff/ksip.toml`` and run on three tests with seeds of their own (``workload``, ``config`` and
+``resets``). The probes are bound to the kit's clock gate cell and to the two macro models by module
+name, so they find the same instances in the RTL, in the flat design of the mutant check and in the
+synthesized and final netlists. The bench marks a cycle idle when, for the 64 edges before it, no
+stream has offered a transfer, no result has been outstanding, and no register access, reset, scan
+shift or sweep has been under way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Probe
+     - What it checks
+     - Seen to fail on
+   * - Clock gates
+     - the gated clock of every ``ICGx2_ASAP7_75t_L`` has no rising edge in an idle cycle, since
+       every gate opens only for a valid stage, an access or a reset (design document, Clocking)
+     - survivor 11 applied to a copy of the RTL outside the repository: ``gated clock of
+       ...u_accumulator_k0.u_gate_w2.u_icg.u_probe pulsed while the slice is idle`` in all twelve
+       tests
+   * - Accumulator banks
+     - at each bank's pins, from the beats accepted at the digit port: a read of word ``a[8:1]`` at
+       ``t+3`` unless the pair is forwarded, a write-back at ``t+6`` of the lanes' sums or of zero
+       after a final beat, and no other write except a sweep write of zero
+     - survivor 17 on such a copy: ``bank 0 of component 1: ce 1 we 1 address 0 in the read slot of
+       pair 0`` in all twelve tests
+   * - Key FIFO macros
+     - both clock pins of each register file rise only on the rising edge of ``clk``
+     - survivor 18 on such a copy: ``write clock of ...gen_key_fifo[0].u_key_fifo.u_ram.u_macro.u_probe
+       rose while clk is low`` at 1 ns in all twelve tests
+   * - Probe count
+     - four bank probes (each bank once), two register-file probes and at least one gate probe are
+       bound
+     - the probe file with its register-file binding removed: ``probes missing: banks 1111, key
+       macros 0, clock gates 120``
+
+Run ``build/mutants_probes`` (``signoff run signoff/ksip.toml --only design,bench,coverage,mutants
+-j 3``, on the working tree ahead of its commit) passed the twelve bench runs, kept line and branch
+coverage at 97.9% and 98.3%, and caught 30 of 30 and 20 of 20 mutants::
+
+    PASS  mutants      4 of 4 items passed
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+Survivors 11, 17 and 18 are caught by the probe build (``ksip_tb.test=workload,seed=13`` in
+``mutants/mutants.csv``). So is control mutant 96, which inverts the reset term of a reducer gate's
+enable and was proved equivalent before. Note that the extra bench does not count at a release,
+where the bench alone gives 27 of 30 and 19 of 20, above both bars.
 
 Own checks
 ----------
@@ -118,8 +175,8 @@ Sign-off run
 
 In run ``signoff-2`` (``runs/signoff-2.rst``) the twelve bench runs pass on the RTL, the gate-level
 runs pass on the synthesized and the final netlists (three random starts and all ones), line
-coverage is 97.9% and branch coverage 98.3%, and the mutants are caught as above. The own checks pass
-on the final database (``runs/route-1.rst``).
+coverage is 97.9% and branch coverage 98.3%, and the bench catches 27 of 30 and 20 of 20 mutants
+(before the pin probes). The own checks pass on the final database (``runs/route-1.rst``).
 
 What was not run: ``make signoff`` from a clean checkout. The recorded database was built stage by
 stage with ``make`` at twelve threads (the ECO stage at ten). ``make signoff THREADS=8`` then ran on

@@ -111,9 +111,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and the chains are stitched after global placement"
 
+# HAND-OFF VIEWS
+# The committed abstract and Liberty views equal those that make views builds from the final database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/views/*.lib"
+
 [power]
 mode = "func"
 workload = "test=workload"
+
+# PIN PROBES
+# The bench again, with monitors bound to the clock gates and to the SRAM and register-file macros.
+# The design check holds the bench itself to the ports, so the pin checks are built on their own.
+[[extra_bench]]
+top = "ksip_tb"
+files = ["tb/ksip_tb.sv", "tb/ksip_probes.sv"]
+plusargs = ["+test=workload +seed=13", "+test=config +seed=14", "+test=resets +seed=15"]
 
 # MUTANTS
 [[mutants.keep]]

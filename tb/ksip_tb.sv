@@ -23,6 +23,9 @@ module ksip_tb;
   localparam real RESET_MIN_NS = 32.0;
   localparam int RESET_SETTLE_EDGES = 5;
   localparam int TEST_RESET_SETTLE_EDGES = 2;
+  localparam int BANK_READ_EDGE = 3;
+  localparam int BANK_WRITE_EDGE = 6;
+  localparam int IDLE_EDGES = 64;
   localparam int unsigned Q_TOP = 32'h0FFF_FFFF;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -238,6 +241,17 @@ module ksip_tb;
   int     prime_holdoff = 0;
   int     geometry_holdoff = 0;
 
+  // Bank slots of the last eight acceptance edges, by edge modulo 8
+  longint      slot_cycle [8];
+  int          slot_address [8];
+  bit          slot_reads [8];
+  logic [127:0] slot_data [8][2];
+
+  // Idle slice: no traffic, register access, reset, scan shift or sweep for IDLE_EDGES edges
+  longint last_busy_cycle = 0;
+  bit     slice_idle = 0;
+  longint idle_cycles = 0;
+
   int     max_latency = 0;
   longint tile_first_cycles [$];
   longint ready_checks = 0;
@@ -445,6 +459,7 @@ module ksip_tb;
       history_cycle[i] = -100;
       history_address[i] = -1;
     end
+    for (int i = 0; i < 8; i++) slot_cycle[i] = -100;
     last_accept_cycle = -100;
     last_final_cycle = -100;
     meet_state = NOT_MET;
@@ -579,6 +594,7 @@ module ksip_tb;
     int digit;
     bit final_beat;
     int entry;
+    int slot;
     longint unsigned product;
     walk_decode(walk_index, geo_pairs, geo_slots, geo_digits, geo_order, address, digit);
     final_beat = digit == geo_digits - 1;
@@ -605,6 +621,16 @@ module ksip_tb;
       product = 64'(digit_data[28*l +: 28]) * 64'(key.data[56*l+28 +: 28]);
       accumulator[1][address][l] = accumulator[1][address][l] + product;
     end
+
+    // A pair written back by one of the three beats before takes that data and skips the bank read
+    slot = int'(cycle % 8);
+    slot_cycle[slot] = cycle;
+    slot_address[slot] = address;
+    slot_reads[slot] = 1;
+    for (int i = 0; i < 4; i++)
+      if (history_cycle[i] >= cycle - 3 && history_address[i] == address) slot_reads[slot] = 0;
+    for (int c = 0; c < 2; c++)
+      slot_data[slot][c] = final_beat ? '0 : {accumulator[c][address][1], accumulator[c][address][0]};
 
     if (final_beat) begin
       entry = int'(digit_prime);
@@ -844,6 +870,10 @@ module ksip_tb;
       end
     end
 
+    if (!rst_n || !cfg_rst_n || scan_en || digit_valid || key_valid || result_valid || reg_req || reg_ack
+        || clear_window || cycle <= sweep_unknown_until || expected_results.size() != 0)
+      last_busy_cycle = cycle;
+
     transfer_delay2 = transfer_delay1;
     transfer_delay1 = !discard && result_transfer;
     previous_result_valid = result_valid;
@@ -851,6 +881,14 @@ module ksip_tb;
     previous_result_transfer = result_transfer;
     previous_result_data = result_data;
     previous_checked = !discard;
+  end
+
+  // IDLE SLICE
+  // The inputs of this cycle are settled at the falling edge
+  always @(negedge clk) begin
+    slice_idle = cycle - last_busy_cycle >= IDLE_EDGES && rst_n && cfg_rst_n && !scan_en && !digit_valid && !key_valid
+                 && !reg_req && !reg_ack && !result_valid;
+    if (slice_idle) idle_cycles++;
   end
 
   // REGISTER MASTER
@@ -2749,8 +2787,13 @@ module ksip_tb;
 
     core_cycles(50);
     if (expected_results.size() != 0) fail($sformatf("%0d final beats without results at the end", expected_results.size()));
-    $display("%s: %0d beats, %0d results, %0d digit_ready checks (%0d cycles unchecked), largest latency %0d",
-             test_name, beats_total, results_total, ready_checks, unknown_checks, max_latency);
+
+    // Idle slice at the end
+    digit_hold = 1;
+    key_hold = 1;
+    core_cycles(IDLE_EDGES + 32);
+    $display("%s: %0d beats, %0d results, %0d digit_ready checks (%0d cycles unchecked), largest latency %0d, %0d idle cycles",
+             test_name, beats_total, results_total, ready_checks, unknown_checks, max_latency, idle_cycles);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d error(s)", error_count);
     $finish;

@@ -98,10 +98,14 @@ only what changed. The whole flow to GDS took about 100 minutes on twelve thread
 sign-off run about 20 more.
 
 The test command is `make ci`. It runs the model's self-test, `signoff run signoff/ksip.toml --only
-lock,design,bench,mutants`, the flow through placement, the floorplan and Vt checks, the scan shift
-and four-state reset simulations, and `signoff run --early` on the placed database. It took 27
-minutes on eight threads on a clean clone with an empty home folder (commit `1f680f6`), and does not
-run the routing stages or the whole sign-off, which `make signoff` does.
+lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and Vt checks, the
+scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
+function checks run beside the flow, and the four checks of the placed design side by side, on at
+most 15 cores. Run one after another, without coverage, the same steps took 27 minutes on eight
+threads on a clean clone with an empty home folder (commit `1f680f6`). The parallel form has not been
+timed as a whole. From the stage times of that run we expect about 23 minutes, of which synthesis and
+placement at the flow's fixed eight threads take 19. CI does not run the routing stages or the whole
+sign-off, which `make signoff` does.
 
 ## Tools
 
