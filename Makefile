@@ -248,13 +248,13 @@ reset-check: $(RESET_NETLISTS)
 # scan shift through every chain and the four-state reset on the final netlist, the Vt mix (SLVT at
 # most 25%, RVT at least 35%) and the utilization and floorplan of the final database, and the
 # clock trees (slew at every tree pin, a clock at every sink, insertion delay and skew, and in the
-# shift mode a hold check on every scan hop) at each corner in each mode. Every check runs even
-# when one fails, and the target fails if any did.
+# shift mode a hold check on every scan hop) at each corner in each mode, and the review of the
+# hand-off views. Every check runs even when one fails, and the target fails if any did.
 # signoff-record runs the command again with --record, which rewrites runs/signoff.csv; it is run
 # on purpose, after a change that moves the figures, and the file is committed with the change.
 SIGNOFF_OUT ?= build/signoff/ksip
 CLOCK_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
-FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS)
+FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) $(VIEW_REVIEWS)
 
 .PHONY: signoff signoff-record signoff-own $(FINAL_CHECKS)
 

@@ -1,31 +1,186 @@
 Integrating the KSIP slice
 ==========================
 
-The slice abuts the NTT unit and the NoC endpoint on its south edge and takes its clocks, resets,
-register port and scan on its west edge. Port widths, budgets and every rule at the ports are in the
-interface document (Interface of the KSIP slice). These notes collect what the chip level has to
-provide.
+The slice is delivered as a hard macro of 232.74 x 116.37 um. It abuts the NTT unit and the NoC
+endpoint on its south edge and takes its clocks, resets, register port and scan on its west edge.
+Port widths, budgets and every rule at the ports are in the interface document (Interface of the
+KSIP slice). These notes collect what the chip level has to provide and what it can rely on.
 
-Ports and pins
---------------
+Figures that come from a run name it. The database is that of run ``route-1`` and the sign-off run
+``signoff-2``. Figures measured on that database for these notes and for the hand-off views are
+recorded in run ``views-1``. All three will be renewed from the final run.
 
-- South edge, M5, west to east: key, digit, result. Each stream begins with its handshake and sideband
-  pins, then lane 0 and lane 1 data, LSB first. The neighbours' pins must follow the same order.
-- West edge, M4: ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, the register port and the scan pins.
-- Supply pins on M9. M8 and M9 are reserved for power over the block, and signals above the block
-  may use neither.
+Pins
+----
 
-Clocks and resets
------------------
+Every signal pin is a 0.024 um wide pin at the die edge. The south edge carries the three streams
+on M5, west to east as key, digit, result. Each stream begins with its handshake and sideband pins,
+then lane 0 and lane 1 data, LSB first. The NTT neighbour and the NoC endpoint must place their pins
+in the same order, so that the abutting wires do not cross.
 
-- ``clk`` at 1.0 GHz and ``cfg_clk`` at 250 MHz, asynchronous to each other. Both run at 100 MHz in
-  scan shift.
-- ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released at any time. Each must
-  stay low for at least 32 ns with both clocks running (32 ``clk`` and 8 ``cfg_clk`` cycles).
-- After ``rst_n`` rises, the slice sweeps its accumulators for 256 cycles before it takes digit beats.
-  ``key_ready`` rises within four cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 20
+
+   * - Stream
+     - Pins, west to east
+     - Count
+     - x (um)
+   * - key
+     - ``key_valid``, ``key_ready``, ``key_data[0]`` to ``key_data[111]``
+     - 114
+     - 3.98 to 109.63
+   * - digit
+     - ``digit_valid``, ``digit_ready``, ``digit_prime[0]`` to ``digit_prime[3]``, ``digit_last``,
+       ``digit_data[0]`` to ``digit_data[55]``
+     - 63
+     - 113.57 to 171.50
+   * - result
+     - ``result_valid``, ``result_ready``, ``result_data[0]`` to ``result_data[55]``
+     - 58
+     - 175.44 to 228.72
+
+The pins are 0.935 um apart within a stream, with a further 3 um between streams.
+
+The west edge carries 99 pins on M4, north to south, from ``clk`` at y = 28.22 um to ``scan_out[8]``
+at y = 2.06 um, 0.267 um apart. Only the strip below the component 0 accumulator banks is open to this
+edge. The order is: ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``reg_req``, ``reg_write``,
+``reg_addr[0..7]``, ``reg_wdata[0..31]``, ``reg_ack``, ``reg_rdata[0..31]``, ``scan_en``,
+``scan_mode``, ``scan_in[0..8]``, ``scan_out[0..8]``.
+
+The north and east edges carry no pins. The abstract blocks M1 to M9 over the whole core, so signals
+of the chip level must not cross the slice.
+
+Constraints by mode
+-------------------
+
+The block is timed in two modes. ``constraints/ksip_func.sdc`` and ``constraints/ksip_shift.sdc``
+build them from shared files, and ``make views`` writes each out in full (``ksip_func.sdc``,
+``ksip_shift.sdc``). Budgets count from the mean clock arrival at the port registers, and minimum
+delays are 0 ps. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``clk``, ``cfg_clk`` periods
+     - 1.0 ns, 4.0 ns, asynchronous
+     - 10 ns, 10 ns
+   * - Setup and hold uncertainty
+     - ``clk`` 30 ps and 8 ps, ``cfg_clk`` 100 ps
+     - the same
+   * - ``key_*`` in and out
+     - 500 ps
+     - 500 ps
+   * - ``digit_*`` in and out
+     - 400 ps
+     - 400 ps
+   * - ``result_*`` out and in
+     - 450 ps
+     - 450 ps
+   * - ``reg_*`` in and out, on ``cfg_clk``
+     - 1.6 ns
+     - 1.6 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_en`` held at 0, chain ports not timed
+     - 3.0 ns, chains 0 to 7 on ``clk``, chain 8 on ``cfg_clk``
+   * - ``scan_mode``
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``cfg_rst_n``
+     - at most 1.0 ns to the synchronizers, no hold
+     - at most 1.0 ns, straight to the flops
+   * - Paths between the clocks
+     - at most 1.0 ns, no hold check
+     - the same
+   * - On-chip variation
+     - 5% early and late, 10% on the SRAM and register-file macros
+     - the same
+   * - Clock-path slew
+     - at most 60 ps
+     - at most 60 ps
+
+Clock insertion delay
+---------------------
+
+The chip's clock tree must balance against the latency from the ``clk`` and ``cfg_clk`` pins to the
+registers inside the slice. The port budgets assume that the chip's registers that talk to a port see
+the clock at the mean arrival of the slice's port registers, so the chip's tree should reach the
+``clk`` pin earlier than those registers by that mean (305.0 ps at SS, see below). The figures below are from ``scripts/clock_check.tcl`` on the
+final database with extracted wires, each corner and mode in a session of its own, with the pin driven
+by a ``BUFx2_ASAP7_75t_R`` and the derates of the mode. In the shift mode the clock passes through
+the clock gates held open by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 14 30
+
+   * - Corner
+     - Clock
+     - Earliest to latest sink (ps)
+     - Skew (ps)
+     - Sinks
+   * - SS
+     - ``clk``
+     - 283.9 to 362.6
+     - 78.7
+     - 8,521 flops and macros
+   * - SS
+     - ``cfg_clk``
+     - 118.0 to 133.0
+     - 15.0
+     - 83 flops
+   * - TT
+     - ``clk``
+     - 222.7 to 288.3
+     - 65.6
+     - 8,521
+   * - TT
+     - ``cfg_clk``
+     - 90.9 to 101.1
+     - 10.2
+     - 83
+   * - FF
+     - ``clk``
+     - 189.8 to 249.5
+     - 59.7
+     - 8,521
+   * - FF
+     - ``cfg_clk``
+     - 76.8 to 84.5
+     - 7.7
+     - 83
+
+The two modes give the same figures at every corner, because both take the same tree and the shift
+mode holds every clock gate open. The functional figures are from the database of ``route-1`` and
+the shift figures from ``views-1`` on the same database. The earliest ``clk`` sink is the clock pin
+of a component 1 accumulator bank and the latest a flop of the same accumulator. The pin's driver
+accounts for about 10 ps of each figure at SS. The mean ``clk`` arrival at the registers, which the
+port budgets refer to, is 305.0 ps at SS, 239.6 ps at TT and 205.5 ps at FF (``signoff-2``).
+
+The Liberty views give the trees without derates and with an ideal pin as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs (rising edge): ``clk`` 246.3 to 330.4 ps at SS, 195.5 to 264.6 ps at TT
+and 168.4 to 230.7 ps at FF, and ``cfg_clk`` 94.3 to 111.7, 74.3 to 86.3 and 64.3 to 73.5 ps.
+
+Resets and the register port
+----------------------------
+
+- ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released at any time, in any
+  order. Each must stay low for at least 32 ns with both clocks running (32 ``clk`` and 8 ``cfg_clk``
+  cycles). The interface document derives the figure from the register crossing.
+- After ``rst_n`` rises, ``key_ready`` rises two or three cycles after the first ``clk`` edge that
+  samples it high, and the slice clears its accumulators for 256 cycles before it takes digit beats.
 - A configuration reset alone leaves the core and the streams running. A core reset alone holds any
   register access and serves it afterwards.
+- The register port is served in the ``cfg_clk`` domain. Each access crosses to ``clk`` as a request
+  level through a two-flop synchronizer, with the write flag, address and data held stable in flops,
+  and returns as an acknowledge level through a second two-flop synchronizer, with the read data held
+  in core flops. The core reset reaches the ``cfg_clk`` domain through its own synchronizer. The
+  chip's master must follow the four-phase handshake and raise ``reg_req`` again only after it has
+  seen ``reg_ack`` low.
 
 Programming sequence
 --------------------
@@ -62,8 +217,7 @@ Latency and throughput
 - A final beat's results rise 16 and 17 cycles after its acceptance without back-pressure. The bound
   that the scheduler may rely on is 20.
 - A 1,024-coefficient limb with three digits in limb-major order takes 1,536 cycles, with keys at one
-  transfer a cycle (14 GB/s). This is the design target, and the testbench's workload run reports it
-  as ``limb_cycles``.
+  transfer a cycle (14 GB/s). The testbench's workload run reports it as ``limb_cycles``.
 - Digit-major tiles take ``(D+1)*N + 2`` cycles for an even pair count, because the final pass is
   paced at one beat every two cycles. The interface document lists the other geometries.
 - The key FIFOs hold 128 key pairs per lane, enough to ride out NoC gaps of about 128 cycles once
@@ -72,26 +226,165 @@ Latency and throughput
 Scan
 ----
 
-Nine chains: ``scan_in[7:0]`` and ``scan_out[7:0]`` on ``clk``, ``scan_in[8]`` and ``scan_out[8]`` on
-``cfg_clk``. ``scan_mode`` is held high in test and low in function. ``scan_en`` selects shift and opens
-every clock gate. The SRAM and FIFO macros are not on a chain. There are nine chains: seven of 1,065
-flops and one of 1,060 on ``clk`` (``scan_in[0..7]`` to ``scan_out[0..7]``), and one of 83 flops on
-``cfg_clk`` (``scan_in[8]`` to ``scan_out[8]``). The SDFH scan flops have only an inverted output, so
+Every flop of the slice is on one of nine chains. The SRAM and FIFO macros are not scanned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - 1,065 each
+     - ``scan_in[0..6]`` to ``scan_out[0..6]``
+   * - 7
+     - ``clk``
+     - 1,060
+     - ``scan_in[7]`` to ``scan_out[7]``
+   * - 8
+     - ``cfg_clk``
+     - 83
+     - ``scan_in[8]`` to ``scan_out[8]``
+
+In test, ``scan_mode`` is held high, which takes both resets straight from their pins instead of
+through the synchronizers. ``scan_en`` high selects shift and opens every clock gate. Both clocks
+shift at 10 ns, and the scan ports have a 3.0 ns budget in the shift mode. In the functional mode
+``scan_en`` and ``scan_mode`` must be tied low. The SDFH scan flops have only an inverted output, so
 each chain inverts once per flop: an odd-length chain returns the shifted pattern inverted.
+
+Power
+-----
+
+The supply pins are vertical M9 strips over the height of the core, 1.6 um wide at a pitch of
+10.8 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 26 25 25
+
+   * - Pin
+     - Strips
+     - First strip, x (um)
+     - Last strip, x (um)
+     - y (um)
+   * - ``VDD``
+     - 21
+     - 6.18 to 7.78
+     - 222.18 to 223.78
+     - 1.071 to 115.780
+   * - ``VSS``
+     - 22
+     - 2.98 to 4.58
+     - 229.78 to 231.38
+     - 1.071 to 115.299
+
+The chip's grid must land on these strips on M9 or from above. M8 and M9 over the slice carry its own
+grid (M8 straps on the same 10.8 um pitch), so chip signals may use neither there. Inside, M7 straps
+join M6 to M8, M5 and M6 straps reach the macros' M4 supply pins, and M1 and M2 rails follow the rows.
+
+Static IR drop is 1.08% (7.6 mV) from the M9 pins with ideal supplies, at 68.9 mW for the workload at
+TT (``signoff-2``). The macros' share rests on the power that the specification assumes, 3 mW for each
+of the four ``fakeram_256x128`` banks and 1.5 mW for each of the two ``fakeregfile_128x64`` FIFOs
+(15 mW in all, ``power.macro_mw`` of the sign-off limits), and on what their typical-only Liberty
+views state. Sign-off counted 37.4 mW for the macros, so both figures are estimates. The chip grid's
+own drop to the M9 pins adds to the 1.08%, so the two together must stay within the rail limit.
+
+Vt mix and leakage
+------------------
+
+Counted over placed standard cells, without fill, taps or decaps (run ``route-1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Flavour
+     - Before recovery
+     - After recovery
+     - Limit
+   * - LVT
+     - 54,220 (81.8%)
+     - 36,732 (55.4%)
+     -
+   * - SLVT
+     - 4,525 (6.8%)
+     - 4,013 (6.1%)
+     - at most 25%
+   * - RVT
+     - 7,536 (11.4%, the hold delay cells)
+     - 25,536 (38.5%)
+     - at least 35%
+
+Leakage at SS (0.63 V, 100 C), from ``views-1`` on the databases of ``route-1`` before and after the
+recovery stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Before recovery (mW)
+     - After recovery (mW)
+   * - Logic
+     - 0.524
+     - 0.392
+   * - Flops
+     - 0.225
+     - 0.225
+   * - Clock tree
+     - 0.421
+     - 0.421
+   * - Standard cells in all
+     - 1.17
+     - 1.04
+   * - SRAM and register-file macros (typical view)
+     - 0.773
+     - 0.773
+   * - Slice
+     - 1.94
+     - 1.81
+
+Recovery swaps logic cells only, so the flops and the clock tree keep their leakage. The macro figure
+is that of the typical-only views at every corner, and is an estimate.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off set in ``build/flow/views``: the routed GDS (``6_final.gds``), the
-abstract LEF (``ksip.lef``, 232.74 x 116.37 um, pins on M4 west and M5 south, supplies on M9), a
-Liberty timing model at SS, TT and FF (``ksip_ss.lib``, ``ksip_tt.lib``, ``ksip_ff.lib``, each
-written in a session with that corner alone, from ``constraints/ksip_views.sdc``, which sets no
-driving cell), the final netlist (``6_final.v``), the extracted SPEF (``6_final.spef``, one rule set
-for every corner on ASAP7), and the ``func`` and ``shift`` constraints written out in full
-(``ksip_func.sdc``, ``ksip_shift.sdc``). Timing in the Liberty views rests on typical-only SRAM
-models and is an estimate. The views are built, not committed; the sign-off run does not compare them
-(no ``[[rebuilt]]`` entry).
+``make views`` builds the hand-off set in ``build/flow/views``:
 
-The Vt mix of the final netlist, counted over placed standard cells without fill or taps: LVT 36,732
-(55.4%), SLVT 4,013 (6.1%), RVT 25,536 (38.5%); before leakage recovery LVT 54,220 (81.8%), SLVT 4,525
-(6.8%), RVT 7,536 (11.4%, the hold delay cells). Run ``route-1``.
+- the routed GDS (``6_final.gds``), the final netlist (``6_final.v``) and the extracted SPEF
+  (``6_final.spef``, one rule set for every corner on ASAP7);
+- the abstract LEF (``ksip.lef``);
+- a Liberty timing model at SS, TT and FF (``ksip_ss.lib``, ``ksip_tt.lib``, ``ksip_ff.lib``), each
+  written in a session with that corner alone, from ``constraints/ksip_views.sdc``, which sets no
+  driving cell;
+- the ``func`` and ``shift`` constraints written out in full (``ksip_func.sdc``, ``ksip_shift.sdc``).
+
+The abstract and the three Liberty views are committed in ``views/``. ``make views-commit`` copies
+them from the build, and the sign-off run holds the committed copies equal to those it has just built
+(``rebuilt``). Each begins with a comment line that names the target, and carries no date.
+
+``make view-review`` reads the views as the chip level will (``scripts/view_review.tcl``, reports in
+``build/checks/views``). It holds the abstract's pins to the plan above, its obstructions to M1 to M9
+and its supply pins to the M9 strips, and at each corner it times a one-instance top built from the
+abstract and the Liberty view against the final database, port by port. Run ``views-1`` records the
+comparison.
+
+The Liberty views carry no on-chip variation derate, because ``write_timing_model`` leaves derates to
+the level that reads the model. Against the block's own timing with the derates of the constraints,
+the views are optimistic on the probed ports, output arrivals and input setup figures alike, by 23 to
+35 ps at SS, 17 to 25 ps at TT and 12 to 20 ps at FF (``views-1``). With the block's derates at 1.0
+the views agree with it within 7.3 ps. The chip level must therefore apply its own OCV derate to
+the slice's output arcs and keep that much margin on the input setup figures, or time its paths to
+the slice against the port budgets, which the block meets with its derates.
+
+Estimates
+---------
+
+The SRAM and register-file macros have typical timing views only. Every figure that rests on them
+(paths through the macros, hold at the macro pins, the Liberty views' arcs through them, power and IR
+drop) is an estimate and carries the 10% macro derate in the block's own timing. The Liberty views of
+the slice also rest on the SPEF of one rule set at every corner.
