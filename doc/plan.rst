@@ -414,10 +414,15 @@ commit (``build/flow/reports/floorplan.txt``, written by ``flow/scripts/floorpla
    * - Die, 2:1, long edge south
      - 232.74 x 116.37 um
 
-The sign-off reports after the freeze call for no RTL change: the worst setup path (the forwarding
-select of the accumulator, fanned out to 128 multiplexer bits) closes in the final layout. Duplicating
-that select register for each 64-bit half is the change that would give the path margin, should a
-later report call for it.
+One RTL change followed the freeze. The worst setup path of the first routed run (``route-1``,
++7.2 ps at SS) ran from the accumulator's forwarding select ``m3_select`` to ``sum[119]``. Its report
+shows the select register driving its 128 multiplexer bits through an inverter and three placement
+buffers in series, 321 ps of the 901 ps data path, and the rebuilt clock tree of ``tree-1`` left the
+same path at +12.1 ps before routing, the buffers still costing 211 ps. The select register is
+therefore duplicated, one copy for each 32-bit half of a lane's operand (four copies of the 4-bit
+select in each accumulator, 24 flops more in all), and synthesis is told to keep the copies. The
+outline stays at the frozen 423 rows, so ``flow/scripts/floorplan.tcl`` now takes the row count as
+given rather than from the synthesized area.
 
 ::
 
