@@ -281,6 +281,15 @@ final-vt: $(FLOW_DIR)/6_final.gds
 final-floorplan: $(FLOW_DIR)/6_final.gds
 	$(OPENROAD) -db $(FLOW_DIR)/6_final.odb scripts/check_floorplan.tcl
 
+# The clock tree of the final database, sink by sink, with a summary by gate, stage and place
+.PHONY: tree-report
+
+tree-report: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(CHECK_DIR)/tree
+	TREE_DB=$(FLOW_DIR)/6_final.odb TREE_SPEF=$(FLOW_DIR)/6_final.spef TREE_OUT=$(CHECK_DIR)/tree/dump.tsv \
+	  $(OPENROAD) scripts/clock_tree_dump.tcl > $(CHECK_DIR)/tree/dump.log 2>&1
+	python3 scripts/clock_tree_summary.py $(CHECK_DIR)/tree/dump.tsv > $(CHECK_DIR)/tree/summary.txt
+
 # A static pattern, since make looks up no implicit rule for a phony target
 $(CLOCK_CHECKS): clock-%: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/clock
