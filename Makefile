@@ -290,6 +290,18 @@ tree-report: $(FLOW_DIR)/6_final.gds
 	  $(OPENROAD) scripts/clock_tree_dump.tcl > $(CHECK_DIR)/tree/dump.log 2>&1
 	python3 scripts/clock_tree_summary.py $(CHECK_DIR)/tree/dump.tsv > $(CHECK_DIR)/tree/summary.txt
 
+# Vt mix by cell count and leakage at SS, before leakage recovery (the ECO database) and after it
+.PHONY: vt-report
+
+vt-report: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(CHECK_DIR)/vt
+	$(OPENROAD) -db $(FLOW_DIR)/5_2_eco.odb scripts/vt_mix.tcl > $(CHECK_DIR)/vt/before.txt
+	$(OPENROAD) -db $(FLOW_DIR)/6_final.odb scripts/vt_mix.tcl > $(CHECK_DIR)/vt/after.txt
+	LEAKAGE_DB=$(FLOW_DIR)/5_2_eco.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_before.txt \
+	  $(OPENROAD) scripts/leakage.tcl
+	LEAKAGE_DB=$(FLOW_DIR)/6_final.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_after.txt \
+	  $(OPENROAD) scripts/leakage.tcl
+
 # A static pattern, since make looks up no implicit rule for a phony target
 $(CLOCK_CHECKS): clock-%: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/clock
