@@ -79,7 +79,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_4_taps.odb $(call content,flow/script
 # PLACEMENT
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/2_floorplan.odb $(call content,flow/scripts/scan.tcl flow/scripts/scan_domains.tcl)
+$(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/2_floorplan.odb $(call content,flow/scripts/scan.tcl)
 	$(call stage,flow/scripts/scan.tcl)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_scan.odb $(call content,flow/scripts/place.tcl)
@@ -91,7 +91,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb $(call content,flow/scripts/cts.tcl flow/scripts/slack_table.tcl)
 	$(call stage,flow/scripts/cts.tcl)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(call content,flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_domains.tcl flow/scripts/slack_table.tcl)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(call content,flow/scripts/cts_repair.tcl flow/scripts/slack_table.tcl)
 	$(call stage,flow/scripts/cts_repair.tcl)
 
 # ROUTING

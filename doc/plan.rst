@@ -414,15 +414,14 @@ commit (``build/flow/reports/floorplan.txt``, written by ``flow/scripts/floorpla
    * - Die, 2:1, long edge south
      - 232.74 x 116.37 um
 
-One RTL change followed the freeze. The worst setup path of the first routed run (``route-1``,
-+7.2 ps at SS) ran from the accumulator's forwarding select ``m3_select`` to ``sum[119]``. Its report
-shows the select register driving its 128 multiplexer bits through an inverter and three placement
-buffers in series, 321 ps of the 901 ps data path, and the rebuilt clock tree of ``tree-1`` left the
-same path at +12.1 ps before routing, the buffers still costing 211 ps. The select register is
-therefore duplicated, one copy for each 32-bit half of a lane's operand (four copies of the 4-bit
-select in each accumulator, 24 flops more in all), and synthesis is told to keep the copies. The
-outline stays at the frozen 423 rows, so ``flow/scripts/floorplan.tcl`` now takes the row count as
-given rather than from the synthesized area.
+The worst setup path after the freeze (``route-1`` and ``signoff-3``, +7.2 and +8.8 ps at SS) runs
+from the accumulator's forwarding select ``m3_select`` to ``sum[119]``. Its report shows the select
+register driving its 128 multiplexer bits through an inverter and three placement buffers in series,
+321 ps of its 901 ps data path. Duplicating the register, one copy for each 32-bit half of a lane's
+operand, is the RTL change that this report calls for, and it was built with the clock tree rebuild
+of ``tree-1`` (commit ``c22938f``): the select then reached its bits through one buffer. That build did
+not finish its sign-off in time, so neither change is kept, and the RTL stays as frozen. The
+duplication stays the first change to make should the margin be needed.
 
 ::
 

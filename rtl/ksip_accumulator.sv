@@ -55,7 +55,7 @@ module ksip_accumulator #(
   logic             m3_valid;
   logic [8:0]       m3_pair;
   logic             m3_final;
-  logic [2*LANES-1:0][3:0] m3_select;  // one copy for each 32 operand bits
+  logic [3:0]       m3_select;
   logic [WIDTH-1:0] read_data;
   logic             m3_clk;
   logic             read_clk;
@@ -188,13 +188,7 @@ module ksip_accumulator #(
   always_ff @(posedge m3_clk) begin
     m3_pair <= m2_pair;
     m3_final <= m2_final;
-  end
-
-  // The select reaches every operand bit, so each 32-bit half of a lane's operand has a copy of it,
-  // which synthesis must not merge
-  (* keep *) always_ff @(posedge m3_clk) begin
-    for (int copy = 0; copy < 2*LANES; copy++)
-      m3_select[copy] <= m2_select;
+    m3_select <= m2_select;
   end
 
   // The macro output is undefined after a cycle without a read, so the
@@ -217,16 +211,10 @@ module ksip_accumulator #(
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_add
     logic [63:0] operand;
 
-    for (genvar half = 0; half < 2; half++) begin : gen_half
-      localparam int LOW = 64*lane + 32*half;
-      logic [3:0] select;
-
-      assign select = m3_select[2*lane + half];
-      assign operand[32*half +: 32] = ({32{select[SELECT_SUM]}} & a_sum[LOW +: 32])
-                                    | ({32{select[SELECT_WRITE1]}} & w1_data[LOW +: 32])
-                                    | ({32{select[SELECT_WRITE2]}} & w2_data[LOW +: 32])
-                                    | ({32{select[SELECT_BANK]}} & read_data[LOW +: 32]);
-    end
+    assign operand = ({64{m3_select[SELECT_SUM]}} & a_sum[64*lane +: 64])
+                   | ({64{m3_select[SELECT_WRITE1]}} & w1_data[64*lane +: 64])
+                   | ({64{m3_select[SELECT_WRITE2]}} & w2_data[64*lane +: 64])
+                   | ({64{m3_select[SELECT_BANK]}} & read_data[64*lane +: 64]);
     assign sum_next[64*lane +: 64] = operand + {8'b0, product[56*lane +: 56]};
   end
 

@@ -44,7 +44,7 @@ clock_tree_synthesis \
 # Each macro clock pin joins the leaf net of the nearest clock sink (a flop or a clock gate) that
 # the tree reaches through buffers alone, so that the macro stays on the free-running clock.
 # Most flops sit behind clock gates, so a macro is clocked about one gate and one subtree ahead of
-# them. Timing repair sees that skew at the macro inputs and outputs.
+# them. Timing repair below sees that skew at the macro inputs and outputs.
 proc register_leaves {root_net} {
   set leaves {}
   set nets [list $root_net]
@@ -63,7 +63,7 @@ proc register_leaves {root_net} {
         }
       } elseif {[regexp {^(SDFH|DFF|ICG)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lassign [$iterm getAvgXY] found x y
-        lappend leaves [list $net $x $y [string match ICG* $master]]
+        lappend leaves [list $net $x $y]
       }
     }
   }
@@ -79,21 +79,11 @@ dict for {iterm root_name} $macro_clock_pins {
   set best_net ""
   set best_distance inf
   foreach leaf [dict get $leaves_by_root $root_name] {
-    lassign $leaf net x y gate
+    lassign $leaf net x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best_net $net
-      set best_gate $gate
-    }
-  }
-  # A flop's leaf net is one stage too late for a macro, which gets one or two buffers of its own
-  # below, so the macro joins the net that feeds the leaf buffer
-  if {!$best_gate} {
-    foreach driver [$best_net getITerms] {
-      if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set best_net [[[$driver getInst] findITerm A] getNet]
-      }
     }
   }
   $iterm connect $best_net
@@ -208,6 +198,68 @@ set ::clock_tree_built 1
 read_sdc constraints/ksip_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+write_slack_table $reports_dir/4_cts_before_repair.txt
+
+# SKEW BALANCING
+# The tree builder balances the registers behind clock gates against the free-running ones only
+# coarsely: in the first trees the free-running registers of the register tree (clk_regs) were
+# clocked 45 to 75 ps ahead of the mean of 364 ps at SS, and port registers among them. Each leaf
+# buffer whose registers are clocked more than 20 ps ahead of their clock's mean gets a buffer in
+# front of it, one a round, until none is.
+proc register_arrivals {} {
+  set leaves [dict create]
+  set all [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set clock [get_property $clocks full_name]
+    dict lappend all $clock $arrival
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict lappend leaves [get_property $driver full_name] [list $clock $arrival]
+    }
+  }
+  return [list $all $leaves]
+}
+set balance_cell BUFx4f_ASAP7_75t_SL
+set balance_index 0
+for {set round 1} {$round <= 8} {incr round} {
+  lassign [register_arrivals] all leaves
+  set means [dict create]
+  dict for {clock arrivals} $all {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  set inserted 0
+  dict for {driver entries} $leaves {
+    if {![regexp {^(.*)/Y$} $driver -> driver_inst]} continue
+    set master [get_property [get_cells $driver_inst] ref_name]
+    if {![string match BUF* $master]} continue
+    set clock [lindex $entries 0 0]
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set leaf_mean [expr {$sum / [llength $entries]}]
+    if {$leaf_mean >= [dict get $means $clock] - 20.0} continue
+    set inst [sta::sta_to_db_inst [get_cells $driver_inst]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $driver_inst/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_balance_$balance_index -net_name clock_balance_$balance_index
+    # The new net takes a number after the given name, so it is found from the leaf buffer
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    incr balance_index
+    incr inserted
+  }
+  puts "skew balancing round $round: $inserted buffers"
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+}
+
 write_slack_table $reports_dir/4_1_tree.txt
 report_design_area
 write_db $flow_dir/4_1_tree.odb

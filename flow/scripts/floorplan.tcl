@@ -18,9 +18,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Frozen at RTL freeze (818e20b): a 2:1 die, long edge south, whose 423 rows held that netlist's
-# cells, taps and macros at 54%. A later RTL change keeps the outline, which the locked goal holds.
-set rows 423
+# A 2:1 die, long edge south, whose core holds cells, taps and macros at 54%. The taps depend
+# on the core, so the estimate is repeated once with the first outline's row count.
+set utilization 0.54
 set margin 1.08
 set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set site [$tap getSite]
@@ -28,10 +28,17 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set tap_distance 25.0
-set die_height [expr {$rows * $row_height + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
-set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
-set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
+set taps 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+  # Die height from (2h - 2m)(h - 2m) = core area
+  set die_height [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_area))) / 4}]
+  set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
+  set die_height [expr {$rows * $row_height + 2 * $margin}]
+  set die_width [expr {2 * $die_height}]
+  set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+  set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
+}
 set core_height [expr {$rows * $row_height}]
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
