@@ -6,9 +6,9 @@ endpoint on its south edge and takes its clocks, resets, register port and scan 
 Port widths, budgets and every rule at the ports are in the interface document (Interface of the
 KSIP slice). These notes collect what the chip level has to provide and what it can rely on.
 
-Figures that come from a run name it. The database is that of run ``route-1`` and the sign-off run
-``signoff-2``. Figures measured on that database for these notes and for the hand-off views are
-recorded in run ``views-1``. All three will be renewed from the final run.
+Figures that come from a run name it. The database is that of the clean-checkout run ``signoff-3``
+(commit ``d445663``), which the release build reuses unchanged (``signoff-4``). The comparison of the
+hand-off views with the block's own timing is recorded in run ``views-1``.
 
 Pins
 ----
@@ -109,9 +109,10 @@ Clock insertion delay
 The chip's clock tree must balance against the latency from the ``clk`` and ``cfg_clk`` pins to the
 registers inside the slice. The port budgets assume that the chip's registers that talk to a port see
 the clock at the mean arrival of the slice's port registers, so the chip's tree should reach the
-``clk`` pin earlier than those registers by that mean (305.0 ps at SS, see below). The figures below are from ``scripts/clock_check.tcl`` on the
-final database with extracted wires, each corner and mode in a session of its own, with the pin driven
-by a ``BUFx2_ASAP7_75t_R`` and the derates of the mode. In the shift mode the clock passes through
+``clk`` pin earlier than those registers by that mean (303.8 ps at SS, see below). The figures
+below are from ``scripts/clock_check.tcl`` on the final database with extracted wires, each corner
+and mode in a session of its own, with the pin driven by a ``BUFx2_ASAP7_75t_R`` and the derates of
+the mode. In the shift mode the clock passes through
 the clock gates held open by ``scan_en``.
 
 .. list-table::
@@ -125,45 +126,45 @@ the clock gates held open by ``scan_en``.
      - Sinks
    * - SS
      - ``clk``
-     - 283.9 to 362.6
-     - 78.7
+     - 282.9 to 360.6
+     - 77.8
      - 8,521 flops and macros
    * - SS
      - ``cfg_clk``
-     - 118.0 to 133.0
-     - 15.0
+     - 117.9 to 133.5
+     - 15.6
      - 83 flops
    * - TT
      - ``clk``
-     - 222.7 to 288.3
-     - 65.6
+     - 221.8 to 286.5
+     - 64.7
      - 8,521
    * - TT
      - ``cfg_clk``
-     - 90.9 to 101.1
-     - 10.2
+     - 90.8 to 101.5
+     - 10.6
      - 83
    * - FF
      - ``clk``
-     - 189.8 to 249.5
-     - 59.7
+     - 189.1 to 247.8
+     - 58.8
      - 8,521
    * - FF
      - ``cfg_clk``
-     - 76.8 to 84.5
-     - 7.7
+     - 76.8 to 84.9
+     - 8.1
      - 83
 
 The two modes give the same figures at every corner, because both take the same tree and the shift
-mode holds every clock gate open. The functional figures are from the database of ``route-1`` and
-the shift figures from ``views-1`` on the same database. The earliest ``clk`` sink is the clock pin
+mode holds every clock gate open (run ``signoff-3``, both modes). The earliest ``clk`` sink is the clock pin
 of a component 1 accumulator bank and the latest a flop of the same accumulator. The pin's driver
 accounts for about 10 ps of each figure at SS. The mean ``clk`` arrival at the registers, which the
-port budgets refer to, is 305.0 ps at SS, 239.6 ps at TT and 205.5 ps at FF (``signoff-2``).
+port budgets refer to, is 303.8 ps at SS, 238.6 ps at TT and 204.6 ps at FF (``signoff-4``).
 
 The Liberty views give the trees without derates and with an ideal pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (rising edge): ``clk`` 246.3 to 330.4 ps at SS, 195.5 to 264.6 ps at TT
-and 168.4 to 230.7 ps at FF, and ``cfg_clk`` 94.3 to 111.7, 74.3 to 86.3 and 64.3 to 73.5 ps.
+``max_clock_tree_path`` arcs (rising edge): ``clk`` 245.3 to 328.5 ps at SS, 194.6 to 262.9 ps at TT
+and 167.7 to 229.1 ps at FF, and ``cfg_clk`` 94.2 to 112.2, 74.3 to 86.7 and 64.3 to 73.8 ps
+(``views/``).
 
 Resets and the register port
 ----------------------------
@@ -285,8 +286,8 @@ The chip's grid must land on these strips on M9 or from above. M8 and M9 over th
 grid (M8 straps on the same 10.8 um pitch), so chip signals may use neither there. Inside, M7 straps
 join M6 to M8, M5 and M6 straps reach the macros' M4 supply pins, and M1 and M2 rails follow the rows.
 
-Static IR drop is 1.08% (7.6 mV) from the M9 pins with ideal supplies, at 68.9 mW for the workload at
-TT (``signoff-2``). The macros' share rests on the power that the specification assumes, 3 mW for each
+Static IR drop is 1.08% from the M9 pins with ideal supplies, at 68.9 mW for the workload at TT
+(``signoff-3``). The macros' share rests on the power that the specification assumes, 3 mW for each
 of the four ``fakeram_256x128`` banks and 1.5 mW for each of the two ``fakeregfile_128x64`` FIFOs
 (15 mW in all, ``power.macro_mw`` of the sign-off limits), and on what their typical-only Liberty
 views state. Sign-off counted 37.4 mW for the macros, so both figures are estimates. The chip grid's
@@ -295,7 +296,8 @@ own drop to the M9 pins adds to the 1.08%, so the two together must stay within 
 Vt mix and leakage
 ------------------
 
-Counted over placed standard cells, without fill, taps or decaps (run ``route-1``):
+Counted over placed standard cells, without fill, taps or decaps (``make vt-report`` on the
+``signoff-3`` database):
 
 .. list-table::
    :header-rows: 1
@@ -306,20 +308,20 @@ Counted over placed standard cells, without fill, taps or decaps (run ``route-1`
      - After recovery
      - Limit
    * - LVT
-     - 54,220 (81.8%)
-     - 36,732 (55.4%)
+     - 54,219 (81.8%)
+     - 36,741 (55.4%)
      -
    * - SLVT
      - 4,525 (6.8%)
-     - 4,013 (6.1%)
+     - 4,011 (6.1%)
      - at most 25%
    * - RVT
      - 7,536 (11.4%, the hold delay cells)
-     - 25,536 (38.5%)
+     - 25,528 (38.5%)
      - at least 35%
 
-Leakage at SS (0.63 V, 100 C), from ``views-1`` on the databases of ``route-1`` before and after the
-recovery stage:
+Leakage at SS (0.63 V, 100 C), from ``make vt-report`` (``scripts/leakage.tcl``) on the ECO database
+and the final database of ``signoff-3``, before and after the recovery stage:
 
 .. list-table::
    :header-rows: 1
@@ -338,14 +340,14 @@ recovery stage:
      - 0.421
      - 0.421
    * - Standard cells in all
-     - 1.17
-     - 1.04
+     - 1.170
+     - 1.038
    * - SRAM and register-file macros (typical view)
      - 0.773
      - 0.773
    * - Slice
-     - 1.94
-     - 1.81
+     - 1.943
+     - 1.812
 
 Recovery swaps logic cells only, so the flops and the clock tree keep their leakage. The macro figure
 is that of the typical-only views at every corner, and is an estimate.

@@ -419,9 +419,10 @@ from the accumulator's forwarding select ``m3_select`` to ``sum[119]``. Its repo
 register driving its 128 multiplexer bits through an inverter and three placement buffers in series,
 321 ps of its 901 ps data path. Duplicating the register, one copy for each 32-bit half of a lane's
 operand, is the RTL change that this report calls for, and it was built with the clock tree rebuild
-of ``tree-1`` (commit ``c22938f``): the select then reached its bits through one buffer. That build did
-not finish its sign-off in time, so neither change is kept, and the RTL stays as frozen. The
-duplication stays the first change to make should the margin be needed.
+of ``tree-1`` (commit ``c22938f``): the select then reached its bits through one buffer, and the
+flow's setup figure rose to +31.2 ps. That build ended with router violations after its ECO stage
+and seven clock pins over the slew limit, so neither change is kept, and the RTL stays as frozen.
+The duplication stays the first change to make should the margin be needed.
 
 ::
 

@@ -121,7 +121,7 @@ shift or sweep has been under way.
        macros 0, clock gates 120``
 
 Run ``build/mutants_probes`` (``signoff run signoff/ksip.toml --only design,bench,coverage,mutants
--j 3``, on the working tree ahead of its commit) passed the twelve bench runs, kept line and branch
+-j 3``, on the working tree that became commit ``631606d``) passed the twelve bench runs, kept line and branch
 coverage at 97.9% and 98.3%, and caught 30 of 30 and 20 of 20 mutants::
 
     PASS  mutants      4 of 4 items passed
@@ -131,14 +131,15 @@ coverage at 97.9% and 98.3%, and caught 30 of 30 and 20 of 20 mutants::
 Survivors 11, 17 and 18 are caught by the probe build (``ksip_tb.test=workload,seed=13`` in
 ``mutants/mutants.csv``). So is control mutant 96, which inverts the reset term of a reducer gate's
 enable and was proved equivalent before. Note that the extra bench does not count at a release,
-where the bench alone gives 27 of 30 and 19 of 20, above both bars.
+where the bench alone gives 27 of 30 and 20 of 20, above both bars (run ``release-1``).
 
 Own checks
 ----------
 
-The sign-off command does not trace scan chains, simulate from unknown flops, count the Vt mix or
-judge the clock trees' own budgets. Five short scripts cover these, and ``make signoff`` runs each
-on the final database or netlist after the command:
+The sign-off command does not trace scan chains, simulate from unknown flops, count the Vt mix,
+judge the clock trees' own budgets or read the hand-off views as the chip level does. Six short
+scripts cover these, and ``make signoff`` runs each on the final database, netlist or views after the
+command:
 
 .. list-table::
    :header-rows: 1
@@ -165,21 +166,36 @@ on the final database or netlist after the command:
      - the database before macro placement (``2_1_floorplan.odb``): utilization 53.5%, every macro
        misplaced (``runs/route-1.rst``)
    * - ``scripts/clock_check.tcl``
-     - at SS, TT and FF in both modes: slew at every clock tree pin at most 60 ps, and at SS in the functional mode the
-       insertion delay (at most 400 ps) and skew (at most 100 ps) of each clock over its flops and
-       macros
-     - a trial tree of ``runs/route-1.rst`` (33 tree pins over 60 ps, 93.9 ps at the tree root)
+     - at SS, TT and FF in both modes: slew at every clock tree pin at most 60 ps, a clock at every
+       flop and macro clock pin, and at SS the insertion delay (at most 400 ps) and skew (at most
+       100 ps) of each clock over all its sinks; in the shift mode, a hold check on every scan input
+       and the worst hold path into one
+     - a trial tree of ``runs/route-1.rst`` (33 tree pins over 60 ps, 93.9 ps at the tree root); the
+       kit's Liberty in the shift mode (8,372 unclocked flops and 8,487 unchecked scan inputs,
+       ``runs/shift-1.rst``)
+   * - ``scripts/view_review.tcl``
+     - the abstract's pins against the pin plan (side, layer, order), its obstructions and supply
+       pins, and at SS, TT and FF the Liberty view's port figures against the final database within
+       10 ps without derates
+     - a LEF with one pin moved to the north edge, one with two pins swapped, and a missing LEF
+       (``runs/views-1.rst``)
+
+The clock check reads the kit's sequential libraries from a copy without the condition on the clock
+gates' clock arcs, under which OpenSTA passes no clock through a gate held open in the shift mode
+(``scripts/corner_liberty.tcl``, ``runs/shift-1.rst``). The sign-off command's own timing of the
+shift mode clocks every flop and checks hold on every scan hop.
 
 Sign-off run
 ------------
 
-In run ``signoff-2`` (``runs/signoff-2.rst``) the twelve bench runs pass on the RTL, the gate-level
-runs pass on the synthesized and the final netlists (three random starts and all ones), line
-coverage is 97.9% and branch coverage 98.3%, and the bench catches 27 of 30 and 20 of 20 mutants
-(before the pin probes). The own checks pass on the final database (``runs/route-1.rst``).
+``make signoff`` from a clean checkout of commit ``d445663`` (run ``signoff-3``,
+``runs/signoff-3.rst``) rebuilt the design at eight threads and gave SIGNOFF PASS, its figures within
+the record of ``signoff-2``. The twelve bench runs pass on the RTL, the gate-level runs pass on the
+synthesized and the final netlists (three random starts and all ones), line coverage is 97.9% and
+branch coverage 98.3%, the bench catches 27 of 30 and 20 of 20 mutants, and every own check passes on
+the final database. The release build (``signoff-4``) adds the pin probes and the committed views on
+the same database, and its record run wrote ``runs/signoff.csv``.
 
-What was not run: ``make signoff`` from a clean checkout. The recorded database was built stage by
-stage with ``make`` at twelve threads (the ECO stage at ten). ``make signoff THREADS=8`` then ran on
-that build: it rebuilt nothing, the command gave SIGNOFF PASS with the figures already in
-``runs/signoff.csv``, and every own check passed. A rebuild at another thread count may place
-or route differently; the ``record`` check then holds its figures to ``runs/signoff.csv``.
+The RTL change that the worst setup path calls for (``doc/plan.rst``, RTL freeze) passed the bench,
+coverage (97.9% and 98.3%), the mutants (30 of 30 and 20 of 20) and the ``rtl`` check on its own
+(``build/fn_dup``, commit ``c22938f``), but it is not part of the released design.

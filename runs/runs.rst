@@ -101,6 +101,61 @@ hold figures of placement runs are not judged.
      - 0
      - 0; SIGNOFF PASS
      - 15,863
+   * - ``shift-1``
+     - ``d445663``
+     - clock check in the shift mode on the ``route-1`` database
+     - n/a
+     - n/a
+     - +11.1 (shift, FF)
+     - n/a
+     - n/a
+     - n/a
+   * - ``tree-1``
+     - ``c22938f``
+     - tree stage trials on the ``route-1`` placement, then ``make signoff`` from a clean checkout to
+       the final database, sign-off stopped (not kept)
+     - +31.2 (flow's timing, extracted)
+     - 0
+     - +8.1 (flow's timing, extracted)
+     - 0
+     - 1,397 router violations after the ECO
+     - 15,335
+   * - ``signoff-3``
+     - ``d445663``
+     - ``make signoff`` from a clean checkout, eight threads: GDS, views, SIGNOFF PASS, own checks pass
+     - +8.8
+     - 0
+     - +12.0
+     - 0
+     - 0; SIGNOFF PASS
+     - 15,863
+   * - ``views-1``
+     - ``98cb6fc``
+     - hand-off views read against the block's own timing (``route-1`` database)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``signoff-4``
+     - ``9198a48``
+     - ``make signoff`` on the ``signoff-3`` build with the views committed, and the record run
+     - +8.8
+     - 0
+     - +12.0
+     - 0
+     - 0; SIGNOFF PASS, every own check passes
+     - 15,863
+   * - ``release-1``
+     - ``71ba386``
+     - ``signoff run --release`` on the same build
+     - +8.8
+     - 0
+     - +12.0
+     - 0
+     - 0; SIGNOFF PASS with the release bars, nothing open
+     - 15,863
 
 Records of the runs that decided something:
 
@@ -114,3 +169,10 @@ Records of the runs that decided something:
 - ``route-1.rst``: the clock trees rebuilt, routing, the ECO stage, leakage recovery and finishing,
   with the first whole sign-off run on a routed database (``signoff-1``) and what it found.
 - ``signoff-2.rst``: the whole sign-off run on the final database, recorded in ``signoff.csv``.
+- ``shift-1.rst``: whether the scan hops behind the clock gates are timed in the shift mode.
+- ``tree-1.rst``: the clock tree read, the tree and scan-order fixes, their trials and the
+  clean-checkout attempt that was not kept.
+- ``views-1.rst``: the hand-off views read as the chip level reads them.
+- ``signoff-3.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS with every own check.
+- ``signoff-4.rst``: the release build, its record run and the release run (``release-1``).
+

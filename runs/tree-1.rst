@@ -5,7 +5,9 @@ The ``clk`` tree of ``route-1`` spread from 283.9 to 362.6 ps at SS (skew 78.7 p
 233 x 116 um block, the worst setup path paid for that skew, and hold repair placed 7,531 delay
 cells. This record reads the tree, gives the cause of each part of the spread, and the fixes that
 went into the tree stage. The trials ran the tree stages alone on the ``route-1`` placement at four to
-six threads; the figures of the whole rebuild come from the clean-checkout run (``signoff-3``).
+six threads. The whole rebuild, with the duplicated select register of ``doc/plan.rst`` (RTL freeze),
+ran as ``make signoff`` from a clean checkout of commit ``c22938f`` and did not finish its sign-off
+in this session, so neither change is kept (see the end of this record).
 
 Reading the tree
 ----------------
@@ -98,7 +100,7 @@ Trials
    * - ``route-1`` as built
      - 295.3 to 376.5
      - 10.1
-     - about 7,000
+     - 7,531
      - +37.5
    * - Splits at the half centres, balancing, scan order, margin 20 ps
      - 331.3 to 404.0
@@ -125,3 +127,66 @@ tree, cut the scan inputs with a hold miss at FF from 852 to 91 before repair (8
 What is left: the latest sinks are the flops of ``u_accumulator_k1.u_gate_a`` placed 65 um from
 their gate (up to 357 ps) and the clock pins of the key FIFO 0 register file, 63 um from the branch
 that feeds it (372 ps). Delay buffers cannot make them earlier.
+
+Clean-checkout run of the rebuild
+---------------------------------
+
+``make signoff`` on a fresh clone of ``c22938f`` (tree fixes and the duplicated select, eight threads)
+reached the final database. Its sign-off run was stopped, since the own clock check and the router
+had already failed it (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``signoff-3`` (``d445663``)
+     - ``c22938f``
+   * - Hold delay cells inserted (tree, global route, ECO)
+     - 7,531, 5, 0
+     - 344, 64, 1
+   * - Placed standard cells, final
+     - 66,280
+     - 61,212
+   * - Setup WNS after the tree (estimated wires, SS)
+     - +37.5 ps
+     - +15.6 ps
+   * - Setup WNS after recovery (extracted, flow's timing, SS)
+     - +8.8 ps (sign-off)
+     - +31.2 ps
+   * - ``clk`` at SS, own check, final
+     - 282.9 to 360.6 ps, skew 77.8 ps
+     - 311.7 to 390.5 ps, skew 78.8 ps
+   * - Clock-tree pins over 60 ps at SS
+     - 0 (worst 59.9 ps)
+     - 7 (worst 76.0 ps, at the select copies)
+   * - Global route wire length
+     - 437,624 um
+     - 465,942 um
+   * - Router violations after the ECO stage
+     - 0
+     - 1,397
+   * - RVT before and after recovery
+     - 11.4% and 38.5%
+     - 2.5% and 38.4%
+
+The scan order on the tree and the smaller margin did what they were meant to: 409 hold cells where
+the old order needed 7,536, and 5,068 fewer placed cells. The duplicated select reached its bits
+through one buffer, and setup after recovery rose to +31.2 ps in the flow's own timing. The skew did
+not fall. The balancing held most sinks within a few picoseconds (sd 5.8 ps after the tree), but on
+this placement the nearest flop to the component 0 banks sat on the free-running register tree,
+behind the tree builder's seven delay buffers, so those banks were clocked last (390.5 ps), while the
+earliest flops sat in a lane where the leaf balancing could not reach them. The restitched chains
+added 6.5% of wire. The select copies' own subtree came out of the slew repair at up to 76 ps.
+
+The ECO stage stopped three times on pins without access points (``DRT-1231``) beside the six cells
+that it changed, each restart of the router taking about ten minutes, and the fourth pass ended
+with 1,397 router violations. The attempt is recorded here and the design of ``signoff-3`` stays.
+What a next attempt needs:
+
+- macro clock pins hooked by arrival, not by distance, so that no bank lands behind the register
+  tree's delay chain;
+- the slew repair run again after the leaf balancing, and on subtrees whose flops moved with the
+  select copies;
+- a router restart in the ECO stage that widens the ripped-up area around a pin without access
+  instead of repeating pin access for the whole block, and stops on remaining violations.
