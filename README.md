@@ -75,7 +75,7 @@ Closed:
 Open (sign-off has none: `signoff/pending` is empty):
 - The release commit was not built from a fresh clone. Its flow inputs (RTL, constraints, flow
   scripts) equal those of `d445663`, whose fresh clone `signoff-3` built and signed off; the release
-  build reuses that build, which `make signoff` rebuilt nothing of but the views.
+  build reuses that build, of which `make signoff` rebuilt only the views.
 - Clock tree: the attempt of `runs/tree-1.rst` (scan order on the tree, balanced slew splits, leaf
   balancing, a 10 ps hold margin, and the duplicated forwarding select) cut the hold cells from
   7,536 to 409 and raised the flow's setup figure to +31.2 ps, but on its own placement it clocked
@@ -85,6 +85,8 @@ Open (sign-off has none: `signoff/pending` is empty):
 - Setup margin is thin: +8.8 ps at SS, on the accumulator's forwarding select fanned out to 128
   multiplexer bits through three buffers in series. The report calls for duplicating that register
   (`doc/plan.rst`, RTL freeze); the change was built in the tree attempt and is not kept with it.
+- CI aims at 20 minutes; the parallel form passed in 26.5 minutes on a loaded machine and has not
+  been timed alone.
 - Estimates: paths through the SRAM and register-file macros rest on their typical-only views under a
   10% derate, and power (68.9 mW) and IR drop rest on the macro power the specification assumes.
 - The Liberty views carry no on-chip variation derate; the chip level applies its own
