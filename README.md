@@ -85,8 +85,8 @@ Open (sign-off has none: `signoff/pending` is empty):
 - Setup margin is thin: +8.8 ps at SS, on the accumulator's forwarding select fanned out to 128
   multiplexer bits through three buffers in series. The report calls for duplicating that register
   (`doc/plan.rst`, RTL freeze); the change was built in the tree attempt and is not kept with it.
-- CI aims at 20 minutes; the parallel form passed in 26.5 minutes on a loaded machine and has not
-  been timed alone.
+- CI aims at 20 minutes; it passed in 23.4 minutes on a shared machine and has not been timed
+  alone. Synthesis and placement at eight threads take most of it.
 - Estimates: paths through the SRAM and register-file macros rest on their typical-only views under a
   10% derate, and power (68.9 mW) and IR drop rest on the macro power the specification assumes.
 - The Liberty views carry no on-chip variation derate; the chip level applies its own
@@ -135,8 +135,9 @@ The test command is `make ci`. It runs the model's self-test, `signoff run signo
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and Vt checks, the
 scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
 function checks run beside the flow, and the four checks of the placed design side by side. On a
-clean clone with an empty home folder it passed in 26.5 minutes (commit `8cbce1a`), while two flow
-runs shared the machine; synthesis and placement at the flow's eight threads take most of it. CI does
+clean clone with an empty home folder it passed in 23.4 minutes (commit `71ba386`), with a sign-off
+run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
+flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
 not run the routing stages or the whole sign-off, which `make signoff` does (about two and a half
 hours from a clean checkout).
 
