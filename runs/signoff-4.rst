@@ -24,7 +24,7 @@ with the pin probes. Every own check passed, the view review among them
 (``signoff-4/view_review_lef.txt``, ``signoff-4/view_review_SS.txt``): 235 south pins on M5 and 99
 west pins on M4 in plan order, obstructions over M1 to M9, the supply strips on M9, and the Liberty
 view at SS within 7.3 ps of the block's own timing without derates (with the derates the block's
-figures are 23 to 35 ps worse, as ``runs/views-1.rst`` explains). ``signoff-4/summary.txt`` holds the command's lines.
+figures are 23 to 35 ps worse, as ``runs/views-1.rst`` explains). ``signoff-4/summary.txt`` holds the command's lines (the ``lock`` line left out).
 
 Record
 ------

@@ -14,9 +14,9 @@ Views
 ``flow/scripts/views.tcl`` now starts the abstract and each Liberty view with a comment line that
 names ``make views``, and writes no date, so the committed copies in ``views/`` can be compared with
 a fresh build. The SS view was written twice from the same database and the two files are equal
-byte for byte (``cmp``). The views of ``route-1`` were copied with ``make views-commit``, and::
+byte for byte (``cmp``). The views of ``route-1`` were copied with ``make views-commit``, and
+``signoff run signoff/ksip.toml --only rebuilt -j 2``, with an output folder of its own, gave::
 
-    signoff run signoff/ksip.toml --only rebuilt --out build/helper_rebuilt -j 2
     PASS  rebuilt      4 of 4 items passed, 1 s
 
 With one pin of the committed abstract moved to the north edge the same check fails::
