@@ -24,7 +24,7 @@ Result
 commit ``d445663`` committed no views. Every own check passed: scan shift through all nine chains,
 the four-state reset, the Vt mix (RVT 38.5%, SLVT 6.1%), the floorplan (60.2%) and the clock check at
 SS, TT and FF in both modes (``signoff-3/clock_SS_func.txt``). ``signoff-3/summary.txt`` holds the
-command's lines and ``signoff-3/layout.png`` the layout.
+command's lines (the ``lock`` line left out) and ``signoff-3/layout.png`` the layout.
 
 The figures repeat those of the stage-by-stage build at twelve threads within the record's bounds:
 
