@@ -422,7 +422,12 @@ operand, is the RTL change that this report calls for, and it was built with the
 of ``tree-1`` (commit ``c22938f``): the select then reached its bits through one buffer, and the
 flow's setup figure rose to +31.2 ps. That build ended with router violations after its ECO stage
 and seven clock pins over the slew limit, so neither change is kept, and the RTL stays as frozen.
-The duplication stays the first change to make should the margin be needed.
+Built alone on the signed-off flow (``dup-1``, commit ``322e5e5``, kept only as a patch in
+``runs/dup-1/``), the duplication took the select's part of the path from about 400 to 211 ps, but the
+tree clocked the new copies on its latest leaves, and the setup figure fell from +6.2 to +0.7 ps at
+global routing. The path is bound by the skew it pays and by the adder, not by the select's fan-out,
+so the duplication is not the change to make; a tree that does not clock the accumulator's select
+late is.
 
 ::
 

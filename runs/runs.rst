@@ -156,6 +156,15 @@ hold figures of placement runs are not judged.
      - 0
      - 0; SIGNOFF PASS with the release bars, nothing open
      - 15,863
+   * - ``dup-1``
+     - ``322e5e5`` (patch in ``runs/dup-1/``)
+     - ``make signoff`` from a clean checkout, stopped in detailed routing (not kept)
+     - +0.7 (flow's timing, global routing)
+     - 0
+     - +9.7 (flow's timing, global routing)
+     - 0
+     - not routed
+     - not read
 
 Records of the runs that decided something:
 
@@ -175,4 +184,5 @@ Records of the runs that decided something:
 - ``views-1.rst``: the hand-off views read as the chip level reads them.
 - ``signoff-3.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS with every own check.
 - ``signoff-4.rst``: the release build, its record run and the release run (``release-1``).
+- ``dup-1.rst``: the forwarding select duplicated alone, judged at global routing and not kept.
 
