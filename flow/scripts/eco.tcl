@@ -32,6 +32,48 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The global routes stay in place, so the repairs see global-route wires for what they change
 global_route -start_incremental
+
+# CLOCK SLEW ON EXTRACTED WIRES
+# repair_design leaves clock nets alone, and the tree stage holds them under 55 ps on estimated
+# wires only. Extracted, the 16 leaves of one clock gate's subtree read up to 60.9 ps at SS behind a
+# BUFx16f (signoff-5), against the 60 ps limit. A clock net whose loads slew above 55 ps here gets a
+# driver one size stronger; one that is already the strongest buffer, or is not a buffer, is
+# reported and left to the clock check.
+set stronger [dict create BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24]
+set clock_swaps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= 55.0} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF[^_]*)_(ASAP7_75t_.*)$} $master -> size suffix] && [dict exists $stronger $size]} {
+      lappend clock_swaps [list $inst [dict get $stronger $size]_$suffix]
+      puts [format "clock net %s: %.1f ps, %s made %s" [$net getName] $worst [$inst getName] \
+        [dict get $stronger $size]_$suffix]
+    } else {
+      puts [format "clock net %s: %.1f ps, driver %s (%s) left as it is" [$net getName] $worst \
+        [$inst getName] $master]
+    }
+  }
+}
+foreach entry $clock_swaps {
+  lassign $entry inst master
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+puts "clock slew on extracted wires: [llength $clock_swaps] drivers made stronger"
+
 repair_design
 repair_timing -setup -verbose
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
