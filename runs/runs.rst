@@ -156,6 +156,16 @@ hold figures of placement runs are not judged.
      - 0
      - 0; SIGNOFF PASS with the release bars, nothing open
      - 15,863
+   * - ``signoff-5``
+     - ``349dcab``
+     - ``make signoff`` from a clean checkout of the release's flow inputs, eight threads: views
+       differ from the committed ones (``rebuilt``), clock slew 60.9 ps at SS (own check)
+     - +12.1
+     - 0
+     - +11.3
+     - 0
+     - 0; SIGNOFF FAIL (``rebuilt``)
+     - not read
    * - ``dup-1``
      - ``322e5e5`` (patch in ``runs/dup-1/``)
      - ``make signoff`` from a clean checkout, stopped in detailed routing (not kept)
@@ -184,5 +194,6 @@ Records of the runs that decided something:
 - ``views-1.rst``: the hand-off views read as the chip level reads them.
 - ``signoff-3.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS with every own check.
 - ``signoff-4.rst``: the release build, its record run and the release run (``release-1``).
+- ``signoff-5.rst``: a second clean build of the release's flow inputs, which does not repeat it, and why.
 - ``dup-1.rst``: the forwarding select duplicated alone, judged at global routing and not kept.
 
