@@ -166,6 +166,16 @@ hold figures of placement runs are not judged.
      - 0
      - 0; SIGNOFF FAIL (``rebuilt``)
      - not read
+   * - ``signoff-6``
+     - ``49868fe``
+     - ``make signoff`` from the ECO stage on, on the ``signoff-5`` routed database: clock slew
+       54.8 ps at SS, own checks pass, committed views are release 1.0's (``rebuilt``)
+     - +9.5
+     - 0
+     - +11.4
+     - 0
+     - 0; SIGNOFF FAIL (``rebuilt`` only)
+     - not read
    * - ``dup-1``
      - ``322e5e5`` (patch in ``runs/dup-1/``)
      - ``make signoff`` from a clean checkout, stopped in detailed routing (not kept)
@@ -195,5 +205,6 @@ Records of the runs that decided something:
 - ``signoff-3.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS with every own check.
 - ``signoff-4.rst``: the release build, its record run and the release run (``release-1``).
 - ``signoff-5.rst``: a second clean build of the release's flow inputs, which does not repeat it, and why.
+- ``signoff-6.rst``: the ECO stage's clock slew repair on extracted wires, built on ``signoff-5``.
 - ``dup-1.rst``: the forwarding select duplicated alone, judged at global routing and not kept.
 

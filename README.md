@@ -8,12 +8,21 @@ flat block on ASAP7 at 1.0 GHz, about 66,000 placed standard cells and six SRAM 
 
 ![Routed layout, run signoff-3](runs/signoff-3/layout.png)
 
-**Status: release 1.0, signed off.** `make signoff` from a clean checkout (commit `d445663`, run
-`signoff-3`) rebuilt the design from synthesis to GDS at the flow's pinned eight threads and gave
-SIGNOFF PASS, its figures within the record of `runs/signoff.csv`, with every own check passing.
-Release 1.0 is commit `71ba386`: the same design, with the hand-off views committed and the
-added checks, signed off by `make signoff` on that clean build (`signoff-4`) and by `signoff run
---release` with nothing open (`release-1`). What remains open is listed below.
+**Status: release 1.0, signed off on one clean build, which a second clean build did not
+repeat.** `make signoff` from a clean checkout (commit `d445663`, run `signoff-3`) rebuilt the
+design from synthesis to GDS at the flow's pinned eight threads and gave SIGNOFF PASS, its figures
+within the record of `runs/signoff.csv`, with every own check passing. Release 1.0 is commit
+`71ba386`: the same design, with the hand-off views committed and the added checks, signed off by
+`make signoff` on that clean build (`signoff-4`) and by `signoff run --release` with nothing open
+(`release-1`). A fresh clone of the same flow inputs (commit `349dcab`, run `signoff-5`) gave
+SIGNOFF FAIL: its Liberty views differ from the committed ones by more than the 1% that `rebuilt`
+allows, and its own clock check found two clock pins at 60.5 and 60.9 ps at SS against the 60 ps
+limit (59.9 ps at the same pin in `signoff-3`). The flow does not repeat itself: OpenROAD's
+mirroring step gave one cell another orientation, and routing followed
+(`runs/signoff-5.rst`). The ECO stage now repairs clock slew on extracted wires (commit
+`49868fe`). Built on the `signoff-5` routed database (`signoff-6`), it holds every clock pin to
+54.8 ps at SS, and every check passes but `rebuilt`, since the committed views are release 1.0's.
+What remains open is listed below.
 
 ## Targets and measured results
 
@@ -24,7 +33,7 @@ Figures are from the clean-checkout build of `d445663` (runs `signoff-3`, `signo
 |---|---|---|---|
 | Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +8.8 ps at SS (+209.3 TT, +289.9 FF; shift mode +324.0 at SS), extracted wires | `signoff-3`, `d445663` |
 | Hold at FF (and SS), both modes | slack >= 0 | +12.0 ps at FF, +39.7 at SS, +24.6 at TT; every scan hop timed in the shift mode | `signoff-3`, `d445663` |
-| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 59.9 ps at SS, 54.4 at TT, 54.1 at FF (own check); sign-off: 54.4 ps at TT | `signoff-3`, `d445663` |
+| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 59.9 ps at SS, 54.4 at TT, 54.1 at FF (own check); sign-off: 54.4 ps at TT. Not repeated: 60.9 ps at SS in `signoff-5` (miss); 54.8 ps with the ECO stage's clock slew repair (`signoff-6`) | `signoff-3`, `d445663`; `signoff-5`, `349dcab`; `signoff-6`, `49868fe` |
 | `clk` insertion delay and skew at SS | at most 400 ps and 100 ps | 282.9 to 360.6 ps, skew 77.8 ps (both modes) | `signoff-3`, `d445663` |
 | Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `signoff-3` |
 | Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `signoff-3` |
@@ -63,7 +72,8 @@ Closed:
   thread count: scan stitching, clock trees to the 60 ps slew limit, routing on M2 to M7 with no
   violation, an ECO stage on the routed database, leakage recovery to 38.5% RVT, fill, GDS and the
   hand-off views.
-- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing (`signoff-3`).
+- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing (`signoff-3`),
+  not repeated by a second clean build (`signoff-5`, see the open items).
   It compares with `runs/signoff.csv`; `make signoff-record` rewrites the record on purpose.
 - The shift mode: the sign-off run times every scan hop behind the clock gates, and so does the
   own clock check now (`runs/shift-1.rst`).
@@ -73,18 +83,29 @@ Closed:
 - CI runs coverage with the function checks, beside the flow.
 
 Open (sign-off has none: `signoff/pending` is empty):
-- The release commit was not built from a fresh clone. Its flow inputs (RTL, constraints, flow
-  scripts) equal those of `d445663`, whose fresh clone `signoff-3` built and signed off; the release
-  build reuses that build, of which `make signoff` rebuilt only the views.
+- Repeatability: two clean builds of the same flow inputs at eight threads part in the tree repair
+  stage, where `optimize_mirroring` gave one hold cell another orientation (`runs/signoff-5.rst`;
+  OpenROAD pull request 10573 gives the cause, nets of equal length taken in address order). So
+  `rebuilt` passes only on the build whose views were committed, and a release cannot yet be
+  repeated from a fresh clone. Taking `optimize_mirroring` out of the placement and tree repair
+  stages is the change that this calls for; it moves the placement, so the design must be built
+  again and then repeated from a second fresh clone, which did not fit in the time left here.
+- The release commit `71ba386` itself was not built from a fresh clone; `signoff-5` built its
+  flow inputs and did not repeat `signoff-3`.
+- The flow at the head differs from the release's by the ECO stage's clock slew repair
+  (`49868fe`); `views/`, `runs/signoff.csv` and the integration notes stay those of release 1.0.
 - Clock tree: the attempt of `runs/tree-1.rst` (scan order on the tree, balanced slew splits, leaf
   balancing, a 10 ps hold margin, and the duplicated forwarding select) cut the hold cells from
   7,536 to 409 and raised the flow's setup figure to +31.2 ps, but on its own placement it clocked
   two SRAM banks behind the register tree's delay chain (skew 78.8 ps), left seven clock pins over
   60 ps, and its ECO stage ended with 1,397 router violations. It is not kept. The signed-off tree
   keeps its 77.8 ps of skew and 7,536 hold cells.
-- Setup margin is thin: +8.8 ps at SS, on the accumulator's forwarding select fanned out to 128
-  multiplexer bits through three buffers in series. The report calls for duplicating that register
-  (`doc/plan.rst`, RTL freeze); the change was built in the tree attempt and is not kept with it.
+- Setup margin is thin: +8.8 ps at SS in `signoff-3` (+12.1 in `signoff-5`), on the
+  accumulator's forwarding select fanned out to 128 multiplexer bits through three buffers in series.
+  Duplicating that register alone (`runs/dup-1.rst`) shortened that part of the path from about 400
+  to 211 ps, but the tree clocked the copies on its latest leaves and the figure at global routing
+  fell from +6.2 to +0.7 ps; it is not kept. The path is bound by the skew it pays, so the next
+  change is in the tree.
 - CI aims at 20 minutes; it passed in 23.4 minutes on a shared machine and has not been timed
   alone. Synthesis and placement at eight threads take most of it.
 - Estimates: paths through the SRAM and register-file macros rest on their typical-only views under a
@@ -126,6 +147,7 @@ make ci              # the test command: what .ci/run runs
 
 Every flow stage runs at eight threads (`FLOW_THREADS` in the Makefile), the count that built the
 recorded database, since the placer and the router repeat their results only at the same count.
+Even at the same count the installed OpenROAD's mirroring step can vary (`runs/signoff-5.rst`).
 `THREADS` (default 8) sets the sign-off command's jobs. Each stage writes its database to
 `build/flow/` and restarts from the stage before. A stage reruns when the content of its scripts or
 sources changes, not their dates, so a fresh checkout over an existing `build/` redoes only what
