@@ -106,8 +106,9 @@ Open (sign-off has none: `signoff/pending` is empty):
   to 211 ps, but the tree clocked the copies on its latest leaves and the figure at global routing
   fell from +6.2 to +0.7 ps; it is not kept. The path is bound by the skew it pays, so the next
   change is in the tree.
-- CI aims at 20 minutes; it passed in 23.4 minutes on a shared machine and has not been timed
-  alone. Synthesis and placement at eight threads take most of it.
+- CI aims at 20 minutes; a clean clone of `f2263bd` with an empty home folder, alone on the
+  machine, passed in 20.5 minutes (1,229 s). Synthesis and placement at eight threads take most of
+  it.
 - Estimates: paths through the SRAM and register-file macros rest on their typical-only views under a
   10% derate, and power (68.9 mW) and IR drop rest on the macro power the specification assumes.
 - The Liberty views carry no on-chip variation derate; the chip level applies its own
@@ -157,7 +158,8 @@ The test command is `make ci`. It runs the model's self-test, `signoff run signo
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and Vt checks, the
 scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
 function checks run beside the flow, and the four checks of the placed design side by side. On a
-clean clone with an empty home folder it passed in 23.4 minutes (commit `71ba386`), with a sign-off
+clean clone with an empty home folder it passed in 20.5 minutes alone on the machine (commit
+`f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
 run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
 flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
 not run the routing stages or the whole sign-off, which `make signoff` does (about two and a half
