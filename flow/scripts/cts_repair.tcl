@@ -92,8 +92,9 @@ set_dont_use $hold_cells
 
 # DETAILED PLACEMENT
 global_connect
+# No optimize_mirroring here either (see place.tcl): in runs/signoff-5 it mirrored 23,589 cells
+# where the release build had mirrored 23,588, and routing then differed.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -15,8 +15,9 @@ estimate_parasitics -placement
 repair_design -verbose
 
 # DETAILED PLACEMENT
+# No optimize_mirroring: it takes nets of equal length in memory-address order (OpenROAD pull
+# request 10573), so two clean builds of one commit mirrored different cells (runs/signoff-5).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
