@@ -302,6 +302,13 @@ vt-report: $(FLOW_DIR)/6_final.gds
 	LEAKAGE_DB=$(FLOW_DIR)/6_final.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_after.txt \
 	  $(OPENROAD) scripts/leakage.tcl
 
+# The figures that the README and doc/integration.rst quote, read from this build's sign-off report,
+# own checks, views and Vt report; it stops on any missing file or unparsed line
+.PHONY: handoff-figures
+
+handoff-figures: vt-report
+	python3 scripts/handoff_figures.py build
+
 # A static pattern, since make looks up no implicit rule for a phony target
 $(CLOCK_CHECKS): clock-%: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/clock

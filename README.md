@@ -138,6 +138,7 @@ make signoff-record  # signoff run --record: rewrites runs/signoff.csv, run on p
 make view-review     # the views read as the chip level reads them, against the final database
 make tree-report     # every clk sink's arrival at SS, by gate, stage and place
 make vt-report       # Vt mix and leakage at SS before and after leakage recovery
+make handoff-figures # the figures that this README and the integration notes quote, from build/
 make reports         # timing, area and the layout picture of the placed design
 make check           # floorplan, pin, chain and Vt-mix checks on the placed design
 make early           # signoff run --early on the placed design
