@@ -185,6 +185,16 @@ hold figures of placement runs are not judged.
      - 0
      - not routed
      - not read
+   * - ``eco-drc-1``
+     - ``49868fe`` (``signoff-6`` databases)
+     - rule check of the routed and ECO databases in two windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no short in either; 79 markers after the ECO against 83 before it, where the router had
+       listed 625
+     - n/a
 
 Records of the runs that decided something:
 
@@ -207,4 +217,4 @@ Records of the runs that decided something:
 - ``signoff-5.rst``: a second clean build of the release's flow inputs, which does not repeat it, and why.
 - ``signoff-6.rst``: the ECO stage's clock slew repair on extracted wires, built on ``signoff-5``.
 - ``dup-1.rst``: the forwarding select duplicated alone, judged at global routing and not kept.
-
+- ``eco-drc-1.rst``: the router's markers after the ECO stage against a fresh rule check.
