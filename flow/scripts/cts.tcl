@@ -98,7 +98,10 @@ dict for {iterm root_name} $macro_clock_pins {
 set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set trunk_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set macro_index 0
-foreach inst [lsort -unique [lmap iterm [dict keys $macro_clock_pins] {$iterm getInst}]] {
+# By instance name: the objects' own handles sort by memory address, which named the buffers in
+# another order in each of two clean builds of one commit.
+foreach inst_name [lsort -unique [lmap iterm [dict keys $macro_clock_pins] {[$iterm getInst] getName}]] {
+  set inst [$block findInst $inst_name]
   set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$macro_index]
   set net [odb::dbNet_create $block macro_clock_$macro_index]
   $net setSigType CLOCK
