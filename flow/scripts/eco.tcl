@@ -37,10 +37,15 @@ global_route -start_incremental
 # repair_design leaves clock nets alone, and the tree stage holds them under 55 ps on estimated
 # wires only. Extracted, the 16 leaves of one clock gate's subtree read up to 60.9 ps at SS behind a
 # BUFx16f (signoff-5), against the 60 ps limit. A clock net whose loads slew above 55 ps here gets a
-# driver one size stronger; one that is already the strongest buffer, or is not a buffer, is
-# reported and left to the clock check.
+# driver one size stronger. Where the driver is already the strongest buffer, the wire is what
+# slews (a BUFx24 net reached 63.2 ps over 80 um to one far load): the loads more than 40 um from
+# the driver go, in groups of loads within 30 um of each other, to copies of the driver placed
+# among them and fed from the driver's own input, so that each load keeps the same number of
+# buffers ahead of it. A net driven by anything else is reported and left to the clock check.
 set stronger [dict create BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24]
 set clock_swaps {}
+set clock_clones {}
+set clock_worst [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set worst 0.0
@@ -54,6 +59,7 @@ foreach net [$block getNets] {
     }
   }
   if {$worst <= 55.0} continue
+  dict set clock_worst [$net getName] $worst
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -62,6 +68,8 @@ foreach net [$block getNets] {
       lappend clock_swaps [list $inst [dict get $stronger $size]_$suffix]
       puts [format "clock net %s: %.1f ps, %s made %s" [$net getName] $worst [$inst getName] \
         [dict get $stronger $size]_$suffix]
+    } elseif {[regexp {^BUFx24_} $master]} {
+      lappend clock_clones [list $net $inst]
     } else {
       puts [format "clock net %s: %.1f ps, driver %s (%s) left as it is" [$net getName] $worst \
         [$inst getName] $master]
@@ -73,6 +81,63 @@ foreach entry $clock_swaps {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 puts "clock slew on extracted wires: [llength $clock_swaps] drivers made stronger"
+
+set clone_index 0
+set clone_nets {}
+foreach entry $clock_clones {
+  lassign $entry net driver
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set input_net [[$driver findITerm A] getNet]
+  # Far loads in the order of the net's pins, each joining the first group whose first load lies
+  # within 30 um
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 40000} continue
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= 30000} {
+        lset groups $i [concat [lindex $groups $i] [list [list $x $y $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y $iterm]]
+    }
+  }
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set clone [odb::dbInst_create $block [$driver getMaster] clock_clone_$clone_index]
+    set clone_net [odb::dbNet_create $block clock_clone_$clone_index]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $x [expr {$y - $y % 270}]
+    $clone setPlacementStatus PLACED
+    puts [format "clock net %s: %.1f ps behind %s, %d far loads moved to a copy at (%.1f, %.1f)" \
+      [$net getName] [dict get $clock_worst [$net getName]] [$driver getName] [llength $group] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    lappend clone_nets $net
+    incr clone_index
+  }
+}
+puts "clock slew on extracted wires: $clone_index driver copies for far loads"
 
 repair_design
 repair_timing -setup -verbose
@@ -98,6 +163,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# A net whose far loads went to a driver copy keeps wires to pins it no longer has
+foreach net $clone_nets {
+  dict set touched [$net getName] $net
 }
 # The cells beside a changed one can lose their pin access points (DRT-1231 in a first trial, on
 # an untouched flop's SE pin), so every net of a cell within 2 um of a changed cell is routed again
