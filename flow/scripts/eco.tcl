@@ -38,13 +38,14 @@ global_route -start_incremental
 # wires only. Extracted, the 16 leaves of one clock gate's subtree read up to 60.9 ps at SS behind a
 # BUFx16f (signoff-5), against the 60 ps limit. A clock net whose loads slew above 55 ps here gets a
 # driver one size stronger. Where the driver is already the strongest buffer, the wire is what
-# slews (a BUFx24 net reached 63.2 ps over 80 um to one far load): the loads more than 40 um from
-# the driver go, in groups of loads within 30 um of each other, to copies of the driver placed
-# among them and fed from the driver's own input, so that each load keeps the same number of
-# buffers ahead of it. A net driven by anything else is reported and left to the clock check.
+# slews (a BUFx24 net reached 63.2 ps over 80 um to one far load): the loads more than 50 um from
+# the driver go, in groups of loads within 30 um of each other, behind a BUFx16f repeater halfway
+# between the driver and the group. Copies of the driver among the far loads, fed from its input,
+# only moved the long wire up one level, where it read 78.8 ps (runs/signoff-7.rst). A net driven by
+# anything else is reported and left to the clock check.
 set stronger [dict create BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24]
 set clock_swaps {}
-set clock_clones {}
+set clock_long {}
 set clock_worst [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -69,7 +70,7 @@ foreach net [$block getNets] {
       puts [format "clock net %s: %.1f ps, %s made %s" [$net getName] $worst [$inst getName] \
         [dict get $stronger $size]_$suffix]
     } elseif {[regexp {^BUFx24_} $master]} {
-      lappend clock_clones [list $net $inst]
+      lappend clock_long [list $net $inst]
     } else {
       puts [format "clock net %s: %.1f ps, driver %s (%s) left as it is" [$net getName] $worst \
         [$inst getName] $master]
@@ -82,19 +83,20 @@ foreach entry $clock_swaps {
 }
 puts "clock slew on extracted wires: [llength $clock_swaps] drivers made stronger"
 
-set clone_index 0
-set clone_nets {}
-foreach entry $clock_clones {
+set repeater_index 0
+set repeated_nets {}
+foreach entry $clock_long {
   lassign $entry net driver
   lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-  set input_net [[$driver findITerm A] getNet]
+  regexp {_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> suffix
+  set repeater_master [[ord::get_db] findMaster BUFx16f_$suffix]
   # Far loads in the order of the net's pins, each joining the first group whose first load lies
   # within 30 um
   set groups {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= 40000} continue
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 50000} continue
     set placed 0
     for {set i 0} {$i < [llength $groups]} {incr i} {
       lassign [lindex $groups $i 0] first_x first_y
@@ -108,6 +110,10 @@ foreach entry $clock_clones {
       lappend groups [list [list $x $y $iterm]]
     }
   }
+  if {[llength $groups] == 0} {
+    puts [format "clock net %s: %.1f ps behind %s, no load beyond 50 um, left as it is" \
+      [$net getName] [dict get $clock_worst [$net getName]] [$driver getName]]
+  }
   foreach group $groups {
     set sum_x 0
     set sum_y 0
@@ -116,28 +122,28 @@ foreach entry $clock_clones {
       incr sum_x $x
       incr sum_y $y
     }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set clone [odb::dbInst_create $block [$driver getMaster] clock_clone_$clone_index]
-    set clone_net [odb::dbNet_create $block clock_clone_$clone_index]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect $input_net
-    [$clone findITerm Y] connect $clone_net
+    set x [expr {($sum_x / [llength $group] + $driver_x) / 2}]
+    set y [expr {($sum_y / [llength $group] + $driver_y) / 2}]
+    set repeater [odb::dbInst_create $block $repeater_master clock_repeater_$repeater_index]
+    set repeater_net [odb::dbNet_create $block clock_repeater_$repeater_index]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
     foreach load $group {
       set iterm [lindex $load 2]
       $iterm disconnect
-      $iterm connect $clone_net
+      $iterm connect $repeater_net
     }
-    $clone setLocation $x [expr {$y - $y % 270}]
-    $clone setPlacementStatus PLACED
-    puts [format "clock net %s: %.1f ps behind %s, %d far loads moved to a copy at (%.1f, %.1f)" \
+    $repeater setLocation $x [expr {$y - $y % 270}]
+    $repeater setPlacementStatus PLACED
+    puts [format "clock net %s: %.1f ps behind %s, %d far loads behind a repeater at (%.1f, %.1f)" \
       [$net getName] [dict get $clock_worst [$net getName]] [$driver getName] [llength $group] \
       [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    lappend clone_nets $net
-    incr clone_index
+    lappend repeated_nets $net
+    incr repeater_index
   }
 }
-puts "clock slew on extracted wires: $clone_index driver copies for far loads"
+puts "clock slew on extracted wires: $repeater_index repeaters for far loads"
 
 repair_design
 repair_timing -setup -verbose
@@ -164,8 +170,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A net whose far loads went to a driver copy keeps wires to pins it no longer has
-foreach net $clone_nets {
+# A net whose far loads went behind a repeater keeps wires to pins it no longer has
+foreach net $repeated_nets {
   dict set touched [$net getName] $net
 }
 # The cells beside a changed one can lose their pin access points (DRT-1231 in a first trial, on
