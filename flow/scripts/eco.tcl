@@ -125,7 +125,8 @@ foreach entry $clock_long {
     set x [expr {($sum_x / [llength $group] + $driver_x) / 2}]
     set y [expr {($sum_y / [llength $group] + $driver_y) / 2}]
     set repeater [odb::dbInst_create $block $repeater_master clock_repeater_$repeater_index]
-    set repeater_net [odb::dbNet_create $block clock_repeater_$repeater_index]
+    # A net may not share its instance's name: Yosys refuses such a netlist
+    set repeater_net [odb::dbNet_create $block clock_repeater_net_$repeater_index]
     $repeater_net setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $repeater_net
