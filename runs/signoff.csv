@@ -1,16 +1,16 @@
 name,figure,value
 ksip,bench_limb_cycles,1536
 ksip,bench_result_latency,17
-ksip,cell_area_um2,9588.33
+ksip,cell_area_um2,9581.74
 ksip,core_area_um2,26334.5
 ksip,die_area_um2,27084
 ksip,excepted_endpoints,1378
 ksip,exceptions,12
-ksip,hold_slack_ns,0.011987
+ksip,hold_slack_ns,0.009606
 ksip,max_delays_ns,1
 ksip,period_ns,1
-ksip,power_mw,68.7215
-ksip,setup_slack_ns,0.008805
+ksip,power_mw,68.7742
+ksip,setup_slack_ns,0.012348
 ksip,synth_cells,59472
 ksip,timed_endpoints,36210
-ksip,wire_length_um,335398
+ksip,wire_length_um,335187
