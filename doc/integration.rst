@@ -6,9 +6,11 @@ endpoint on its south edge and takes its clocks, resets, register port and scan 
 Port widths, budgets and every rule at the ports are in the interface document (Interface of the
 KSIP slice). These notes collect what the chip level has to provide and what it can rely on.
 
-Figures that come from a run name it. The database is that of the clean-checkout run ``signoff-3``
-(commit ``d445663``), which the release build reuses unchanged (``signoff-4``). The comparison of the
-hand-off views with the block's own timing is recorded in run ``views-1``.
+Figures that come from a run name it. The database is that of the clean-checkout build
+``signoff-7`` (flow at commit ``4b8fc19``), whose views are committed in ``views/``; the second clean
+build ``signoff-8`` gave byte-equal databases and views. ``make handoff-figures`` prints every
+figure below from a build folder. Run ``views-1`` explains the comparison of the hand-off views with
+the block's own timing.
 
 Pins
 ----
@@ -109,7 +111,7 @@ Clock insertion delay
 The chip's clock tree must balance against the latency from the ``clk`` and ``cfg_clk`` pins to the
 registers inside the slice. The port budgets assume that the chip's registers that talk to a port see
 the clock at the mean arrival of the slice's port registers, so the chip's tree should reach the
-``clk`` pin earlier than those registers by that mean (303.8 ps at SS, see below). The figures
+``clk`` pin earlier than those registers by that mean (303.2 ps at SS, see below). The figures
 below are from ``scripts/clock_check.tcl`` on the final database with extracted wires, each corner
 and mode in a session of its own, with the pin driven by a ``BUFx2_ASAP7_75t_R`` and the derates of
 the mode. In the shift mode the clock passes through
@@ -126,44 +128,46 @@ the clock gates held open by ``scan_en``.
      - Sinks
    * - SS
      - ``clk``
-     - 282.9 to 360.6
-     - 77.8
+     - 289.5 to 387.9
+     - 98.3
      - 8,521 flops and macros
    * - SS
      - ``cfg_clk``
-     - 117.9 to 133.5
-     - 15.6
+     - 117.0 to 132.8
+     - 15.8
      - 83 flops
    * - TT
      - ``clk``
-     - 221.8 to 286.5
-     - 64.7
+     - 226.5 to 306.5
+     - 80.0
      - 8,521
    * - TT
      - ``cfg_clk``
-     - 90.8 to 101.5
-     - 10.6
+     - 90.0 to 101.1
+     - 11.0
      - 83
    * - FF
      - ``clk``
-     - 189.1 to 247.8
-     - 58.8
+     - 194.2 to 264.0
+     - 69.8
      - 8,521
    * - FF
      - ``cfg_clk``
-     - 76.8 to 84.9
-     - 8.1
+     - 76.0 to 84.6
+     - 8.7
      - 83
 
 The two modes give the same figures at every corner, because both take the same tree and the shift
-mode holds every clock gate open (run ``signoff-3``, both modes). The earliest ``clk`` sink is the clock pin
-of a component 1 accumulator bank and the latest a flop of the same accumulator. The pin's driver
-accounts for about 10 ps of each figure at SS. The mean ``clk`` arrival at the registers, which the
-port budgets refer to, is 303.8 ps at SS, 238.6 ps at TT and 204.6 ps at FF (``signoff-4``).
+mode holds every clock gate open (run ``signoff-7``, both modes). The earliest ``clk`` sink is a
+read-address flop of key FIFO 1 and the latest the ``a_final`` flop of the component 1 accumulator,
+behind one of the two clock repeaters that the ECO stage added. The pin's driver accounts for about
+10 ps of each figure at SS. The mean ``clk`` arrival at the port registers, which the port budgets
+refer to, is 303.2 ps at SS, 238.1 ps at TT and 204.1 ps at FF (sign-off's ``clocks`` check,
+``signoff-7``).
 
 The Liberty views give the trees without derates and with an ideal pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (rising edge): ``clk`` 245.3 to 328.5 ps at SS, 194.6 to 262.9 ps at TT
-and 167.7 to 229.1 ps at FF, and ``cfg_clk`` 94.2 to 112.2, 74.3 to 86.7 and 64.3 to 73.8 ps
+``max_clock_tree_path`` arcs (rising edge): ``clk`` 252.5 to 354.6 ps at SS, 199.3 to 282.0 ps at TT
+and 172.5 to 244.5 ps at FF, and ``cfg_clk`` 93.4 to 111.5, 73.6 to 86.3 and 63.6 to 73.6 ps
 (``views/``).
 
 Resets and the register port
@@ -286,8 +290,8 @@ The chip's grid must land on these strips on M9 or from above. M8 and M9 over th
 grid (M8 straps on the same 10.8 um pitch), so chip signals may use neither there. Inside, M7 straps
 join M6 to M8, M5 and M6 straps reach the macros' M4 supply pins, and M1 and M2 rails follow the rows.
 
-Static IR drop is 1.08% from the M9 pins with ideal supplies, at 68.9 mW for the workload at TT
-(``signoff-3``). The macros' share rests on the power that the specification assumes, 3 mW for each
+Static IR drop is 1.08% from the M9 pins with ideal supplies, at 68.8 mW for the workload at TT
+(``signoff-7``). The macros' share rests on the power that the specification assumes, 3 mW for each
 of the four ``fakeram_256x128`` banks and 1.5 mW for each of the two ``fakeregfile_128x64`` FIFOs
 (15 mW in all, ``power.macro_mw`` of the sign-off limits), and on what their typical-only Liberty
 views state. Sign-off counted 37.4 mW for the macros, so both figures are estimates. The chip grid's
@@ -297,7 +301,7 @@ Vt mix and leakage
 ------------------
 
 Counted over placed standard cells, without fill, taps or decaps (``make vt-report`` on the
-``signoff-3`` database):
+``signoff-7`` database):
 
 .. list-table::
    :header-rows: 1
@@ -308,20 +312,20 @@ Counted over placed standard cells, without fill, taps or decaps (``make vt-repo
      - After recovery
      - Limit
    * - LVT
-     - 54,219 (81.8%)
-     - 36,741 (55.4%)
+     - 54,218 (81.9%)
+     - 36,723 (55.5%)
      -
    * - SLVT
-     - 4,525 (6.8%)
-     - 4,011 (6.1%)
+     - 4,545 (6.9%)
+     - 4,040 (6.1%)
      - at most 25%
    * - RVT
-     - 7,536 (11.4%, the hold delay cells)
-     - 25,528 (38.5%)
+     - 7,437 (11.2%, the hold delay cells)
+     - 25,437 (38.4%)
      - at least 35%
 
 Leakage at SS (0.63 V, 100 C), from ``make vt-report`` (``scripts/leakage.tcl``) on the ECO database
-and the final database of ``signoff-3``, before and after the recovery stage:
+and the final database of ``signoff-7``, before and after the recovery stage:
 
 .. list-table::
    :header-rows: 1
@@ -337,17 +341,17 @@ and the final database of ``signoff-3``, before and after the recovery stage:
      - 0.225
      - 0.225
    * - Clock tree
-     - 0.421
-     - 0.421
+     - 0.424
+     - 0.424
    * - Standard cells in all
-     - 1.170
-     - 1.038
+     - 1.174
+     - 1.042
    * - SRAM and register-file macros (typical view)
      - 0.773
      - 0.773
    * - Slice
-     - 1.943
-     - 1.812
+     - 1.947
+     - 1.815
 
 Recovery swaps logic cells only, so the flops and the clock tree keep their leakage. The macro figure
 is that of the typical-only views at every corner, and is an estimate.
@@ -377,9 +381,10 @@ comparison.
 
 The Liberty views carry no on-chip variation derate, because ``write_timing_model`` leaves derates to
 the level that reads the model. Against the block's own timing with the derates of the constraints,
-the views are optimistic on the probed ports, output arrivals and input setup figures alike, by 23 to
-35 ps at SS, 17 to 25 ps at TT and 12 to 20 ps at FF (``views-1``). With the block's derates at 1.0
-the views agree with it within 7.3 ps. The chip level must therefore apply its own OCV derate to
+the views are optimistic on the probed ports, output arrivals and input setup figures alike, by 22 to
+35 ps at SS, 15 to 24 ps at TT and 11 to 20 ps at FF (``make view-review`` on the ``signoff-7``
+build; ``views-1`` explains the gap). With the block's derates at 1.0 the views agree with it within
+6.8 ps. The chip level must therefore apply its own OCV derate to
 the slice's output arcs and keep that much margin on the input setup figures, or time its paths to
 the slice against the port budgets, which the block meets with its derates.
 

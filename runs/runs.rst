@@ -195,6 +195,24 @@ hold figures of placement runs are not judged.
      - no short in either; 79 markers after the ECO against 83 before it, where the router had
        listed 625
      - n/a
+   * - ``signoff-7``
+     - ``4b8fc19`` (views and record ``1170c52``)
+     - clean build of a fresh clone, views committed, ``signoff run --record`` and own checks
+     - +12.3
+     - 0
+     - +9.6
+     - 0
+     - 0; SIGNOFF PASS (recording run), own checks pass
+     - 15,761
+   * - ``signoff-8``
+     - ``4b8fc19``, then ``1170c52``
+     - second clean build beside ``signoff-7``: byte-equal databases and views
+     - +12.3 (flow's final report)
+     - 0
+     - +9.6 (flow's final report)
+     - 0
+     - see ``runs/signoff-7.rst``
+     - not read
 
 Records of the runs that decided something:
 
@@ -218,3 +236,5 @@ Records of the runs that decided something:
 - ``signoff-6.rst``: the ECO stage's clock slew repair on extracted wires, built on ``signoff-5``.
 - ``dup-1.rst``: the forwarding select duplicated alone, judged at global routing and not kept.
 - ``eco-drc-1.rst``: the router's markers after the ECO stage against a fresh rule check.
+- ``signoff-7.rst``: two clean builds that repeat each other (``signoff-7``, ``signoff-8``), the
+  three causes of difference removed, and the views and record of the head.

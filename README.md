@@ -6,59 +6,59 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 66,000 placed standard cells and six SRAM macros.
 
-![Routed layout, run signoff-3](runs/signoff-3/layout.png)
+![Routed layout, run signoff-7](runs/signoff-7/layout.png)
 
-**Status: release 1.0, signed off on one clean build, which a second clean build did not
-repeat.** `make signoff` from a clean checkout (commit `d445663`, run `signoff-3`) rebuilt the
-design from synthesis to GDS at the flow's pinned eight threads and gave SIGNOFF PASS, its figures
-within the record of `runs/signoff.csv`, with every own check passing. Release 1.0 is commit
-`71ba386`: the same design, with the hand-off views committed and the added checks, signed off by
-`make signoff` on that clean build (`signoff-4`) and by `signoff run --release` with nothing open
-(`release-1`). A fresh clone of the same flow inputs (commit `349dcab`, run `signoff-5`) gave
-SIGNOFF FAIL: its Liberty views differ from the committed ones by more than the 1% that `rebuilt`
-allows, and its own clock check found two clock pins at 60.5 and 60.9 ps at SS against the 60 ps
-limit (59.9 ps at the same pin in `signoff-3`). The flow does not repeat itself: OpenROAD's
-mirroring step gave one cell another orientation, and routing followed
-(`runs/signoff-5.rst`). The ECO stage now repairs clock slew on extracted wires (commit
-`49868fe`). Built on the `signoff-5` routed database (`signoff-6`), it holds every clock pin to
-54.8 ps at SS, and every check passes but `rebuilt`, since the committed views are release 1.0's.
-What remains open is listed below.
+**Status: release 1.0 (commit `71ba386`) is the signed-off release; the head is a release
+candidate whose flow repeats itself, signed off on its own build but not yet by the release run.**
+Release 1.0 was signed off on one clean build (`signoff-3`, `signoff-4`, `release-1`), which a second
+clean build of its flow inputs did not repeat (`signoff-5`). Three causes were found and removed:
+OpenROAD's `optimize_mirroring` (out of the placement and tree repair stages), the tree stage's
+numbering of the macro clock buffers by database handle (now by name), and a clock leaf net that
+slewed 63.2 ps behind the strongest buffer (the ECO stage now puts a repeater halfway to far loads).
+Two fresh clones then built the design side by side (`signoff-7` and `signoff-8`, flow at
+`4b8fc19`): their databases are byte-equal after every stage, and their views, netlist and
+constraints too (the GDS and SPEF differ only in date stamps). The views of `signoff-7` are committed
+in `views/` and its recording sign-off run gave SIGNOFF PASS, with every own check passing
+(`runs/signoff-7.rst`). Not yet run on the head: `signoff run --release`, and `make signoff` in the
+second build against the committed views and record. What remains open is listed below.
 
 ## Targets and measured results
 
-Figures are from the clean-checkout build of `d445663` (runs `signoff-3`, `signoff-4` and
-`release-1` on the same database).
+Figures are from the clean build `signoff-7` (flow at `4b8fc19`, views and record committed in
+`1170c52`), whose recording sign-off run gave SIGNOFF PASS; `signoff-8` built byte-equal databases.
+Release 1.0's figures (`signoff-3`, `d445663`) are in `runs/signoff-3.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +8.8 ps at SS (+209.3 TT, +289.9 FF; shift mode +324.0 at SS), extracted wires | `signoff-3`, `d445663` |
-| Hold at FF (and SS), both modes | slack >= 0 | +12.0 ps at FF, +39.7 at SS, +24.6 at TT; every scan hop timed in the shift mode | `signoff-3`, `d445663` |
-| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 59.9 ps at SS, 54.4 at TT, 54.1 at FF (own check); sign-off: 54.4 ps at TT. Not repeated: 60.9 ps at SS in `signoff-5` (miss); 54.8 ps with the ECO stage's clock slew repair (`signoff-6`) | `signoff-3`, `d445663`; `signoff-5`, `349dcab`; `signoff-6`, `49868fe` |
-| `clk` insertion delay and skew at SS | at most 400 ps and 100 ps | 282.9 to 360.6 ps, skew 77.8 ps (both modes) | `signoff-3`, `d445663` |
-| Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `signoff-3` |
-| Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `signoff-3` |
-| Cell count | about 52,000 | 59,472 synthesized; 66,280 placed standard cells by our Vt count (sign-off's placed_cells: 66,424), no fill or taps | `signoff-3`, `d445663` |
-| Outline | 2:1, long edge south, 54% start | die 232.74 x 116.37 um (27,084 um2, goal at most 27,100), 54.1% as sized at RTL freeze, 60.2% routed | `signoff-3`, `d445663` |
-| SLVT share during closure | at most 25% of cells | 6.8% before recovery, 6.1% after | `signoff-3`, `d445663` |
-| RVT share after recovery | at least 35% of cells | 11.4% before recovery (the hold delay cells), 38.5% after | `signoff-3`, `d445663` |
-| Static IR drop | within 2% per rail | 1.08% at 68.9 mW | `signoff-3`, `d445663` |
-| Scan shift through all nine chains, four-state reset | no miss | both pass on the final netlist | `signoff-3`, `d445663` |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 (90%) and 20 of 20 by the bench; 30 of 30 and 20 of 20 with the pin probes | `signoff-3`; probes `signoff-4` |
-| Coverage of lines and branches | 90% | 97.9% and 98.3% | `signoff-3`, `d445663` |
-| Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS; DRC 0 (74,863 markers in rules that stock blocks break too), LVS pass, router 0 | `signoff-3`, `signoff-4`, `release-1` |
+| Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +12.3 ps at SS (+205.9 TT, +279.5 FF; shift mode +318.3 at SS), extracted wires | `signoff-7`, `4b8fc19` |
+| Hold at FF (and SS), both modes | slack >= 0 | +9.6 ps at FF, +38.7 at SS, +22.4 at TT; every scan hop timed in the shift mode | `signoff-7`, `4b8fc19` |
+| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 54.3 ps at SS, 49.6 at TT, 49.9 at FF (own check, both modes) | `signoff-7`, `4b8fc19` |
+| `clk` insertion delay and skew at SS | at most 400 ps and 100 ps | 289.5 to 387.9 ps, skew 98.3 ps (both modes) | `signoff-7`, `4b8fc19` |
+| Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `signoff-7` |
+| Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `signoff-7` |
+| Cell count | about 52,000 | 59,472 synthesized; 66,200 placed standard cells by our Vt count (sign-off's placed_cells: 66,344), no fill or taps | `signoff-7`, `4b8fc19` |
+| Outline | 2:1, long edge south, 54% start | die 232.74 x 116.37 um (27,084 um2, goal at most 27,100), 54.1% as sized at RTL freeze, 60.2% routed | `signoff-7`, `4b8fc19` |
+| SLVT share during closure | at most 25% of cells | 6.9% before recovery, 6.1% after | `signoff-7`, `4b8fc19` |
+| RVT share after recovery | at least 35% of cells | 11.2% before recovery (the hold delay cells), 38.4% after | `signoff-7`, `4b8fc19` |
+| Static IR drop | within 2% per rail | 1.08% at 68.8 mW | `signoff-7`, `4b8fc19` |
+| Scan shift through all nine chains, four-state reset | no miss | both pass on the final netlist | `signoff-7`, `4b8fc19` |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the pin probes; by the bench alone 27 of 30 and 20 of 20 in release 1.0's release run | `signoff-7`; bench alone `release-1` |
+| Coverage of lines and branches | 90% | 97.9% and 98.3% | `signoff-7`, `4b8fc19` |
+| Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS (recording run); DRC 0 (74,865 markers in rules that stock blocks break too), LVS pass, router 0 | `signoff-7`, `1170c52` |
 
 Timing figures rest on the typical-only SRAM Liberty with a 10% derate, and power and IR drop on
 the macro power that the specification assumes, so those figures are estimates. Run records are in
-`runs/` (`runs/runs.rst` holds the table of runs).
+`runs/` (`runs/runs.rst` holds the table of runs). `make handoff-figures` prints these figures from
+a build folder.
 
-Vt mix by placed standard cells (`make vt-report`, `signoff-3` database):
+Vt mix by placed standard cells (`make vt-report`, `signoff-7` database):
 
 | Flavour | Before recovery | After recovery |
 |---|---|---|
-| LVT | 54,219 (81.8%) | 36,741 (55.4%) |
-| SLVT | 4,525 (6.8%) | 4,011 (6.1%) |
-| RVT | 7,536 (11.4%) | 25,528 (38.5%) |
-| Leakage at SS, slice | 1.943 mW | 1.812 mW |
+| LVT | 54,218 (81.9%) | 36,723 (55.5%) |
+| SLVT | 4,545 (6.9%) | 4,040 (6.1%) |
+| RVT | 7,437 (11.2%) | 25,437 (38.4%) |
+| Leakage at SS, slice | 1.947 mW | 1.815 mW |
 
 ## What is closed and what is open
 
@@ -70,11 +70,17 @@ Closed:
 - RTL freeze at `818e20b` with the outline figures; the outline is a locked goal.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS at a pinned
   thread count: scan stitching, clock trees to the 60 ps slew limit, routing on M2 to M7 with no
-  violation, an ECO stage on the routed database, leakage recovery to 38.5% RVT, fill, GDS and the
+  violation, an ECO stage on the routed database, leakage recovery to 38.4% RVT, fill, GDS and the
   hand-off views.
-- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing (`signoff-3`),
-  not repeated by a second clean build (`signoff-5`, see the open items).
-  It compares with `runs/signoff.csv`; `make signoff-record` rewrites the record on purpose.
+- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing (`signoff-3`,
+  release 1.0). It compares with `runs/signoff.csv`; `make signoff-record` rewrites the record on
+  purpose.
+- Repeatability: two clean builds of the head's flow give byte-equal databases after every stage
+  and byte-equal views, netlist and constraints (`signoff-7`, `signoff-8`, `runs/signoff-7.rst`).
+- Clock slew on extracted wires: the ECO stage makes a slow clock net's driver stronger, or puts a
+  repeater halfway to far loads behind a BUFx24; 54.3 ps at SS in `signoff-7`.
+- The router's markers after the ECO stage are its tiles' view, not the database's
+  (`runs/eco-drc-1.rst`).
 - The shift mode: the sign-off run times every scan hop behind the clock gates, and so does the
   own clock check now (`runs/shift-1.rst`).
 - Hand-off views committed in `views/` and compared by sign-off (`rebuilt`), and read as the chip
@@ -83,34 +89,34 @@ Closed:
 - CI runs coverage with the function checks, beside the flow.
 
 Open (sign-off has none: `signoff/pending` is empty):
-- Repeatability: two clean builds of the same flow inputs at eight threads part in the tree repair
-  stage, where `optimize_mirroring` gave one hold cell another orientation (`runs/signoff-5.rst`;
-  OpenROAD pull request 10573 gives the cause, nets of equal length taken in address order). So
-  `rebuilt` passes only on the build whose views were committed, and a release cannot yet be
-  repeated from a fresh clone. Taking `optimize_mirroring` out of the placement and tree repair
-  stages is the change that this calls for; it moves the placement, so the design must be built
-  again and then repeated from a second fresh clone, which did not fit in the time left here.
-- The release commit `71ba386` itself was not built from a fresh clone; `signoff-5` built its
-  flow inputs and did not repeat `signoff-3`.
-- The flow at the head differs from the release's by the ECO stage's clock slew repair
-  (`49868fe`); `views/`, `runs/signoff.csv` and the integration notes stay those of release 1.0.
+- Release 1.1 is not yet made. On the head, `signoff run --release` and `make signoff` in the
+  second build (`signoff-8`) against the committed views and record have not completed; the
+  recording run of `signoff-7` is the head's only sign-off run so far. Release 1.0 (`71ba386`)
+  stays the signed-off release, whose own commit was never built from a fresh clone and whose
+  flow inputs a second clean build did not repeat (`signoff-5`).
+- The head's build comes from two fresh clones moved forward twice by the stamps (tree stage on at
+  `92e73f8`, ECO stage on at `4b8fc19`), not from a fresh clone of `4b8fc19` itself; the stamps
+  rerun every stage whose sources changed (`runs/signoff-7.rst`).
+- Clock skew at SS is 98.3 ps against the 100 ps limit and the latest sink 387.9 ps against 400 ps:
+  the clock repeater of the ECO stage made one accumulator subtree later (release 1.0: 77.8 ps and
+  360.6 ps).
 - Clock tree: the attempt of `runs/tree-1.rst` (scan order on the tree, balanced slew splits, leaf
   balancing, a 10 ps hold margin, and the duplicated forwarding select) cut the hold cells from
   7,536 to 409 and raised the flow's setup figure to +31.2 ps, but on its own placement it clocked
   two SRAM banks behind the register tree's delay chain (skew 78.8 ps), left seven clock pins over
   60 ps, and its ECO stage ended with 1,397 router violations. It is not kept. The signed-off tree
   keeps its 77.8 ps of skew and 7,536 hold cells.
-- Setup margin is thin: +8.8 ps at SS in `signoff-3` (+12.1 in `signoff-5`), on the
+- Setup margin is thin: +12.3 ps at SS in `signoff-7` (+8.8 in `signoff-3`), on the
   accumulator's forwarding select fanned out to 128 multiplexer bits through three buffers in series.
   Duplicating that register alone (`runs/dup-1.rst`) shortened that part of the path from about 400
   to 211 ps, but the tree clocked the copies on its latest leaves and the figure at global routing
   fell from +6.2 to +0.7 ps; it is not kept. The path is bound by the skew it pays, so the next
   change is in the tree.
 - CI aims at 20 minutes; a clean clone of `f2263bd` with an empty home folder, alone on the
-  machine, passed in 20.5 minutes (1,229 s). Synthesis and placement at eight threads take most of
-  it.
+  machine, passed in 20.5 minutes (1,229 s), and one of `4b8fc19` in 29.2 minutes (1,754 s) beside
+  two flow runs. Synthesis and placement at eight threads take most of it.
 - Estimates: paths through the SRAM and register-file macros rest on their typical-only views under a
-  10% derate, and power (68.9 mW) and IR drop rest on the macro power the specification assumes.
+  10% derate, and power (68.8 mW) and IR drop rest on the macro power the specification assumes.
 - The Liberty views carry no on-chip variation derate; the chip level applies its own
   (`doc/integration.rst`).
 - Repeated code between flow stages (parasitics and report blocks in `eco.tcl`, `route.tcl` and
@@ -149,7 +155,8 @@ make ci              # the test command: what .ci/run runs
 
 Every flow stage runs at eight threads (`FLOW_THREADS` in the Makefile), the count that built the
 recorded database, since the placer and the router repeat their results only at the same count.
-Even at the same count the installed OpenROAD's mirroring step can vary (`runs/signoff-5.rst`).
+The flow uses no mirroring step, whose choice varied between builds at the same count
+(`runs/signoff-5.rst`).
 `THREADS` (default 8) sets the sign-off command's jobs. Each stage writes its database to
 `build/flow/` and restarts from the stage before. A stage reruns when the content of its scripts or
 sources changes, not their dates, so a fresh checkout over an existing `build/` redoes only what
