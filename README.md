@@ -11,11 +11,11 @@ flat block on ASAP7 at 1.0 GHz, about 66,000 placed standard cells and six SRAM 
 **Status: release 1.0 (commit `71ba386`) is the signed-off release; the head is a release
 candidate whose flow repeats itself, signed off on its own build but not yet by the release run.**
 Release 1.0 was signed off on one clean build (`signoff-3`, `signoff-4`, `release-1`), which a second
-clean build of its flow inputs did not repeat (`signoff-5`). Three causes were found and removed:
-OpenROAD's `optimize_mirroring` (out of the placement and tree repair stages), the tree stage's
-numbering of the macro clock buffers by database handle (now by name), and a clock leaf net that
-slewed 63.2 ps behind the strongest buffer (the ECO stage now puts a repeater halfway to far loads).
-Two fresh clones then built the design side by side (`signoff-7` and `signoff-8`, flow at
+clean build of its flow inputs did not repeat (`signoff-5`). Two causes were found and removed:
+OpenROAD's `optimize_mirroring` (out of the placement and tree repair stages) and the tree stage's
+numbering of the macro clock buffers by database handle (now by name). On the new placement a clock
+leaf net slewed 63.2 ps behind the strongest buffer, and the ECO stage now puts a repeater halfway
+to its far loads. Two fresh clones then built the design side by side (`signoff-7` and `signoff-8`, flow at
 `4b8fc19`): their databases are byte-equal after every stage, and their views, netlist and
 constraints too (the GDS and SPEF differ only in date stamps). The views of `signoff-7` are committed
 in `views/` and its recording sign-off run gave SIGNOFF PASS, with every own check passing
