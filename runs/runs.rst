@@ -214,6 +214,16 @@ hold figures of placement runs are not judged.
      - see ``runs/signoff-7.rst``
      - not read
 
+   * - ``release-2``
+     - ``1170c52``
+     - ``signoff run --release`` and own checks on the ``signoff-8`` build
+     - +12.3
+     - 0
+     - +9.6
+     - 0
+     - 0; SIGNOFF PASS with the release bars, nothing open
+     - 15,761
+
 Records of the runs that decided something:
 
 - ``synth-1.rst``: first synthesis at full size, cell count and the lane count.

@@ -109,3 +109,17 @@ The two repeaters put one accumulator subtree later: its latest sink, the compon
 accumulator's ``a_final`` flop, reads 387.9 ps at SS, and the skew 98.3 ps, within the 400 and
 100 ps limits by 12.1 and 1.7 ps. The worst setup path is again ``m3_select[0]`` to ``sum[119]`` of
 the component 0 accumulator.
+
+Release run on the second build (folder F, release-2)
+-----------------------------------------------------
+
+Folder F moved to ``1170c52``, which changes no flow input, and ran ``signoff run
+signoff/ksip.toml --release`` beside ``make -k signoff-own`` (``signoff-7/release_summary.txt``)::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    SIGNOFF PASS ksip: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+``rebuilt`` holds F's views equal to the committed ones from E, and ``record`` F's figures to
+E's record. Every own check passed in F as well (``own rc=0``). Nothing is open. A plain
+``make signoff`` at ``1170c52`` was not run in F; the release run and the own checks are what it runs,
+with the release bars in place of the record's.

@@ -8,19 +8,20 @@ flat block on ASAP7 at 1.0 GHz, about 66,000 placed standard cells and six SRAM 
 
 ![Routed layout, run signoff-7](runs/signoff-7/layout.png)
 
-**Status: release 1.0 (commit `71ba386`) is the signed-off release; the head is a release
-candidate whose flow repeats itself, signed off on its own build but not yet by the release run.**
-Release 1.0 was signed off on one clean build (`signoff-3`, `signoff-4`, `release-1`), which a second
+**Status: release 1.1, commit `1170c52`, signed off on two clean builds that repeat each
+other.** Release 1.0 (`71ba386`) was signed off on one clean build (`signoff-3`), which a second
 clean build of its flow inputs did not repeat (`signoff-5`). Two causes were found and removed:
 OpenROAD's `optimize_mirroring` (out of the placement and tree repair stages) and the tree stage's
 numbering of the macro clock buffers by database handle (now by name). On the new placement a clock
 leaf net slewed 63.2 ps behind the strongest buffer, and the ECO stage now puts a repeater halfway
-to its far loads. Two fresh clones then built the design side by side (`signoff-7` and `signoff-8`, flow at
-`4b8fc19`): their databases are byte-equal after every stage, and their views, netlist and
-constraints too (the GDS and SPEF differ only in date stamps). The views of `signoff-7` are committed
-in `views/` and its recording sign-off run gave SIGNOFF PASS, with every own check passing
-(`runs/signoff-7.rst`). Not yet run on the head: `signoff run --release`, and `make signoff` in the
-second build against the committed views and record. What remains open is listed below.
+to its far loads. Two fresh clones then built the design side by side (`signoff-7` and
+`signoff-8`, flow at `4b8fc19`): their databases are byte-equal after every stage, and their views,
+netlist and constraints too (the GDS and SPEF differ only in date stamps). The views and record of
+`signoff-7` are committed (`1170c52`), and its recording sign-off run gave SIGNOFF PASS with every
+own check passing. On the second build at `1170c52`, `signoff run --release` gave SIGNOFF PASS with
+nothing open (`release-2`: `rebuilt` holds its views equal to the committed ones and `record` its
+figures to `signoff-7`'s), and every own check passed (`runs/signoff-7.rst`). What remains open is
+listed below.
 
 ## Targets and measured results
 
@@ -44,7 +45,7 @@ Release 1.0's figures (`signoff-3`, `d445663`) are in `runs/signoff-3.rst`.
 | Scan shift through all nine chains, four-state reset | no miss | both pass on the final netlist | `signoff-7`, `4b8fc19` |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the pin probes; by the bench alone 27 of 30 and 20 of 20 in release 1.0's release run | `signoff-7`; bench alone `release-1` |
 | Coverage of lines and branches | 90% | 97.9% and 98.3% | `signoff-7`, `4b8fc19` |
-| Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS (recording run); DRC 0 (74,865 markers in rules that stock blocks break too), LVS pass, router 0 | `signoff-7`, `1170c52` |
+| Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS (recording run, and the release run on the second build); DRC 0 (74,865 markers in rules that stock blocks break too), LVS pass, router 0 | `signoff-7`, `release-2`, `1170c52` |
 
 Timing figures rest on the typical-only SRAM Liberty with a 10% derate, and power and IR drop on
 the macro power that the specification assumes, so those figures are estimates. Run records are in
@@ -89,11 +90,9 @@ Closed:
 - CI runs coverage with the function checks, beside the flow.
 
 Open (sign-off has none: `signoff/pending` is empty):
-- Release 1.1 is not yet made. On the head, `signoff run --release` and `make signoff` in the
-  second build (`signoff-8`) against the committed views and record have not completed; the
-  recording run of `signoff-7` is the head's only sign-off run so far. Release 1.0 (`71ba386`)
-  stays the signed-off release, whose own commit was never built from a fresh clone and whose
-  flow inputs a second clean build did not repeat (`signoff-5`).
+- Release 1.1 was signed off by the release run and the own checks on the second build, not by
+  `make signoff` there: the sign-off command was called directly, with `make -k signoff-own` beside
+  it, so that its run with `--release` counted. A plain `make signoff` at `1170c52` was not run.
 - The head's build comes from two fresh clones moved forward twice by the stamps (tree stage on at
   `92e73f8`, ECO stage on at `4b8fc19`), not from a fresh clone of `4b8fc19` itself; the stamps
   rerun every stage whose sources changed (`runs/signoff-7.rst`).
