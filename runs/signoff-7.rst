@@ -117,6 +117,8 @@ Folder F moved to ``1170c52``, which changes no flow input, and ran ``signoff ru
 signoff/ksip.toml --release`` beside ``make -k signoff-own`` (``signoff-7/release_summary.txt``)::
 
     PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  mutants      4 of 4 items passed, 1277 s
+    PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ksip: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 ``rebuilt`` holds F's views equal to the committed ones from E, and ``record`` F's figures to
