@@ -6,9 +6,11 @@ endpoint on its south edge and takes its clocks, resets, register port and scan 
 Port widths, budgets and every rule at the ports are in the interface document (Interface of the
 KSIP slice). These notes collect what the chip level has to provide and what it can rely on.
 
-Figures that come from a run name it. The database is that of the clean-checkout build
-``signoff-7`` (flow at commit ``4b8fc19``), whose views are committed in ``views/``; the second clean
-build ``signoff-8`` gave byte-equal databases and views. ``make handoff-figures`` prints every
+Figures that come from a run name it. The database is that of ``signoff-9``, the
+clean-checkout ``make signoff`` of the release 1.1 commit ``1170c52``, which gave SIGNOFF PASS with
+every own check passing; its release run is ``release-3``. Its databases and views equal byte for
+byte those of the earlier clean builds ``signoff-7``, whose views are committed in ``views/``, and
+``signoff-8``. ``make handoff-figures`` prints every
 figure below from a build folder. Run ``views-1`` explains the comparison of the hand-off views with
 the block's own timing.
 
@@ -158,12 +160,12 @@ the clock gates held open by ``scan_en``.
      - 83
 
 The two modes give the same figures at every corner, because both take the same tree and the shift
-mode holds every clock gate open (run ``signoff-7``, both modes). The earliest ``clk`` sink is a
+mode holds every clock gate open (run ``signoff-9``, both modes). The earliest ``clk`` sink is a
 read-address flop of key FIFO 1 and the latest the ``a_final`` flop of the component 1 accumulator,
 behind one of the two clock repeaters that the ECO stage added. The pin's driver accounts for about
 10 ps of each figure at SS. The mean ``clk`` arrival at the port registers, which the port budgets
 refer to, is 303.2 ps at SS, 238.1 ps at TT and 204.1 ps at FF (sign-off's ``clocks`` check,
-``signoff-7``).
+``signoff-9``).
 
 The Liberty views give the trees without derates and with an ideal pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs (rising edge): ``clk`` 252.5 to 354.6 ps at SS, 199.3 to 282.0 ps at TT
@@ -291,7 +293,7 @@ grid (M8 straps on the same 10.8 um pitch), so chip signals may use neither ther
 join M6 to M8, M5 and M6 straps reach the macros' M4 supply pins, and M1 and M2 rails follow the rows.
 
 Static IR drop is 1.08% from the M9 pins with ideal supplies, at 68.8 mW for the workload at TT
-(``signoff-7``). The macros' share rests on the power that the specification assumes, 3 mW for each
+(``signoff-9``). The macros' share rests on the power that the specification assumes, 3 mW for each
 of the four ``fakeram_256x128`` banks and 1.5 mW for each of the two ``fakeregfile_128x64`` FIFOs
 (15 mW in all, ``power.macro_mw`` of the sign-off limits), and on what their typical-only Liberty
 views state. Sign-off counted 37.4 mW for the macros, so both figures are estimates. The chip grid's
@@ -301,7 +303,7 @@ Vt mix and leakage
 ------------------
 
 Counted over placed standard cells, without fill, taps or decaps (``make vt-report`` on the
-``signoff-7`` database):
+``signoff-9`` database):
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +327,7 @@ Counted over placed standard cells, without fill, taps or decaps (``make vt-repo
      - at least 35%
 
 Leakage at SS (0.63 V, 100 C), from ``make vt-report`` (``scripts/leakage.tcl``) on the ECO database
-and the final database of ``signoff-7``, before and after the recovery stage:
+and the final database of ``signoff-9``, before and after the recovery stage:
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +384,7 @@ comparison.
 The Liberty views carry no on-chip variation derate, because ``write_timing_model`` leaves derates to
 the level that reads the model. Against the block's own timing with the derates of the constraints,
 the views are optimistic on the probed ports, output arrivals and input setup figures alike, by 22 to
-35 ps at SS, 15 to 24 ps at TT and 11 to 20 ps at FF (``make view-review`` on the ``signoff-7``
+35 ps at SS, 15 to 24 ps at TT and 11 to 20 ps at FF (``make view-review`` on the ``signoff-9``
 build; ``views-1`` explains the gap). With the block's derates at 1.0 the views agree with it within
 6.8 ps. The chip level must therefore apply its own OCV derate to
 the slice's output arcs and keep that much margin on the input setup figures, or time its paths to

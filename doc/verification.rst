@@ -196,6 +196,17 @@ branch coverage 98.3%, the bench catches 27 of 30 and 20 of 20 mutants, and ever
 the final database. The release build (``signoff-4``) adds the pin probes and the committed views on
 the same database, and its record run wrote ``runs/signoff.csv``.
 
+Release 1.1 rests on ``make signoff`` from a clean checkout of commit ``1170c52`` (run ``signoff-9``,
+``runs/signoff-9.rst``): SIGNOFF PASS with 29 checks passed, its views equal to the committed ones
+and its figures within the record of ``signoff-7``, and every own check passing. Its release run
+(``release-3``) passed with nothing open; there the bench alone caught 27 of 30 and 20 of 20 mutants.
+
+The ``rtl`` check, the sign-off command's comparison of the RTL with the synthesized netlist, notes
+that it is not a full proof: 2 of its 27,152 compare points, row 119 of residue level 4 in each
+Barrett reducer, rest on 20,000 random cycles (logs of ``signoff-7``, ``signoff-8`` and
+``signoff-9``). The check passes with that note, and the two points are listed as a weakness in the
+README.
+
 The RTL change that the worst setup path calls for (``doc/plan.rst``, RTL freeze) passed the bench,
 coverage (97.9% and 98.3%), the mutants (30 of 30 and 20 of 20) and the ``rtl`` check on its own
 (``build/fn_dup``, commit ``c22938f``), but it is not part of the released design.

@@ -223,6 +223,24 @@ hold figures of placement runs are not judged.
      - 0
      - 0; SIGNOFF PASS with the release bars, nothing open
      - 15,761
+   * - ``signoff-9``
+     - ``1170c52``
+     - ``make signoff`` from a clean checkout: synthesis to views, sign-off and own checks
+     - +12.3
+     - 0
+     - +9.6
+     - 0
+     - 0; SIGNOFF PASS, ``record`` 17 of 17; databases equal to ``signoff-7``'s
+     - 15,761
+   * - ``release-3``
+     - ``1170c52``
+     - ``signoff run --release`` on the ``signoff-9`` build
+     - +12.3
+     - 0
+     - +9.6
+     - 0
+     - 0; SIGNOFF PASS with the release bars, nothing open
+     - 15,761
 
 Records of the runs that decided something:
 
@@ -248,3 +266,5 @@ Records of the runs that decided something:
 - ``eco-drc-1.rst``: the router's markers after the ECO stage against a fresh rule check.
 - ``signoff-7.rst``: two clean builds that repeat each other (``signoff-7``, ``signoff-8``), the
   three causes of difference removed, and the views and record of the head.
+- ``signoff-9.rst``: ``make signoff`` from a clean checkout of the release 1.1 commit, its release
+  run (``release-3``), and its databases against ``signoff-7``'s.

@@ -6,53 +6,53 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 66,000 placed standard cells and six SRAM macros.
 
-![Routed layout, run signoff-7](runs/signoff-7/layout.png)
+![Routed layout, run signoff-7, whose final database signoff-9 repeats byte for byte](runs/signoff-7/layout.png)
 
-**Status: release 1.1, commit `1170c52`, signed off on two clean builds that repeat each
-other.** Release 1.0 (`71ba386`) was signed off on one clean build (`signoff-3`), which a second
-clean build of its flow inputs did not repeat (`signoff-5`). Two causes were found and removed:
-OpenROAD's `optimize_mirroring` (out of the placement and tree repair stages) and the tree stage's
-numbering of the macro clock buffers by database handle (now by name). On the new placement a clock
-leaf net slewed 63.2 ps behind the strongest buffer, and the ECO stage now puts a repeater halfway
-to its far loads. Two fresh clones then built the design side by side (`signoff-7` and
-`signoff-8`, flow at `4b8fc19`): their databases are byte-equal after every stage, and their views,
-netlist and constraints too (the GDS and SPEF differ only in date stamps). The views and record of
-`signoff-7` are committed (`1170c52`), and its recording sign-off run gave SIGNOFF PASS with every
-own check passing. On the second build at `1170c52`, `signoff run --release` gave SIGNOFF PASS with
-nothing open (`release-2`: `rebuilt` holds its views equal to the committed ones and `record` its
-figures to `signoff-7`'s), and every own check passed (`runs/signoff-7.rst`). What remains open is
-listed below.
+**Status: release 1.1, commit `1170c52`, signed off by `make signoff` from a clean checkout of
+that commit (`signoff-9`), with its release run (`release-3`) passing with nothing open.** A fresh
+clone at `1170c52` with an empty build folder ran a plain `make signoff` at the flow's eight
+threads: it rebuilt the design from synthesis to the hand-off views, gave SIGNOFF PASS (29 passed,
+`rebuilt` 4 of 4 against the committed views, `record` 17 of 17 against `runs/signoff.csv`), and
+every own check passed (`make signoff rc=0`, 3 hours 2 minutes). `signoff run --release` on the same
+build then gave SIGNOFF PASS with nothing open. Every database of that build equals byte for byte
+those of the two earlier clean builds `signoff-7` and `signoff-8` (`runs/signoff-9.rst`), so the
+flow repeats itself from a fresh clone. Release 1.0 (`71ba386`) was signed off on one clean build
+(`signoff-3`), which a second clean build of its flow inputs did not repeat (`signoff-5`); the two
+causes, OpenROAD's `optimize_mirroring` and the tree stage's numbering of the macro clock buffers by
+database handle, were removed before release 1.1 (`runs/signoff-7.rst`). What remains open is listed
+below.
 
 ## Targets and measured results
 
-Figures are from the clean build `signoff-7` (flow at `4b8fc19`, views and record committed in
-`1170c52`), whose recording sign-off run gave SIGNOFF PASS; `signoff-8` built byte-equal databases.
+Figures are from `signoff-9`, the clean-checkout `make signoff` of the release commit `1170c52`
+(own checks, `make vt-report` and `make handoff-figures` in its build folder), and its release run
+`release-3`. Its databases equal those of `signoff-7`, whose views and record are committed.
 Release 1.0's figures (`signoff-3`, `d445663`) are in `runs/signoff-3.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +12.3 ps at SS (+205.9 TT, +279.5 FF; shift mode +318.3 at SS), extracted wires | `signoff-7`, `4b8fc19` |
-| Hold at FF (and SS), both modes | slack >= 0 | +9.6 ps at FF, +38.7 at SS, +22.4 at TT; every scan hop timed in the shift mode | `signoff-7`, `4b8fc19` |
-| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 54.3 ps at SS, 49.6 at TT, 49.9 at FF (own check, both modes) | `signoff-7`, `4b8fc19` |
-| `clk` insertion delay and skew at SS | at most 400 ps and 100 ps | 289.5 to 387.9 ps, skew 98.3 ps (both modes) | `signoff-7`, `4b8fc19` |
-| Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `signoff-7` |
-| Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `signoff-7` |
-| Cell count | about 52,000 | 59,472 synthesized; 66,200 placed standard cells by our Vt count (sign-off's placed_cells: 66,344), no fill or taps | `signoff-7`, `4b8fc19` |
-| Outline | 2:1, long edge south, 54% start | die 232.74 x 116.37 um (27,084 um2, goal at most 27,100), 54.1% as sized at RTL freeze, 60.2% routed | `signoff-7`, `4b8fc19` |
-| SLVT share during closure | at most 25% of cells | 6.9% before recovery, 6.1% after | `signoff-7`, `4b8fc19` |
-| RVT share after recovery | at least 35% of cells | 11.2% before recovery (the hold delay cells), 38.4% after | `signoff-7`, `4b8fc19` |
-| Static IR drop | within 2% per rail | 1.08% at 68.8 mW | `signoff-7`, `4b8fc19` |
-| Scan shift through all nine chains, four-state reset | no miss | both pass on the final netlist | `signoff-7`, `4b8fc19` |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the pin probes; by the bench alone 27 of 30 and 20 of 20 in release 1.0's release run | `signoff-7`; bench alone `release-1` |
-| Coverage of lines and branches | 90% | 97.9% and 98.3% | `signoff-7`, `4b8fc19` |
-| Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS (recording run, and the release run on the second build); DRC 0 (74,865 markers in rules that stock blocks break too), LVS pass, router 0 | `signoff-7`, `release-2`, `1170c52` |
+| Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +12.3 ps at SS (+205.9 TT, +279.5 FF; shift mode +318.3 at SS), extracted wires | `signoff-9`, `1170c52` |
+| Hold at FF (and SS), both modes | slack >= 0 | +9.6 ps at FF, +38.7 at SS, +22.4 at TT; every scan hop timed in the shift mode | `signoff-9`, `1170c52` |
+| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 54.3 ps at SS, 49.6 at TT, 49.9 at FF (own check, both modes) | `signoff-9`, `1170c52` |
+| `clk` insertion delay and skew at SS | at most 400 ps and 100 ps | 289.5 to 387.9 ps, skew 98.3 ps (both modes) | `signoff-9`, `1170c52` |
+| Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `signoff-9` |
+| Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `signoff-9` |
+| Cell count | about 52,000 | 59,472 synthesized; 66,200 placed standard cells by our Vt count (sign-off's placed_cells: 66,344), no fill or taps | `signoff-9`, `1170c52` |
+| Outline | 2:1, long edge south, 54% start | die 232.74 x 116.37 um (27,084 um2, goal at most 27,100), 54.1% as sized at RTL freeze, 60.2% routed | `signoff-9`, `1170c52` |
+| SLVT share during closure | at most 25% of cells | 6.9% before recovery, 6.1% after | `signoff-9`, `1170c52` |
+| RVT share after recovery | at least 35% of cells | 11.2% before recovery (the hold delay cells), 38.4% after | `signoff-9`, `1170c52` |
+| Static IR drop | within 2% per rail | 1.08% at 68.8 mW | `signoff-9`, `1170c52` |
+| Scan shift through all nine chains, four-state reset | no miss | both pass on the final netlist | `signoff-9`, `1170c52` |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the pin probes; by the bench alone, which binds at a release, 27 of 30 and 20 of 20 | `signoff-9`; bench alone `release-3`, `1170c52` |
+| Coverage of lines and branches | 90% | 97.9% and 98.3% | `signoff-9`, `1170c52` |
+| Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS (`make signoff` from a clean checkout, and the release run with nothing open); DRC 0 (74,865 markers in rules that stock blocks break too), LVS pass, router 0 | `signoff-9`, `release-3`, `1170c52` |
 
 Timing figures rest on the typical-only SRAM Liberty with a 10% derate, and power and IR drop on
 the macro power that the specification assumes, so those figures are estimates. Run records are in
 `runs/` (`runs/runs.rst` holds the table of runs). `make handoff-figures` prints these figures from
 a build folder.
 
-Vt mix by placed standard cells (`make vt-report`, `signoff-7` database):
+Vt mix by placed standard cells (`make vt-report`, `signoff-9` database):
 
 | Flavour | Before recovery | After recovery |
 |---|---|---|
@@ -73,13 +73,14 @@ Closed:
   thread count: scan stitching, clock trees to the 60 ps slew limit, routing on M2 to M7 with no
   violation, an ECO stage on the routed database, leakage recovery to 38.4% RVT, fill, GDS and the
   hand-off views.
-- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing (`signoff-3`,
-  release 1.0). It compares with `runs/signoff.csv`; `make signoff-record` rewrites the record on
-  purpose.
-- Repeatability: two clean builds of the head's flow give byte-equal databases after every stage
-  and byte-equal views, netlist and constraints (`signoff-7`, `signoff-8`, `runs/signoff-7.rst`).
+- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing, for release 1.1
+  at `1170c52` (`signoff-9`) as for release 1.0 (`signoff-3`). It compares with
+  `runs/signoff.csv`; `make signoff-record` rewrites the record on purpose.
+- Repeatability: three clean builds of the release's flow give byte-equal databases after every
+  stage and byte-equal views, netlist and constraints (`signoff-7`, `signoff-8`, `signoff-9`;
+  `runs/signoff-7.rst`, `runs/signoff-9.rst`).
 - Clock slew on extracted wires: the ECO stage makes a slow clock net's driver stronger, or puts a
-  repeater halfway to far loads behind a BUFx24; 54.3 ps at SS in `signoff-7`.
+  repeater halfway to far loads behind a BUFx24; 54.3 ps at SS in `signoff-9`.
 - The router's markers after the ECO stage are its tiles' view, not the database's
   (`runs/eco-drc-1.rst`).
 - The shift mode: the sign-off run times every scan hop behind the clock gates, and so does the
@@ -90,12 +91,6 @@ Closed:
 - CI runs coverage with the function checks, beside the flow.
 
 Open (sign-off has none: `signoff/pending` is empty):
-- Release 1.1 was signed off by the release run and the own checks on the second build, not by
-  `make signoff` there: the sign-off command was called directly, with `make -k signoff-own` beside
-  it, so that its run with `--release` counted. A plain `make signoff` at `1170c52` was not run.
-- The head's build comes from two fresh clones moved forward twice by the stamps (tree stage on at
-  `92e73f8`, ECO stage on at `4b8fc19`), not from a fresh clone of `4b8fc19` itself; the stamps
-  rerun every stage whose sources changed (`runs/signoff-7.rst`).
 - Clock skew at SS is 98.3 ps against the 100 ps limit and the latest sink 387.9 ps against 400 ps:
   the clock repeater of the ECO stage made one accumulator subtree later (release 1.0: 77.8 ps and
   360.6 ps).
@@ -105,7 +100,7 @@ Open (sign-off has none: `signoff/pending` is empty):
   two SRAM banks behind the register tree's delay chain (skew 78.8 ps), left seven clock pins over
   60 ps, and its ECO stage ended with 1,397 router violations. It is not kept. The signed-off tree
   keeps its 77.8 ps of skew and 7,536 hold cells.
-- Setup margin is thin: +12.3 ps at SS in `signoff-7` (+8.8 in `signoff-3`), on the
+- Setup margin is thin: +12.3 ps at SS in `signoff-9` (+8.8 in `signoff-3`), on the
   accumulator's forwarding select fanned out to 128 multiplexer bits through three buffers in series.
   Duplicating that register alone (`runs/dup-1.rst`) shortened that part of the path from about 400
   to 211 ps, but the tree clocked the copies on its latest leaves and the figure at global routing
@@ -114,6 +109,10 @@ Open (sign-off has none: `signoff/pending` is empty):
 - CI aims at 20 minutes; a clean clone of `f2263bd` with an empty home folder, alone on the
   machine, passed in 20.5 minutes (1,229 s), and one of `4b8fc19` in 29.2 minutes (1,754 s) beside
   two flow runs. Synthesis and placement at eight threads take most of it.
+- The sign-off command's `rtl` check, which compares the RTL with the synthesized netlist, is not
+  a full proof: 2 of its 27,152 compare points (row 119 of residue level 4 in each Barrett reducer)
+  rest on 20,000 random cycles (note in `runs/signoff-9/summary.txt`; the logs of `signoff-7` and
+  `signoff-8` carry it too). The check passes with that note.
 - Estimates: paths through the SRAM and register-file macros rest on their typical-only views under a
   10% derate, and power (68.8 mW) and IR drop rest on the macro power the specification assumes.
 - The Liberty views carry no on-chip variation derate; the chip level applies its own
@@ -169,8 +168,8 @@ clean clone with an empty home folder it passed in 20.5 minutes alone on the mac
 `f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
 run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
 flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
-not run the routing stages or the whole sign-off, which `make signoff` does (about two and a half
-hours from a clean checkout).
+not run the routing stages or the whole sign-off, which `make signoff` does (3 hours 2 minutes
+from a clean checkout in `signoff-9`).
 
 ## Tools
 
