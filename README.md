@@ -106,9 +106,10 @@ Open (sign-off has none: `signoff/pending` is empty):
   to 211 ps, but the tree clocked the copies on its latest leaves and the figure at global routing
   fell from +6.2 to +0.7 ps; it is not kept. The path is bound by the skew it pays, so the next
   change is in the tree.
-- CI aims at 20 minutes; a clean clone of `f2263bd` with an empty home folder, alone on the
-  machine, passed in 20.5 minutes (1,229 s), and one of `4b8fc19` in 29.2 minutes (1,754 s) beside
-  two flow runs. Synthesis and placement at eight threads take most of it.
+- CI aims at 20 minutes and misses it: a clean clone of `e74eabe` with an empty home folder, alone
+  on the machine, passed in 26.9 minutes (1,615 s), of which placement took 15 minutes at the
+  flow's eight threads (11.5 minutes at `f2263bd`, whose CI passed in 20.5). CI runs the release's
+  own placement at its thread count, so that it checks the database that the release builds.
 - The sign-off command's `rtl` check, which compares the RTL with the synthesized netlist, is not
   a full proof: 2 of its 27,152 compare points (row 119 of residue level 4 in each Barrett reducer)
   rest on 20,000 random cycles (note in `runs/signoff-9/summary.txt`; the logs of `signoff-7` and
@@ -164,8 +165,8 @@ The test command is `make ci`. It runs the model's self-test, `signoff run signo
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and Vt checks, the
 scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
 function checks run beside the flow, and the four checks of the placed design side by side. On a
-clean clone with an empty home folder it passed in 20.5 minutes alone on the machine (commit
-`f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
+clean clone with an empty home folder it passed in 26.9 minutes alone on the machine (commit
+`e74eabe`; 20.5 minutes at `f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
 run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
 flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
 not run the routing stages or the whole sign-off, which `make signoff` does (3 hours 2 minutes
