@@ -49,7 +49,7 @@ name that run.
      - bench run ``resets``; the four-state reset simulation (``scripts/reset_check.sh``) passes on
        the synthesized, placed and final netlists, and sign-off's gate-level runs from random and
        all-ones starts pass on the synthesized and final netlists (runs ``route-1``, ``signoff-2``
-       and the clean-checkout run ``signoff-3``)
+       and the clean-checkout runs ``signoff-3`` and ``signoff-9``)
    * - R4
      - One-pair tiles with one digit, back to back. Final beat A writes zero at edge 6, but beat B of
        the next tile, accepted at edge 2, forwards A's sum and returns A's sum plus its own product.
@@ -114,15 +114,16 @@ name that run.
      - medium
      - FIFOs east of the component 0 pair, reducers on the inner sides, the queue in the centre, and
        only the channel mouths, the register block and the output registers under the pairs.
-     - runs ``route-1`` and ``signoff-3``: the macros stand as planned and the design routes on M2 to
-       M7 with no overflow and no router violation at 60.2% utilization (``runs/signoff-3/layout.png``); the
-       floorplan check passes on the final database
+     - runs ``route-1``, ``signoff-3`` and ``signoff-9``: the macros stand as planned and the design
+       routes on M2 to M7 with no overflow and no router violation at 60.2% utilization
+       (``runs/signoff-3/layout.png``, and ``runs/signoff-7/layout.png`` of the database that
+       ``signoff-9`` repeats); the floorplan check passes on the final database
    * - R13
      - M6 and M8 are both horizontal. With straps on M5, M6, M8 and M9 only, the M9 pins reach M6
        only where straps happen to overlap, against a 2% drop budget.
      - medium
      - M7 straps join M6 to M8.
-     - runs ``signoff-2`` and ``signoff-3``: the grid check passes and the static drop is 1.08% of the 2% budget at
+     - runs ``signoff-2``, ``signoff-3`` and ``signoff-9``: the grid check passes and the static drop is 1.08% of the 2% budget at
        the workload's power, an estimate that rests on the assumed macro power
    * - R14
      - To pop one key pair a cycle from a two-entry prefetch, the FIFO read enable must follow
