@@ -106,10 +106,12 @@ Open (sign-off has none: `signoff/pending` is empty):
   to 211 ps, but the tree clocked the copies on its latest leaves and the figure at global routing
   fell from +6.2 to +0.7 ps; it is not kept. The path is bound by the skew it pays, so the next
   change is in the tree.
-- CI aims at 20 minutes and misses it: a clean clone of `e74eabe` with an empty home folder, alone
-  on the machine, passed in 26.9 minutes (1,615 s), of which placement took 15 minutes at the
-  flow's eight threads (11.5 minutes at `f2263bd`, whose CI passed in 20.5). CI runs the release's
-  own placement at its thread count, so that it checks the database that the release builds.
+- CI aims at 20 minutes and misses it: clean clones of `e74eabe` and `ce713ee` with an empty home
+  folder, alone on the machine, passed in 26.9 and 27.5 minutes (1,615 and 1,648 s), of which
+  placement took 15 and 15.5 minutes at the flow's eight threads. At `f2263bd` the same placement
+  steps, with the mirroring step that was removed since, took 11.5 minutes and CI 20.5. CI runs the
+  release's own placement at its thread count, so that it checks the database that the release
+  builds.
 - The sign-off command's `rtl` check, which compares the RTL with the synthesized netlist, is not
   a full proof: 2 of its 27,152 compare points (row 119 of residue level 4 in each Barrett reducer)
   rest on 20,000 random cycles (note in `runs/signoff-9/summary.txt`; the logs of `signoff-7` and
