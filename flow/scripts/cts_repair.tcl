@@ -65,6 +65,7 @@ proc repair_clock_slew {pass} {
     # next estimate refused (EST-0104)
     set swaps {}
     set splits {}
+    set moved 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
       set worst 0.0
@@ -95,8 +96,22 @@ proc repair_clock_slew {pass} {
         }
       }
       # A buffer driver gets an LVT copy for the second half, fed from its own input, so that no
-      # load gains a stage. A clock gate's loads go behind two buffers, and a single load behind one.
-      if {[regexp {^BUF} [[$driver getMaster] getName]] && [llength $loads] > 1} {
+      # load gains a stage. A buffer with a single load moves halfway towards it instead: behind
+      # a buffer inserted halfway, the component 1 accumulator's a_final and a_pair[1] flops, each
+      # the only load of a BUFx24 leaf more than 80 um away, were clocked 28 ps after their
+      # neighbours and were the latest sinks (runs/tree-2.rst). A clock gate's loads go behind two
+      # buffers, and a clock gate's single load behind one.
+      set buffer_driver [regexp {^BUF} [[$driver getMaster] getName]]
+      if {$buffer_driver && [llength $loads] == 1} {
+        lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+        set x [expr {int(($driver_x + $load_x) / 2)}]
+        set y [expr {int(($driver_y + $load_y) / 2)}]
+        $driver setLocation $x [expr {$y - $y % 270}]
+        $driver setPlacementStatus PLACED
+        incr moved
+        continue
+      }
+      if {$buffer_driver} {
         lassign [halves $loads] near far
         lassign [centre_of $far] centre_x centre_y
         regsub {_SL$} [[$driver getMaster] getName] _L master
@@ -135,7 +150,8 @@ proc repair_clock_slew {pass} {
       lassign $entry inst master
       $inst swapMaster [$db findMaster $master]
     }
-    puts "clock slew, $pass, round $round: [llength $swaps] drivers made stronger, [llength $splits] nets split"
+    puts "clock slew, $pass, round $round: [llength $swaps] drivers made stronger,\
+      [expr {[llength $splits] - $moved}] nets split, $moved single-load drivers moved"
     if {[llength $swaps] == 0 && [llength $splits] == 0} break
     estimate_parasitics -placement
   }
@@ -148,7 +164,9 @@ repair_clock_slew "after the tree"
 # gate's subtree beyond the shallowest adds about 9 ps. Each leaf buffer whose sinks are clocked
 # more than 10 ps ahead of the clock's 90th percentile of leaf means gets a small LVT buffer in
 # front of it, one a round, which delays only that leaf. The targets are set once, since each
-# round's buffers move the percentile. A leaf is delayed only while its flops launch no path
+# round's buffers move the percentile. A BUFx2 in front of a BUFx16f leaf adds about 25 ps on
+# extracted wires, so a leaf less than 18 ps ahead of its target gets a BUFx4f, which adds less
+# (runs/tree-2.rst, trial t8). A leaf is delayed only while its flops launch no path
 # with less than 40 ps of setup slack beyond the delay it still needs, since global routing takes
 # about 27 ps of setup slack from the tree stage's estimate. Delaying the accumulator's select
 # registers cost 30 ps on the forwarding path.
@@ -205,12 +223,13 @@ for {set round 1} {$round <= 10} {incr round} {
     if {[dict get $means $driver] >= [dict get $targets [lindex $entries 0 0]] - 10.0} continue
     set lateness [expr {[dict get $targets [lindex $entries 0 0]] - [dict get $means $driver]}]
     if {[tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]] < $lateness + 40.0} continue
-    lappend delayed $driver_inst
+    lappend delayed [list $driver_inst [expr {$lateness < 18.0 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]]
   }
-  foreach driver_inst $delayed {
+  foreach entry $delayed {
+    lassign $entry driver_inst cell
     set inst [sta::sta_to_db_inst [get_cells $driver_inst]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $driver_inst/A] \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $driver_inst/A] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name clock_balance_$balance_index -net_name clock_balance_$balance_index
     # The new net takes a number after the given name, so it is found from the leaf buffer

@@ -212,8 +212,12 @@ set pin_failures [dict create]
 route_again
 
 # RULE CHECK AFTER THE ROUTE
-# The ECO may leave no marker that the check before it did not find, and no short. The nets of an
-# added marker, and every net of a cell within 2 um of it, are routed again, twice at most.
+# The ECO may leave no marker that the check before it did not find, and no short. Each round
+# routes again only the nets of the added markers: a route of 2,534 nets left 15 new markers, one
+# of 464 nets 3 and one of 241 nets 5, all of them on wires that the round had routed
+# (runs/tree-2.rst). A marker that is still there in the next round also takes the nets of every
+# cell within 2 um of it. After five rounds the stage fails.
+set previous_added [dict create]
 for {set round 1} {1} {incr round} {
   lassign [rule_check after_$round] after_counts after_markers
   set added [dict filter $after_markers script {key nets} {
@@ -221,20 +225,26 @@ for {set round 1} {1} {incr round} {
   }]
   puts "rule check after the ECO, round $round: [dict size $added] markers added"
   if {[dict get $after_counts Short] == 0 && [dict size $added] == 0} break
-  if {$round == 3} {
+  if {$round == 5} {
     error "the ECO left [dict size $added] markers that were not there before it:\n[join [dict keys $added] \n]"
   }
   set boxes {}
+  set rerouted [dict create]
   dict for {key nets} $added {
-    lappend boxes [lrange $key 2 5]
+    if {[dict exists $previous_added $key] || [llength $nets] == 0} {
+      lappend boxes [lrange $key 2 5]
+    }
     foreach name $nets {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        dict set rerouted $name 1
       }
     }
   }
-  puts "[remove_wires_near $block $boxes 2000] nets near the added markers to route again"
+  set near [expr {[llength $boxes] > 0 ? [remove_wires_near $block $boxes 2000] : 0}]
+  puts "[dict size $rerouted] nets of the added markers and $near nets near repeated ones to route again"
+  set previous_added $added
   route_again
 }
 
