@@ -78,6 +78,22 @@ extracted figure for the earliest sink and 10.6 ps above it for the latest.
      - 854
      - +35.9
      - 60,052
+   * - t8: t7, ``BUFx4f`` balancing for leaves within 18 ps of the target
+     - 328.5 to 370.6
+     - 42.2
+     - 362.7
+     - 342.6
+     - 857
+     - +35.6
+     - 60,053
+   * - t10: t8, single-load drivers moved (kept, ``44ab4df``)
+     - 328.5 to 366.2
+     - 37.7
+     - 362.7
+     - 342.6
+     - 873
+     - +35.6
+     - 60,065
 
 What each trial showed:
 
@@ -121,7 +137,19 @@ adds 25.2 ps extracted):
   port registers then stayed early (from 277.4 ps), the skew rose to 93.2 ps and the port mean fell
   to 328.3 ps. Not kept.
 
-Neither is in the flow of ``f214cc4`` or ``0986640``; t8 is the next change to the tree stage.
+Neither is in the flow of ``f214cc4`` or ``0986640``.
+
+- t10: t8, and a clock buffer whose single load slews over 50 ps moves halfway towards that load
+  instead of driving it through a ``BUFx12f`` placed halfway. In t8 the ``a_final`` and
+  ``a_pair[1]`` flops of the component 1 accumulator were each the only load of a ``BUFx24`` leaf
+  84 and 36 um away, and the buffer put in front of each clocked them about 28 ps after their
+  neighbours (342.0 and 343.1 ps at the buffers' inputs, 370.3 and 370.6 ps at the flops). The
+  slew repair moved those two drivers in its fifth round. Sinks 328.5 to 366.2 ps, skew 37.7 ps,
+  99th percentile 362.7 ps, port mean 342.6 ps, setup +35.6 ps, 873 hold cells, 60,065 placed
+  cells. The latest sinks are now ``a_pair[2]`` and ``a_pair[8]`` of the same accumulator behind the
+  LVT split copy ``clock_split_11`` (366.2 ps), then the ``w1_data`` flops of the component 0
+  accumulator on a leaf 13 stages from the root (364.6 ps). Commit ``44ab4df`` puts t8 and t10 into
+  the flow.
 
 Not yet known at the tree stage: whether the latest sink, about 371 ps here and about 360 ps by
 release 1.1's offset, holds 360 ps extracted, and how many hold cells global routing and the ECO add.

@@ -157,9 +157,10 @@ proc box_of {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# The cells beside a changed one can lose their pin access points (DRT-1231 in a first trial, on
-# an untouched flop's SE pin), so the nets of every cell within 2 um of a changed cell are routed
-# again along with those of the changed cells.
+# Only the nets of the changed cells lose their wires. Clearing those of every cell within 2 um as
+# well (2,534 nets for 38 changed cells in signoff-10) left new rule-check markers on 4 of the
+# nets so routed; a cell beside a changed one that loses its pin access (DRT-1231) gets the wider
+# rip-up of the detailed route below.
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -168,7 +169,7 @@ foreach inst [$block getInsts] {
     lappend changed_boxes [box_of [$inst getBBox]]
   }
 }
-set touched [remove_wires_near $block $changed_boxes 2000]
+set touched [remove_wires_near $block $changed_boxes -1]
 puts "ECO: [llength $changed_boxes] cells added, resized or moved; $touched nets to route again"
 global_route -end_incremental
 global_connect
