@@ -277,3 +277,47 @@ places) while the total fell from 228 to 216. Whether those 5 are real violation
 the sign-off ``routing`` and ``drc`` checks, which judge the database, did not run. The next step is
 to route the ECO's changes with a larger cleared area, or further rounds, until no marker is new,
 and to check the first such database with sign-off.
+
+ECO stage of 44ab4df on the routed database of signoff-10
+---------------------------------------------------------
+
+The ECO stage of ``44ab4df``, whose rule-check rounds route again only the nets named in the added
+markers (a marker that is still there in the next round also takes the nets of every cell within
+2 um of it) and which allows five rounds, ran at six threads in a scratch folder on
+``signoff-10``'s ``5_route.odb`` and ``5_route.spef``. Its first route still cleared the 2 um
+neighbourhood of the changed cells, as in ``signoff-10``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Rule check, whole block
+     - Markers
+     - Added by place
+     - Routed again after it
+   * - Before the ECO
+     - 227
+     - —
+     - 38 cells changed, 2,534 nets cleared
+   * - After the first route
+     - 228
+     - 15
+     - the 6 nets of the added markers
+   * - Round 2
+     - 219
+     - 6
+     - their 3 nets, and 238 nets of cells within 2 um of the 6 markers that repeated
+   * - Round 3
+     - 213
+     - 0
+     - —
+
+No check found a short. Of the 15 markers added by the first route, 13 lay on one net each (end-of-line
+keep-out, end-of-line spacing and metal spacing on boxes about 18 by 18 nm, at three places), and 2
+were corner spacing between two nets. Routing the 6 nets again alone brought back the markers at one
+of the places on ``net3776`` and the corner spacing on M2 between ``_002730_`` and
+``u_datapath.u_accumulator_k0.w1_data[125]``; routing their neighbours too cleared them. The stage
+passed in 112 minutes, its detailed routes taking about 20 minutes a round of which pin access took 9.
+Extracted afterwards: setup +33.0 ps at SS, hold +4.7 ps at FF, worst clock slew 51.2 ps at SS and
+51.3 ps at FF. This database went no further; the release build below takes the stage from there.
+Commit ``7fc5e03`` then clears only the nets of the changed cells in the first route.
