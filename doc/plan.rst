@@ -363,10 +363,14 @@ wires, which read 6 to 8 ps of slew below the extracted ones, so it builds and r
   at the centre of the loads, behind which the slew repair stacked two buffers on every gated sink.
 - A net still over 50 ps behind a strong buffer gets an LVT copy of that buffer, fed from the same
   input, for the far half of its loads, so no load gains a stage. Buffering only the far loads
-  clocked them up to 50 ps after their neighbours.
-- Each leaf more than 10 ps ahead of the 90th percentile of leaf means gets an LVT ``BUFx2`` in
-  front, one a round, unless its flops launch a path with less than 40 ps of setup slack beyond the
-  delay still needed. Global routing takes about 27 ps of setup from the tree stage's estimate.
+  clocked them up to 50 ps after their neighbours. A buffer whose single load slews over 50 ps
+  moves halfway towards that load; a buffer put in front of such a flop clocked it 28 ps after its
+  neighbours (``runs/tree-2.rst``, trial t10).
+- Each leaf more than 10 ps ahead of the 90th percentile of leaf means gets an LVT buffer in front,
+  one a round, unless its flops launch a path with less than 40 ps of setup slack beyond the delay
+  still needed: a ``BUFx4f`` for a leaf less than 18 ps ahead, else a ``BUFx2``, which in front of a
+  ``BUFx16f`` leaf adds about 25 ps. Global routing takes about 27 ps of setup from the tree stage's
+  estimate.
 - The SRAM and register-file clock pins are taken off the clock before the tree is built. Each macro
   then takes the nearest node ahead of the clock gates, never one behind the tree builder's delay
   buffers, and LVT delay buffers beside its pins until it is clocked within 8 ps of the mean flop

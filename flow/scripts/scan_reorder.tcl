@@ -111,6 +111,20 @@ proc chain_input_net {port} {
   error "no scan input found behind $port"
 }
 
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Only buffers that serve the port alone are taken over. Where a net on the way back also feeds
+# logic, the pin on that net is the one rewired: taking the flop's own placement buffer, which also
+# fed a result queue mux, changed the next state of u_result_queue.result_data[17] (sign-off's
+# equiv check on the first release 1.2 build, runs/tree-2.rst).
 proc chain_output_pin {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set pin $bterm
@@ -120,7 +134,7 @@ proc chain_output_pin {port} {
     if {$driver eq ""} {
       error "$port has no driver"
     }
-    if {[$driver findITerm QN] ne "NULL"} {
+    if {[$driver findITerm QN] ne "NULL" || [sink_count $net] > 1} {
       return $pin
     }
     if {![regexp {^BUF} [[$driver getMaster] getName]]} {
