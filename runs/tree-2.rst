@@ -321,3 +321,97 @@ passed in 112 minutes, its detailed routes taking about 20 minutes a round of wh
 Extracted afterwards: setup +33.0 ps at SS, hold +4.7 ps at FF, worst clock slew 51.2 ps at SS and
 51.3 ps at FF. This database went no further; the release build below takes the stage from there.
 Commit ``7fc5e03`` then clears only the nets of the changed cells in the first route.
+
+Build signoff-11: the flow of 7fc5e03, and the scan restitch defect
+-------------------------------------------------------------------
+
+A clone of ``7fc5e03`` ran ``make signoff`` at eight threads over a build folder that held
+``signoff-10``'s databases up to the tree's first stage (``4_1_tree.odb``, unchanged by the later
+commits) and trial t10's ``4_cts.odb``, which the same script at the same thread count made from the
+same input. It is not a clean-checkout build.
+
+- Global routing: no overflow, 468,504 um of wire, setup +32.2 ps at SS after repair, hold +7.0 ps
+  at FF, 51 hold cells added.
+- Own clock check on the routed database, extracted, SS, functional mode: ``clk`` sinks 319.7 to
+  357.0 ps, skew 37.3 ps.
+- ECO stage: 284 rule-check markers before it, 71 cells changed, 148 nets routed again, and after the
+  first route 284 markers, none of them new, so no further round ran. Extracted afterwards: setup
+  +31.6 ps at SS, hold +1.9 ps at FF, clock slew at most 51.2 ps at SS and 47.9 ps at FF, 35 hold
+  cells added.
+
+The sign-off run gave SIGNOFF FAIL, with 24 checks passed and ``gatesim``, ``equiv``, ``rtl``,
+``rebuilt`` and ``record`` failed. ``rebuilt`` and ``record`` compare with release 1.1's views and
+record, as expected before they are rewritten. The other three failures have one cause: ``equiv``
+and ``rtl`` found that the next state of ``u_datapath.u_result_queue.result_data[17]`` differs from
+the synthesised netlist and from the RTL, and four gate-level bench runs read bit 17 of a result
+beat wrong. Tracing that register's input cone through the stage databases, buffers skipped, showed
+the difference first in ``4_cts.odb``: the placement buffer ``place3388``, which buffers the
+``QN`` of ``u_result_queue.gen_entry[8].data[17]`` into a result-queue mux and, through
+``wire517``, to ``scan_out[1]``, had its input moved to the new last flop of chain 1. The scan
+restitch walked back from each ``scan_out`` port through every buffer up to a flop and rewired the
+last buffer it met, whether or not that buffer fed logic too. The three pin swaps that the setup
+repairs made (``_055879_``, ``_055919_``, ``_055930_``) exchange logically equivalent inputs and
+were not the cause. Commit ``2e21e7a`` stops the walk at the first net with another load and rewires
+the pin on that net; on the rebuilt tree ``place3388`` keeps its input and ``wire517`` alone takes
+the chain end, and the register's cone equals that of the tree's first stage again.
+
+Figures of this build that the defect does not touch: setup +32.0 ps and hold +5.6 ps (sign-off's
+worst over modes and corners), the port-register mean 313.7, 242.8 and 204.7 ps at SS, TT and FF,
+against 303.2, 238.1 and 204.1 ps in release 1.1, the final ``clk`` sinks 320.0 to 357.0 ps (skew
+37.0 ps) at SS, and the workload power 68.804 mW against release 1.1's 68.774 mW. Sign-off's
+per-instance power table, grouped by cell role, gives the cause of the power figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Group (names and cells)
+     - ``signoff-9`` cells
+     - ``signoff-9`` mW
+     - ``signoff-11`` cells
+     - ``signoff-11`` mW
+   * - Balancing buffers (``clock_balance*``)
+     - 55
+     - 0.102
+     - 459
+     - 0.723
+   * - Split and macro clock buffers
+     - 20
+     - 0.313
+     - 49
+     - 0.449
+   * - Tree builder's buffers
+     - 1,717
+     - 8.542
+     - 1,717
+     - 8.303
+   * - Flops
+     - 8,598
+     - 8.669
+     - 8,598
+     - 8.900
+   * - Hold delay cells
+     - 7,437
+     - 0.704
+     - 959
+     - 0.102
+   * - Clock gates and repeaters
+     - 123
+     - 0.227
+     - 122
+     - 0.208
+   * - Other cells, fill and tap cells included
+     - 368,669
+     - 12.815
+     - 389,391
+     - 12.716
+   * - Macros
+     - 6
+     - 22.402
+     - 6
+     - 22.402
+
+The table sums to 53.77 and 53.80 mW; the rest of the sign-off totals is power that the check
+adds for the macros outside this table. The 6,478 fewer hold cells save 0.60 mW, and the 404 more balancing buffers, each in front of a
+``BUFx16f`` leaf, cost 0.62 mW of it back; the flops take 0.23 mW more. The build then misses the
+release 1.2 power target ("lower") by 0.03 mW.
