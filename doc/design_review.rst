@@ -198,9 +198,13 @@ a release 1.2 build, and with what result, is stated in the README and in ``runs
        be wrong.
      - medium
      - The chains are restitched on the built tree with the release 1.1 count and lengths. No flop
-       is added, since the select is not duplicated.
-     - scan shift simulation through every chain on the final netlist, and the chain table of the
-       integration notes
+       is added, since the select is not duplicated. The first restitch also took over, at the end
+       of chain 1, a placement buffer that fed result-queue logic as well as ``scan_out[1]``, and so
+       changed the next state of ``u_result_queue.result_data[17]`` (build ``signoff-11``, found by
+       sign-off's ``equiv``, ``rtl`` and ``gatesim``). The walk back from each port now stops at
+       the first net with another load (``2e21e7a``).
+     - scan shift simulation through every chain on the final netlist, the chain table of the
+       integration notes, and sign-off's ``equiv``, ``rtl`` and ``gatesim`` on the final netlist
    * - T4
      - Leaf balancing delays the early free-running leaves that hold the port registers, so the mean
        ``clk`` arrival there moves, and a chip tree built to the release 1.1 figures loses the shift in

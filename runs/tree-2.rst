@@ -415,3 +415,24 @@ The table sums to 53.77 and 53.80 mW; the rest of the sign-off totals is power t
 adds for the macros outside this table. The 6,478 fewer hold cells save 0.60 mW, and the 404 more balancing buffers, each in front of a
 ``BUFx16f`` leaf, cost 0.62 mW of it back; the flops take 0.23 mW more. The build then misses the
 release 1.2 power target ("lower") by 0.03 mW.
+
+Trial t11: balancing at the clock gate
+--------------------------------------
+
+Since the balancing buffers cost back the power that the hold cells saved, t11 balances a clock
+gate whose every leaf is more than 10 ps ahead of the target with one buffer at the gate's clock
+input (``BUFx4f`` under 18 ps, else ``BUFx2``, with the same launch slack rule as a leaf), and only
+the other leaves one by one. It ran the tree stage of ``2e21e7a`` with that change, at six threads,
+on the same ``4_1_tree.odb``:
+
+- 37 gate buffers and 207 leaf buffers, 244 in all against 459 for t10 (178 ``BUFx4f`` and 66
+  ``BUFx2``);
+- ``clk`` sinks 328.5 to 366.2 ps, skew 37.7 ps, 99th percentile 362.7 ps, as in t10;
+- port-register mean 341.5 ps (t10: 342.6), setup +35.6 ps, 903 hold cells (t10: 873), 59,880
+  placed cells (t10: 60,065);
+- OpenROAD's ``report_power`` at TT on estimated wires, with the clock's own activity and the
+  default for data: clock network 13.921 mW against t10's 14.094 mW, total 0.16 mW lower.
+
+This is an estimate at the tree stage, not the workload power of sign-off. t11 is not in the flow of
+``2e21e7a``; it is the next change for the power target, to be judged through global routing and a
+full build.
