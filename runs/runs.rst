@@ -260,6 +260,17 @@ hold figures of placement runs are not judged.
      - 0
      - 5 markers new after the ECO (216 in all, 227 before it), no short
      - n/a
+   * - ``signoff-11``
+     - ``7fc5e03``
+     - ``make signoff`` over ``signoff-10``'s databases to the tree's first stage and trial t10's
+       tree; SIGNOFF FAIL: ``equiv``, ``rtl`` and ``gatesim`` on a scan restitch defect, and
+       ``rebuilt`` and ``record`` against release 1.1
+     - +32.0 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0 (``drc``, ``routing``); no rule-check marker added by the ECO
+     - 8,967.8
 
 Records of the runs that decided something:
 
@@ -288,4 +299,5 @@ Records of the runs that decided something:
 - ``signoff-9.rst``: ``make signoff`` from a clean checkout of the release 1.1 commit, its release
   run (``release-3``), and its databases against ``signoff-7``'s.
 - ``tree-2.rst``: the release 1.2 tree stage, its trials on the release 1.1 placement, the ECO
-  stage's rule check, and the clean build ``signoff-10``.
+  stage's rule check, the clean build ``signoff-10``, the build ``signoff-11`` with its scan restitch
+  defect and its power by cell role, and trial t11.

@@ -25,28 +25,39 @@ below.
 **Release 1.2 (clock tree and scan order) is in progress and not signed off.** The flow at the head
 rebuilds the clock tree stage, restitches the scan chains on the built tree, clocks the macros at
 the mean flop arrival and adds no clock buffer after routing (`doc/plan.rst`, Clock trees and Scan).
-Its first clean-checkout build (`signoff-10`, a fresh clone of `f214cc4`, continued from the ECO
-stage with `0986640`) reached the routed database and stopped in the ECO stage on rule-check markers
-that the ECO added (`runs/tree-2.rst`); its figures are in the release 1.2 table below. Release 1.2 needs its views and record rewritten from a release build, and then a `make
-signoff` from a fresh clone of that commit.
+Its builds so far (`runs/tree-2.rst`):
+- `signoff-10`, a fresh clone of `f214cc4`, stopped in the ECO stage on rule-check markers that
+  the ECO added. Since `44ab4df` and `7fc5e03` the ECO stage clears only the changed cells' nets
+  and routes again only the nets of added markers; on that database it then converged.
+- `signoff-11` (`7fc5e03`, not a clean checkout) ran to a full sign-off run: SIGNOFF FAIL. Its
+  `equiv`, `rtl` and `gatesim` checks failed on one register, `u_result_queue.result_data[17]`,
+  whose logic the scan restitch had changed at the end of chain 1. `2e21e7a` fixes the restitch.
+- `signoff-12` (`2e21e7a`) was still running when this was written, so it has no figures here yet.
+
+Release 1.2 still needs, from a build of its flow, its views and record rewritten
+(`make views-commit`, `make signoff-record`), and then a `make signoff` from a fresh clone of that
+commit.
 
 ## Release 1.2 against release 1.1
 
-Release 1.1 figures are from `signoff-9` (`1170c52`). Release 1.2 figures are from `signoff-10`,
-the clean build of the head's flow, at the stage named; those not yet measured there say so.
+Release 1.1 figures are from `signoff-9` (`1170c52`). Release 1.2 figures are from `signoff-11`
+(`7fc5e03`): sign-off, and the own clock check, Vt report and leakage report on its final database. The scan restitch defect of that
+build changes one register's logic and not these figures; `signoff-12` is to repeat them.
 
-| Figure | Release 1.1 | Release 1.2 target | Release 1.2, `signoff-10` |
+| Figure | Release 1.1 | Release 1.2 target | Release 1.2, `signoff-11` |
 |---|---|---|---|
-| Hold delay cells | 7,437 in the final database (7,536 in `signoff-3`) | at most 1,200 | 917 through global routing (854 tree, 63 global routing); the ECO's not yet counted |
-| Placed standard cells | 66,200 | at most 62,000 | 60,137 on the routed database, before the ECO |
-| Clock buffers by Vt | 1,076 tree, 40 latency, 55 balancing, 10 split, 3 repeater, 2 root, 10 macro, all SLVT | balancing, split, repeater not SLVT | balancing, split, repeater, root and macro buffers LVT by construction; the Vt report on the final database not yet run |
-| `clk` skew at SS | 98.3 ps | at most 60 ps | 44.6 ps (routed, extracted, both modes) |
-| Latest `clk` sink at SS | 387.9 ps | at most 360 ps | 364.5 ps (routed, extracted): missed by 4.5 ps |
-| Port-register mean `clk` arrival, SS, TT, FF | 303.2, 238.1, 204.1 ps | within 10 ps, or declared | not yet measured by sign-off; a rough own estimate reads about 14 ps later at SS than release 1.1 |
-| Setup slack at SS | +12.3 ps | at least +25 ps | +26.9 ps on the routed database (flow's timing) |
-| Hold slack at FF | +9.6 ps | not negative | +2.2 ps on the routed database; the ECO that repairs hold did not finish |
-| Clock-tree slew | 54.3 ps | at most 60 ps, no clock buffer after routing | 51.3 ps at FF, 51.2 at SS, 49.2 at TT (routed, extracted) |
-| Power, SS leakage, RVT and SLVT after recovery | 68.8 mW, 1.815 mW, 38.4%, 6.1% | lower, not higher, at least 35%, at most 25% | not yet measured |
+| Hold delay cells | 7,437 in the final database (7,536 in `signoff-3`) | at most 1,200 | 959 (873 tree stage, 51 global routing, 35 ECO) |
+| Placed standard cells | 66,200 | at most 62,000 | 60,171 (`make vt-report`'s script on the final database) |
+| Clock buffers by Vt | 1,076 tree, 40 latency, 55 balancing, 10 split, 3 repeater, 2 root, 10 macro, all SLVT | balancing, split, repeater not SLVT | 459 balancing, 15 split, 2 repeater, 2 root, 11 macro, all LVT; 1,076 tree and 40 latency buffers SLVT; load cells 271 LVT and 328 SLVT |
+| `clk` skew at SS | 98.3 ps | at most 60 ps | 37.0 ps (final database, extracted, functional mode) |
+| Latest `clk` sink at SS | 387.9 ps | at most 360 ps | 357.0 ps |
+| Port-register mean `clk` arrival, SS, TT, FF | 303.2, 238.1, 204.1 ps | within 10 ps, or declared | 313.7, 242.8, 204.7 ps: 10.5 ps later at SS, so it is to be declared as an interface change |
+| Setup slack at SS | +12.3 ps | at least +25 ps | +32.0 ps |
+| Hold slack, worst | +9.6 ps | not negative | +5.6 ps |
+| Clock-tree slew | 54.3 ps | at most 60 ps, no clock buffer after routing | 51.2 ps at SS; the ECO stage added no clock buffer |
+| Workload power | 68.774 mW | lower | 68.804 mW: missed by 0.03 mW |
+| SS leakage, RVT and SLVT after recovery | 1.815 mW, 38.4%, 6.1% | not higher, at least 35%, at most 25% | 1.785 mW, 38.1%, 6.4% (before recovery 1.949 mW, 6.9% SLVT) |
+| Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0, pass |
 
 ## Targets and measured results
 
@@ -110,7 +121,8 @@ Closed:
   on the routed wires of `signoff-10`; release 1.1 repaired clock nets after routing, 54.3 ps).
 - The router's markers after the ECO stage are its tiles' view, not the database's
   (`runs/eco-drc-1.rst`), so the ECO stage compares a whole-block rule check before and after
-  itself, marker by marker, and fails on an added marker or a short (`runs/tree-2.rst`).
+  itself, marker by marker, routes again the nets of added markers for up to five rounds, and fails
+  on an added marker or a short that remains (`runs/tree-2.rst`; no marker added in `signoff-11`).
 - The shift mode: the sign-off run times every scan hop behind the clock gates, and so does the
   own clock check now (`runs/shift-1.rst`).
 - Hand-off views committed in `views/` and compared by sign-off (`rebuilt`), and read as the chip
@@ -119,32 +131,35 @@ Closed:
 - CI runs coverage with the function checks, beside the flow.
 
 Open (sign-off has none: `signoff/pending` is empty):
-- Release 1.2 is not built to the end yet. Its clean build `signoff-10` reached the routed database
-  with the figures above. Its ECO stage failed on rule-check markers that the ECO added: first on
-  the total (228 against 227), then, with `0986640`, on 5 markers still new by place after three
-  rounds of rerouting around them (216 in all, no short, all at one spot on M3). So there is no ECO
-  or final database yet, and no sign-off, power, leakage, Vt or hold-cell figure from the ECO on
-  (`runs/tree-2.rst`). The views and `runs/signoff.csv` are
-  still release 1.1's, so a sign-off run of a release 1.2 build reports `rebuilt` and `record`
-  misses until `make views-commit` and `make signoff-record` are run on a release build.
-- Latest `clk` sink at SS: 364.5 ps in `signoff-10` against the 360 ps target of release 1.2, a
-  leaf that balancing delayed past its target. Attempts so far: `tree-1` (390.5 ps, SRAM banks behind
-  the register tree's delay chain), `signoff-10` (364.5 ps), and trial t8 at the tree stage, which
-  removes that leaf's overshoot but keeps an estimated 370.6 ps tail (about 362 ps extracted) on the
-  component 1 accumulator's `a_final` flop behind a split buffer (`runs/tree-2.rst`).
-- Port-register mean arrival: not yet read by sign-off on a release 1.2 build. A rough own estimate
-  on the routed database reads about 14 ps later at SS than release 1.1's, over the 10 ps allowed;
-  if sign-off confirms it, the shift must be declared in `signoff/interface_shift.txt` and the
-  integration notes, or the tree changed (trial t9, which left the port registers' leaves
-  unbalanced, raised the skew to 93 ps and was not kept).
+- Release 1.2 is not signed off. No build of the head's flow (`2e21e7a`) has finished yet: the
+  build `signoff-12` was still running. The views and `runs/signoff.csv` are still release 1.1's,
+  so a sign-off run of a release 1.2 build reports `rebuilt` and `record` misses until
+  `make views-commit` and `make signoff-record` are run on a release build, and then the release
+  needs a `make signoff` from a fresh clone of its commit and `signoff run --release`.
+- Workload power: 68.804 mW in `signoff-11` against release 1.1's 68.774 mW, so the "lower" target
+  is missed by 0.03 mW (first measured attempt). By sign-off's per-instance table, the 6,478 fewer
+  hold cells saved 0.60 mW and the 459 LVT balancing buffers cost 0.62 mW of it back
+  (`runs/tree-2.rst`). Trial t11 balances a clock gate whose leaves are all early with one buffer
+  at the gate, which halves the balancing buffers (244) with the same skew and latest sink at the
+  tree stage and 0.16 mW less estimated there; it is not in the flow yet.
+- Port-register mean arrival: 313.7, 242.8 and 204.7 ps at SS, TT and FF in `signoff-11`, 10.5 ps
+  later at SS than release 1.1's 303.2 ps, so beyond the 10 ps allowed. It is to be declared as an
+  interface change (`signoff/interface_shift.txt`, the integration notes and the views) from the
+  release build; until then the release targets check fails on it. Trial t9, which left the port
+  registers' leaves unbalanced, held the mean back but raised the skew to 93 ps, and was not kept.
+- Latest `clk` sink at SS: met in `signoff-11` (357.0 ps against 360 ps) after two misses
+  (`tree-1` 390.5 ps, `signoff-10` 364.5 ps); trials t8 and t10 removed the two late leaves.
+- Own checks of `signoff-11`: scan shift through every chain and the four-state reset passed, and
+  the clock check at SS in the functional mode passed; the other clock checks, the view review and
+  the release targets check were stopped unfinished to give the machine to `signoff-12`.
 - Release 1.1's clock tree, for reference: skew 98.3 ps at SS and latest sink 387.9 ps, after the
   ECO stage's clock repeater (release 1.0: 77.8 ps and 360.6 ps). The earlier rebuild of
   `runs/tree-1.rst` was not kept.
 - Setup margin in release 1.1 is thin: +12.3 ps at SS in `signoff-9` (+8.8 in `signoff-3`), on the
   accumulator's forwarding select fanned out to 128 multiplexer bits. Duplicating that register
   alone (`runs/dup-1.rst`) did not help, since the tree clocked the copies late; release 1.2 keeps
-  the RTL as frozen and reaches +26.9 ps on the routed database of `signoff-10` by the tree stage's
-  balancing rule and setup repair to a margin.
+  the RTL as frozen and reaches +32.0 ps at sign-off in `signoff-11` by the tree stage's balancing
+  rule and setup repair to a margin.
 - CI aims at 20 minutes and misses it: clean clones of `e74eabe` and `ce713ee` with an empty home
   folder, alone on the machine, passed in 26.9 and 27.5 minutes (1,615 and 1,648 s), of which
   placement took 15 and 15.5 minutes at the flow's eight threads. At `f2263bd` the same placement
