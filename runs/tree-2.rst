@@ -436,3 +436,27 @@ on the same ``4_1_tree.odb``:
 This is an estimate at the tree stage, not the workload power of sign-off. t11 is not in the flow of
 ``2e21e7a``; it is the next change for the power target, to be judged through global routing and a
 full build.
+
+Build signoff-12: the flow of 2e21e7a (unfinished)
+--------------------------------------------------
+
+A clone of ``2e21e7a`` runs ``make views`` at eight threads over a build folder that held
+``signoff-11``'s databases up to the tree's first stage, so the tree stage onwards is this commit's
+own. It is not a clean-checkout build, and at the time of writing it had not reached sign-off.
+
+- Tree stage: the restitch rewired the nine chain ends at buffers that feed only the scan-out path
+  (``wire517`` for chain 1, no longer ``place3388``), and the input cone of
+  ``u_result_queue.result_data[17]`` equals that of the tree's first stage, buffers skipped. The
+  clock tree equals t10's.
+- Global routing: no overflow, 468,426 um of wire, setup +32.2 ps at SS after repair, hold +7.0 ps
+  at FF, 52 hold cells added.
+- Detailed routing, extracted: setup +29.4 ps at SS, hold -0.2 ps at FF before the ECO.
+- ECO stage: 273 rule-check markers before it, 67 cells changed and 140 nets cleared. Without the
+  2 um neighbourhood of ``7fc5e03`` the first detailed route stopped on DRT-1231, the ``SE`` pin
+  of the untouched flop ``u_result_queue.gen_entry[19].data[28]`` having no access point, as in
+  the ECO trial on release 1.1's database; the stage cleared the 1,210 nets within 10 um of that pin
+  and routed again. That route, and whatever rounds of the rule check follow it, had not finished.
+
+Clearing the changed cells' nets alone made the first route of ``signoff-11`` clean, but here it
+cost a failed route and a ten-micron rip-up. Whether a narrower rip-up on DRT-1231 suffices was not
+tried.
