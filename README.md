@@ -32,7 +32,8 @@ Its builds so far (`runs/tree-2.rst`):
 - `signoff-11` (`7fc5e03`, not a clean checkout) ran to a full sign-off run: SIGNOFF FAIL. Its
   `equiv`, `rtl` and `gatesim` checks failed on one register, `u_result_queue.result_data[17]`,
   whose logic the scan restitch had changed at the end of chain 1. `2e21e7a` fixes the restitch.
-- `signoff-12` (`2e21e7a`) was still running when this was written, so it has no figures here yet.
+- `signoff-12` (`2e21e7a`, not a clean checkout) had routed, with no overflow and +29.4 ps of setup
+  at SS extracted, and was in its ECO stage when this was written, so it has no sign-off figures.
 
 Release 1.2 still needs, from a build of its flow, its views and record rewritten
 (`make views-commit`, `make signoff-record`), and then a `make signoff` from a fresh clone of that
@@ -132,7 +133,9 @@ Closed:
 
 Open (sign-off has none: `signoff/pending` is empty):
 - Release 1.2 is not signed off. No build of the head's flow (`2e21e7a`) has finished yet: the
-  build `signoff-12` was still running. The views and `runs/signoff.csv` are still release 1.1's,
+  build `signoff-12` was in its ECO stage, whose first route had stopped on a pin without access
+  (DRT-1231) and was being routed again after a 10 um rip-up. So the scan restitch fix has not yet
+  been judged by sign-off's `equiv`, `rtl` and `gatesim`. The views and `runs/signoff.csv` are still release 1.1's,
   so a sign-off run of a release 1.2 build reports `rebuilt` and `record` misses until
   `make views-commit` and `make signoff-record` are run on a release build, and then the release
   needs a `make signoff` from a fresh clone of its commit and `signoff run --release`.
