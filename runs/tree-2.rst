@@ -433,9 +433,11 @@ on the same ``4_1_tree.odb``:
 - OpenROAD's ``report_power`` at TT on estimated wires, with the clock's own activity and the
   default for data: clock network 13.921 mW against t10's 14.094 mW, total 0.16 mW lower.
 
-This is an estimate at the tree stage, not the workload power of sign-off. t11 is not in the flow of
-``2e21e7a``; it is the next change for the power target, to be judged through global routing and a
-full build.
+This is an estimate at the tree stage, not the workload power of sign-off. Global routing of t11
+(``global_route.tcl`` of ``2e21e7a``, six threads): no overflow, 467,997 um of wire, setup -24.2 ps
+at SS before repair and +32.1 ps after it, hold +7.0 ps at FF, and 122 hold cells added (t10: 51),
+so about 1,025 hold cells through global routing. t11 is not in the flow of ``2e21e7a``; it is the
+next change for the power target, to be judged by a full build.
 
 Build signoff-12: the flow of 2e21e7a (unfinished)
 --------------------------------------------------
@@ -455,7 +457,8 @@ own. It is not a clean-checkout build, and at the time of writing it had not rea
   2 um neighbourhood of ``7fc5e03`` the first detailed route stopped on DRT-1231, the ``SE`` pin
   of the untouched flop ``u_result_queue.gen_entry[19].data[28]`` having no access point, as in
   the ECO trial on release 1.1's database; the stage cleared the 1,210 nets within 10 um of that pin
-  and routed again. That route, and whatever rounds of the rule check follow it, had not finished.
+  and routed again. The rule check after that route read 288 markers, 22 of them new by place and
+  none a short, and the stage went on to route their nets again; that round had not finished.
 
 Clearing the changed cells' nets alone made the first route of ``signoff-11`` clean, but here it
 cost a failed route and a ten-micron rip-up. Whether a narrower rip-up on DRT-1231 suffices was not
