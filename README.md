@@ -144,12 +144,15 @@ Open (sign-off has none: `signoff/pending` is empty):
   hold cells saved 0.60 mW and the 459 LVT balancing buffers cost 0.62 mW of it back
   (`runs/tree-2.rst`). Trial t11 balances a clock gate whose leaves are all early with one buffer
   at the gate, which halves the balancing buffers (244) with the same skew and latest sink at the
-  tree stage and 0.16 mW less estimated there; it is not in the flow yet.
+  tree stage and 0.16 mW less estimated there, and at global routing no overflow, +32.1 ps of setup
+  and 122 hold cells added; it is not in the flow yet.
 - Port-register mean arrival: 313.7, 242.8 and 204.7 ps at SS, TT and FF in `signoff-11`, 10.5 ps
   later at SS than release 1.1's 303.2 ps, so beyond the 10 ps allowed. It is to be declared as an
   interface change (`signoff/interface_shift.txt`, the integration notes and the views) from the
   release build; until then the release targets check fails on it. Trial t9, which left the port
   registers' leaves unbalanced, held the mean back but raised the skew to 93 ps, and was not kept.
+- `doc/integration.rst` and the committed views still describe release 1.1 (`signoff-9`); they are
+  rewritten from the release 1.2 build.
 - Latest `clk` sink at SS: met in `signoff-11` (357.0 ps against 360 ps) after two misses
   (`tree-1` 390.5 ps, `signoff-10` 364.5 ps); trials t8 and t10 removed the two late leaves.
 - Own checks of `signoff-11`: scan shift through every chain and the four-state reset passed, and
