@@ -458,7 +458,9 @@ own. It is not a clean-checkout build, and at the time of writing it had not rea
   of the untouched flop ``u_result_queue.gen_entry[19].data[28]`` having no access point, as in
   the ECO trial on release 1.1's database; the stage cleared the 1,210 nets within 10 um of that pin
   and routed again. The rule check after that route read 288 markers, 22 of them new by place and
-  none a short, and the stage went on to route their nets again; that round had not finished.
+  none a short. Routing their nets again left 278 markers, 12 of them new (round 2), and the stage
+  went on to route 3 nets and the 244 nets around the repeated markers; that round had not
+  finished.
 
 Clearing the changed cells' nets alone made the first route of ``signoff-11`` clean, but here it
 cost a failed route and a ten-micron rip-up. Whether a narrower rip-up on DRT-1231 suffices was not
