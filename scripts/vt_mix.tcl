@@ -7,7 +7,7 @@ set hold_cells 0
 set roles {
   tree      {^clkbuf_}
   latency   {^delaybuf_}
-  balancing {^clock_balance_}
+  balancing {^clock_(gate_)?balance_}
   split     {^clock_split_}
   repeater  {^((cfg_)?clk|clock)_repeater_}
   root      {^(cfg_)?clk_root_buffer}

@@ -169,7 +169,10 @@ repair_clock_slew "after the tree"
 # (runs/tree-2.rst, trial t8). A leaf is delayed only while its flops launch no path
 # with less than 40 ps of setup slack beyond the delay it still needs, since global routing takes
 # about 27 ps of setup slack from the tree stage's estimate. Delaying the accumulator's select
-# registers cost 30 ps on the forwarding path.
+# registers cost 30 ps on the forwarding path. A clock gate whose every leaf is to be delayed gets
+# one buffer at its clock input instead of one a leaf, sized by its least early leaf: balancing
+# one by one put 459 LVT buffers in the tree, whose power took back what the fewer hold cells had
+# saved (runs/tree-2.rst, trial t11).
 proc leaf_arrivals {} {
   set leaves [dict create]
   foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
@@ -195,7 +198,34 @@ proc leaf_arrivals {} {
   return $leaves
 }
 
+# The clock gate that drives a leaf through buffers only, or an empty string
+proc gate_of_leaf {driver} {
+  while {[regexp {^(.*)/[^/]+$} $driver -> inst]} {
+    set ref [get_property [get_cells $inst] ref_name]
+    if {[string match ICG* $ref]} {
+      return $inst
+    }
+    if {![string match BUF* $ref]} break
+    set upstream [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $inst/A]] \
+      -filter "direction == output"]
+    if {[llength $upstream] != 1} break
+    set driver [get_property $upstream full_name]
+  }
+  return ""
+}
+
+# A buffer in front of one clock pin, placed at its cell. The new net takes a number after the
+# given name, so it is found from the pin.
+proc delay_clock_pin {inst_name pin cell name} {
+  set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $inst_name/$pin] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
+  [[$inst findITerm $pin] getNet] setSigType CLOCK
+}
+
 set balance_index 0
+set gate_balance_index 0
 for {set round 1} {$round <= 10} {incr round} {
   set leaves [leaf_arrivals]
   set means [dict create]
@@ -216,28 +246,63 @@ for {set round 1} {$round <= 10} {incr round} {
       dict set targets $clock [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
     }
   }
+  # Each leaf's lateness, or -1 where it is not to be delayed, grouped by clock gate
+  set lateness_of [dict create]
+  set gate_leaves [dict create]
+  dict for {driver entries} $leaves {
+    set lateness [expr {[dict get $targets [lindex $entries 0 0]] - [dict get $means $driver]}]
+    set launch [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]]
+    if {$lateness <= 10.0 || $launch < $lateness + 40.0} {
+      set lateness -1.0
+    }
+    dict set lateness_of $driver $lateness
+    set gate [gate_of_leaf $driver]
+    if {$gate ne ""} {
+      dict lappend gate_leaves $gate $driver
+    }
+  }
+  # A gate that clocks another gate is left to its leaves
+  foreach gate [dict keys $gate_leaves] {
+    set upstream [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate/CLK]] \
+      -filter "direction == output"]
+    if {[llength $upstream] == 1} {
+      set parent [gate_of_leaf [get_property $upstream full_name]]
+      if {$parent ne ""} {
+        dict lappend gate_leaves $parent ""
+      }
+    }
+  }
+  set gated {}
+  set gate_delayed {}
+  dict for {gate drivers} $gate_leaves {
+    if {"" in $drivers} continue
+    set least [tcl::mathfunc::min {*}[lmap driver $drivers {dict get $lateness_of $driver}]]
+    if {$least < 0.0} continue
+    lappend gate_delayed [list $gate [expr {$least < 18.0 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]]
+    lappend gated {*}$drivers
+  }
+  foreach entry $gate_delayed {
+    lassign $entry gate cell
+    delay_clock_pin $gate CLK $cell clock_gate_balance_$gate_balance_index
+    incr gate_balance_index
+  }
   set delayed {}
   dict for {driver entries} $leaves {
     if {![regexp {^(.*)/Y$} $driver -> driver_inst]} continue
     if {![string match BUF* [get_property [get_cells $driver_inst] ref_name]]} continue
-    if {[dict get $means $driver] >= [dict get $targets [lindex $entries 0 0]] - 10.0} continue
-    set lateness [expr {[dict get $targets [lindex $entries 0 0]] - [dict get $means $driver]}]
-    if {[tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]] < $lateness + 40.0} continue
+    if {$driver in $gated} continue
+    set lateness [dict get $lateness_of $driver]
+    if {$lateness < 0.0} continue
     lappend delayed [list $driver_inst [expr {$lateness < 18.0 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]]
   }
   foreach entry $delayed {
     lassign $entry driver_inst cell
-    set inst [sta::sta_to_db_inst [get_cells $driver_inst]]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $driver_inst/A] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name clock_balance_$balance_index -net_name clock_balance_$balance_index
-    # The new net takes a number after the given name, so it is found from the leaf buffer
-    [[$inst findITerm A] getNet] setSigType CLOCK
+    delay_clock_pin $driver_inst A $cell clock_balance_$balance_index
     incr balance_index
   }
-  puts [format "skew balancing round %d: %d buffers, targets %s" $round [llength $delayed] $targets]
-  if {[llength $delayed] == 0} break
+  puts [format "skew balancing round %d: %d gate buffers, %d leaf buffers, targets %s" $round \
+    [llength $gate_delayed] [llength $delayed] $targets]
+  if {[llength $delayed] == 0 && [llength $gate_delayed] == 0} break
   estimate_parasitics -placement
 }
 
