@@ -370,7 +370,10 @@ wires, which read 6 to 8 ps of slew below the extracted ones, so it builds and r
   one a round, unless its flops launch a path with less than 40 ps of setup slack beyond the delay
   still needed: a ``BUFx4f`` for a leaf less than 18 ps ahead, else a ``BUFx2``, which in front of a
   ``BUFx16f`` leaf adds about 25 ps. Global routing takes about 27 ps of setup from the tree stage's
-  estimate.
+  estimate. A clock gate all of whose leaves are to be delayed gets the one buffer at its clock
+  input instead, sized by its least early leaf, unless it clocks another gate: balanced one leaf at
+  a time, ``signoff-11`` carried 459 balancing buffers, whose power took back what the fewer hold
+  cells had saved (``runs/tree-2.rst``, trial t11).
 - The SRAM and register-file clock pins are taken off the clock before the tree is built. Each macro
   then takes the nearest node ahead of the clock gates, never one behind the tree builder's delay
   buffers, and LVT delay buffers beside its pins until it is clocked within 8 ps of the mean flop

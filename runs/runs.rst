@@ -271,6 +271,16 @@ hold figures of placement runs are not judged.
      - 0
      - 0 (``drc``, ``routing``); no rule-check marker added by the ECO
      - 8,967.8
+   * - ``signoff-12``
+     - ``2e21e7a``
+     - ``make views`` over ``signoff-11``'s databases to the tree's first stage; ended in the ECO
+       stage's third rule-check round, and its build folder was lost with the machine
+     - +29.4 (routed, flow's timing, extracted)
+     - 0
+     - -0.2 (routed, before the ECO)
+     - 0
+     - 12 markers new after the second round (278 in all, 273 before the ECO), no short
+     - n/a
 
 Records of the runs that decided something:
 

@@ -465,3 +465,7 @@ own. It is not a clean-checkout build, and at the time of writing it had not rea
 Clearing the changed cells' nets alone made the first route of ``signoff-11`` clean, but here it
 cost a failed route and a ten-micron rip-up. Whether a narrower rip-up on DRT-1231 suffices was not
 tried.
+
+The third round did not finish: the run ended with the session, and the machine that held its build
+folder was replaced before the next one, so ``signoff-12`` has no database past routing and no
+sign-off figures. The restitch fix of ``2e21e7a`` is judged by the next build instead.
