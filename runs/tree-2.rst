@@ -469,3 +469,17 @@ tried.
 The third round did not finish: the run ended with the session, and the machine that held its build
 folder was replaced before the next one, so ``signoff-12`` has no database past routing and no
 sign-off figures. The restitch fix of ``2e21e7a`` is judged by the next build instead.
+
+Build signoff-13: the flow of 5dc9778, trial t11 in the flow
+------------------------------------------------------------
+
+``5dc9778`` puts trial t11 into the tree stage: a clock gate all of whose leaves are to be delayed,
+and which clocks no other gate, gets one buffer at its clock input, sized by its least early leaf
+(``clock_gate_balance_*``, counted as balancing buffers by ``scripts/vt_mix.tcl``). A fresh clone
+of that commit ran ``make views`` at eight threads into an empty build folder.
+
+- Tree stage: balancing put 34 and then 3 gate buffers and 128, 58, 20 and 1 leaf buffers in four
+  rounds, 244 in all, as trial t11 did; 903 hold cells; setup +35.6 ps at SS and hold +3.4 ps at FF
+  on estimated wires, as in t11.
+- Global routing: no overflow, 468,052 um of wire; setup +32.7 ps at SS and hold +7.0 ps at FF after
+  repair, 111 hold cells added.
