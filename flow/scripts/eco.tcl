@@ -175,13 +175,16 @@ global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE
-# The router can still stop on a pin with no access point (DRT-1231), each time after about ten
-# minutes. Every net with a pin on a cell within 10 um of that pin then loses its wires too, and
-# the route runs again. A pin that fails again gets twice the distance.
+# The router can still stop on a pin with no access point (DRT-1231), a few minutes in. The pins
+# were untouched scan-enable inputs on nets that the ECO cleared, at cells whose other nets kept
+# their wires. Every net of that pin's cell then loses its wires too, so that the router chooses
+# the cell's access points afresh, and the route runs again. A pin that fails again takes every net
+# within 10 um, and then 20 um. Clearing 10 um at the first failure (1,575 and 1,706 nets in
+# signoff-13) left 35 new rule-check markers, and three rounds later still 19 (runs/tree-2.rst).
 proc route_again {} {
   upvar #0 block block flow_dir flow_dir reports_dir reports_dir pin_failures pin_failures
   set log $flow_dir/logs/5_2_eco.log
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
     set log_start [expr {[file exists $log] ? [file size $log] : 0}]
     if {![catch {detailed_route -output_drc $reports_dir/5_2_eco_drc.rpt -droute_end_iter 30 \
                    -verbose 1} message]} {
@@ -196,16 +199,21 @@ proc route_again {} {
       set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $channel]]
       close $channel
     }
-    if {[llength $pins] == 0 || $attempt == 3} {
+    if {[llength $pins] == 0 || $attempt == 6} {
       error "detailed route failed: $message"
     }
     foreach {match inst_name pin_name} $pins {
       set iterm [[$block findInst $inst_name] findITerm $pin_name]
       dict incr pin_failures $inst_name/$pin_name
-      set distance [expr {10000 << ([dict get $pin_failures $inst_name/$pin_name] - 1)}]
+      set failures [dict get $pin_failures $inst_name/$pin_name]
+      if {$failures > 3} {
+        error "detailed route failed: $inst_name/$pin_name without access after three rip-ups"
+      }
+      # A margin of -1 takes only the cells that the pin overlaps: its own
+      set distance [expr {$failures == 1 ? -1 : 10000 << ($failures - 2)}]
       set nets [remove_wires_near $block [list [box_of [$iterm getBBox]]] $distance]
-      puts [format "%s/%s without access: %d nets within %d um to route again" $inst_name $pin_name \
-        $nets [expr {$distance / 1000}]]
+      puts [format "%s/%s without access: %d nets %s to route again" $inst_name $pin_name $nets \
+        [expr {$failures == 1 ? "of its cell" : "within [expr {$distance / 1000}] um"}]]
     }
   }
 }
