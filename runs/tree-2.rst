@@ -483,3 +483,20 @@ of that commit ran ``make views`` at eight threads into an empty build folder.
   on estimated wires, as in t11.
 - Global routing: no overflow, 468,052 um of wire; setup +32.7 ps at SS and hold +7.0 ps at FF after
   repair, 111 hold cells added.
+- Detailed routing: no router violation; setup +32.2 ps at SS and hold +0.6 ps at FF on extracted
+  wires.
+- ECO stage, first run (``5dc9778``): 242 rule-check markers before it; 31 cells added, resized or
+  moved and 67 nets cleared. The first route stopped on DRT-1231 at the ``SE`` pin of the untouched
+  flop ``u_accumulator_k1.sum[105]`` (its scan-enable net has 28 pins), and after the 1,575 nets
+  within 10 um were cleared, again at the ``SE`` pin of ``u_result_queue.gen_entry[2].data[51]``
+  (a scan-enable net of 52 pins); clearing 1,706 nets around that one let the route finish. The
+  rule check then found 35 markers added, on 11 nets. Routing them again, with the neighbours of the
+  repeated ones, left 20, 19 and 19: end-of-line and spacing markers on M3 at x = 185.5 um in the
+  result queue and on M2, the same places in rounds 3 and 4. The run was stopped before its fifth
+  round, which the same markers would have failed.
+
+So the ten-micron rip-up itself made the markers: every extra net it clears is routed again beside
+wires that stay, and a few such routes end in a marker that the router does not count. ``86bf16a``
+clears only the nets of the failing pin's own cell at its first failure, so that the router chooses
+that cell's access points afresh, and keeps 10 and 20 um for a pin that fails again. The ECO stage
+of ``signoff-13`` was run again with it on the same routed database.
