@@ -500,3 +500,9 @@ wires that stay, and a few such routes end in a marker that the router does not 
 clears only the nets of the failing pin's own cell at its first failure, so that the router chooses
 that cell's access points afresh, and keeps 10 and 20 um for a pin that fails again. The ECO stage
 of ``signoff-13`` was run again with it on the same routed database.
+
+- ECO stage, second run (``86bf16a``): the same 31 cells and 67 nets. The first route stopped on
+  DRT-1231 at the same two ``SE`` pins, one after the other; each time the five nets of that flop
+  were cleared, and the third attempt routed. The rule check then read 242 markers, every one of
+  them there before the ECO (round 1, none added, no short). Setup +32.1 ps at SS and hold +1.8 ps
+  at FF on extracted wires; worst clock slew 51.1 ps at SS and 47.6 ps at FF; no clock buffer added.
