@@ -281,6 +281,16 @@ hold figures of placement runs are not judged.
      - 0
      - 12 markers new after the second round (278 in all, 273 before the ECO), no short
      - n/a
+   * - ``signoff-13``
+     - ``5dc9778``, ECO stage and after ``86bf16a``
+     - ``make views`` from a fresh clone, the ECO stage run again after the rip-up fix; views and
+       record written from it (``126291a``); SIGNOFF PASS, every own check and release 1.2 target met
+     - +32.0 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0 (``drc``, ``routing``); no rule-check marker added by the ECO
+     - 8,957.3
 
 Records of the runs that decided something:
 
@@ -311,3 +321,5 @@ Records of the runs that decided something:
 - ``tree-2.rst``: the release 1.2 tree stage, its trials on the release 1.1 placement, the ECO
   stage's rule check, the clean build ``signoff-10``, the build ``signoff-11`` with its scan restitch
   defect and its power by cell role, and trial t11.
+- ``signoff-13.rst``: the release 1.2 build, with trial t11 and the ECO stage's narrower rip-up,
+  from which the views and the record were written.
