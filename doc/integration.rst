@@ -6,13 +6,13 @@ endpoint on its south edge and takes its clocks, resets, register port and scan 
 Port widths, budgets and every rule at the ports are in the interface document (Interface of the
 KSIP slice). These notes collect what the chip level has to provide and what it can rely on.
 
-Figures that come from a run name it. The database is that of ``signoff-9``, the
-clean-checkout ``make signoff`` of the release 1.1 commit ``1170c52``, which gave SIGNOFF PASS with
-every own check passing; its release run is ``release-3``. Its databases and views equal byte for
-byte those of the earlier clean builds ``signoff-7``, whose views are committed in ``views/``, and
-``signoff-8``. ``make handoff-figures`` prints every
-figure below from a build folder. Run ``views-1`` explains the comparison of the hand-off views with
-the block's own timing.
+Figures that come from a run name it. These notes describe release 1.2 (commit ``126291a``). Its
+figures are those of the build ``signoff-13``, from which the committed views and the sign-off
+record were written, and which gave SIGNOFF PASS with every own check passing
+(``runs/signoff-13.rst``). Release 1.1 (``1170c52``, clean-checkout run ``signoff-9``) is the
+previous release; where a figure of release 1.2 differs from it, both are given. ``make
+handoff-figures`` prints every figure below from a build folder. Run ``views-1`` explains the
+comparison of the hand-off views with the block's own timing.
 
 Pins
 ----
@@ -113,7 +113,7 @@ Clock insertion delay
 The chip's clock tree must balance against the latency from the ``clk`` and ``cfg_clk`` pins to the
 registers inside the slice. The port budgets assume that the chip's registers that talk to a port see
 the clock at the mean arrival of the slice's port registers, so the chip's tree should reach the
-``clk`` pin earlier than those registers by that mean (303.2 ps at SS, see below). The figures
+``clk`` pin earlier than those registers by that mean (313.0 ps at SS, see below). The figures
 below are from ``scripts/clock_check.tcl`` on the final database with extracted wires, each corner
 and mode in a session of its own, with the pin driven by a ``BUFx2_ASAP7_75t_R`` and the derates of
 the mode. In the shift mode the clock passes through
@@ -130,47 +130,57 @@ the clock gates held open by ``scan_en``.
      - Sinks
    * - SS
      - ``clk``
-     - 289.5 to 387.9
-     - 98.3
+     - 319.5 to 356.8
+     - 37.3
      - 8,521 flops and macros
    * - SS
      - ``cfg_clk``
-     - 117.0 to 132.8
-     - 15.8
+     - 133.4 to 140.6
+     - 7.2
      - 83 flops
    * - TT
      - ``clk``
-     - 226.5 to 306.5
-     - 80.0
+     - 245.5 to 280.4
+     - 34.9
      - 8,521
    * - TT
      - ``cfg_clk``
-     - 90.0 to 101.1
-     - 11.0
+     - 100.3 to 106.6
+     - 6.3
      - 83
    * - FF
      - ``clk``
-     - 194.2 to 264.0
-     - 69.8
+     - 205.9 to 239.5
+     - 33.7
      - 8,521
    * - FF
      - ``cfg_clk``
-     - 76.0 to 84.6
-     - 8.7
+     - 82.9 to 88.4
+     - 5.6
      - 83
 
 The two modes give the same figures at every corner, because both take the same tree and the shift
-mode holds every clock gate open (run ``signoff-9``, both modes). The earliest ``clk`` sink is a
-read-address flop of key FIFO 1 and the latest the ``a_final`` flop of the component 1 accumulator,
-behind one of the two clock repeaters that the ECO stage added. The pin's driver accounts for about
-10 ps of each figure at SS. The mean ``clk`` arrival at the port registers, which the port budgets
-refer to, is 303.2 ps at SS, 238.1 ps at TT and 204.1 ps at FF (sign-off's ``clocks`` check,
-``signoff-9``).
+mode holds every clock gate open (run ``signoff-13``, both modes). At SS the earliest ``clk`` sink is
+the ``a_final`` flop of the component 0 accumulator and the latest a ``w1_data`` flop of the same
+accumulator; at TT and FF they are a multiplier row flop of lane 0 and an ``a_pair`` flop of the
+component 1 accumulator. The pin's driver accounts for about 10 ps of each figure at SS. Release
+1.1 read 289.5 to 387.9 ps at SS (skew 98.3 ps); release 1.2 rebuilt the tree stage (``doc/plan.rst``,
+Clock trees), and the ECO stage adds no clock buffer.
+
+The mean ``clk`` arrival at the port registers, which the port budgets refer to, is 313.0 ps at SS,
+242.2 ps at TT and 204.2 ps at FF (sign-off's ``clocks`` check, ``signoff-13``, 253 port registers in
+the functional mode). Against release 1.1 (303.2, 238.1 and 204.1 ps) it moved 9.8 ps later at SS,
+4.1 ps at TT and 0.1 ps at FF, within the 10 ps that the release allows without a declared interface
+change, so ``signoff/interface_shift.txt`` declares none. A chip tree balanced to release 1.1's
+figures still sees the slice's port registers up to 9.8 ps later at SS: that much hold is lost at the
+slice's inputs and gained at its outputs, unless the chip tree is balanced to the figures above. The
+mean arrival of the ``cfg_clk`` port registers is 124.5, 94.3 and 78.4 ps. The ``cfg_clk`` sinks
+read 133.4 to 140.6 ps at SS in the table above, against release 1.1's 117.0 to 132.8 ps.
 
 The Liberty views give the trees without derates and with an ideal pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (rising edge): ``clk`` 252.5 to 354.6 ps at SS, 199.3 to 282.0 ps at TT
-and 172.5 to 244.5 ps at FF, and ``cfg_clk`` 93.4 to 111.5, 73.6 to 86.3 and 63.6 to 73.6 ps
-(``views/``).
+``max_clock_tree_path`` arcs (rising edge): ``clk`` 273.2 to 323.9 ps at SS, 212.4 to 256.5 ps at TT
+and 180.1 to 220.9 ps at FF, and ``cfg_clk`` 104.4 to 118.0, 80.4 to 91.1 and 68.1 to 77.0 ps
+(``views/``; release 1.1: ``clk`` 252.5 to 354.6, 199.3 to 282.0 and 172.5 to 244.5 ps).
 
 Resets and the register port
 ----------------------------
@@ -262,6 +272,11 @@ shift at 10 ns, and the scan ports have a 3.0 ns budget in the shift mode. In th
 ``scan_en`` and ``scan_mode`` must be tied low. The SDFH scan flops have only an inverted output, so
 each chain inverts once per flop: an odd-length chain returns the shifted pattern inverted.
 
+Release 1.2 stitches the chains again on the built clock tree, grouped by clock gate and leaf. Each
+chain keeps its clock, its ports and its length, so the table above is that of release 1.1, while
+the order of the flops within each chain is new. The build writes the order to
+``build/flow/reports/scan_chains.txt``.
+
 Power
 -----
 
@@ -292,18 +307,20 @@ The chip's grid must land on these strips on M9 or from above. M8 and M9 over th
 grid (M8 straps on the same 10.8 um pitch), so chip signals may use neither there. Inside, M7 straps
 join M6 to M8, M5 and M6 straps reach the macros' M4 supply pins, and M1 and M2 rails follow the rows.
 
-Static IR drop is 1.08% from the M9 pins with ideal supplies, at 68.8 mW for the workload at TT
-(``signoff-9``). The macros' share rests on the power that the specification assumes, 3 mW for each
-of the four ``fakeram_256x128`` banks and 1.5 mW for each of the two ``fakeregfile_128x64`` FIFOs
+Static IR drop is 1.09% (7.66 mV) from the M9 pins with ideal supplies, at 68.730 mW for the
+workload at TT (``signoff-13``; release 1.1: 1.08% at 68.774 mW). The macros' share rests on the
+power that the specification assumes, 3 mW for each of the four ``fakeram_256x128`` banks and
+1.5 mW for each of the two ``fakeregfile_128x64`` FIFOs
 (15 mW in all, ``power.macro_mw`` of the sign-off limits), and on what their typical-only Liberty
 views state. Sign-off counted 37.4 mW for the macros, so both figures are estimates. The chip grid's
-own drop to the M9 pins adds to the 1.08%, so the two together must stay within the rail limit.
+own drop to the M9 pins adds to the 1.09%, so the two together must stay within the rail limit.
 
 Vt mix and leakage
 ------------------
 
 Counted over placed standard cells, without fill, taps or decaps (``make vt-report`` on the
-``signoff-9`` database):
+``signoff-13`` databases; release 1.1, ``signoff-9``, had 66,200 cells, 7,437 of them hold delay
+cells, and 38.4% RVT and 6.1% SLVT after recovery):
 
 .. list-table::
    :header-rows: 1
@@ -314,20 +331,29 @@ Counted over placed standard cells, without fill, taps or decaps (``make vt-repo
      - After recovery
      - Limit
    * - LVT
-     - 54,218 (81.9%)
-     - 36,723 (55.5%)
+     - 54,516 (90.8%)
+     - 33,139 (55.2%)
      -
    * - SLVT
-     - 4,545 (6.9%)
-     - 4,040 (6.1%)
+     - 4,484 (7.5%)
+     - 3,869 (6.4%)
      - at most 25%
    * - RVT
-     - 7,437 (11.2%, the hold delay cells)
-     - 25,437 (38.4%)
+     - 1,031 (1.7%, the hold delay cells)
+     - 23,023 (38.4%)
      - at least 35%
+   * - All
+     - 60,031
+     - 60,031
+     -
+
+Clock cells by role: the tree builder's 1,076 buffers and 40 latency buffers are SLVT; the 244
+balancing buffers (37 of them at clock gates), 15 split, 2 repeater, 2 root and 11 macro buffers,
+the 120 clock gates and 23 other clock cells are LVT; the tree builder's load cells are 271 LVT and
+328 SLVT.
 
 Leakage at SS (0.63 V, 100 C), from ``make vt-report`` (``scripts/leakage.tcl``) on the ECO database
-and the final database of ``signoff-9``, before and after the recovery stage:
+and the final database of ``signoff-13``, before and after the recovery stage:
 
 .. list-table::
    :header-rows: 1
@@ -337,23 +363,25 @@ and the final database of ``signoff-9``, before and after the recovery stage:
      - Before recovery (mW)
      - After recovery (mW)
    * - Logic
-     - 0.524
-     - 0.392
+     - 0.523
+     - 0.360
    * - Flops
-     - 0.225
-     - 0.225
+     - 0.226
+     - 0.226
    * - Clock tree
-     - 0.424
-     - 0.424
+     - 0.423
+     - 0.423
    * - Standard cells in all
-     - 1.174
-     - 1.042
+     - 1.172
+     - 1.009
    * - SRAM and register-file macros (typical view)
      - 0.773
      - 0.773
    * - Slice
      - 1.947
-     - 1.815
+     - 1.783
+
+Release 1.1 read 1.947 and 1.815 mW (``signoff-9``).
 
 Recovery swaps logic cells only, so the flops and the clock tree keep their leakage. The macro figure
 is that of the typical-only views at every corner, and is an estimate.
@@ -381,14 +409,15 @@ and its supply pins to the M9 strips, and at each corner it times a one-instance
 abstract and the Liberty view against the final database, port by port. Run ``views-1`` records the
 comparison.
 
-The Liberty views carry no on-chip variation derate, because ``write_timing_model`` leaves derates to
-the level that reads the model. Against the block's own timing with the derates of the constraints,
-the views are optimistic on the probed ports, output arrivals and input setup figures alike, by 22 to
-35 ps at SS, 15 to 24 ps at TT and 11 to 20 ps at FF (``make view-review`` on the ``signoff-9``
-build; ``views-1`` explains the gap). With the block's derates at 1.0 the views agree with it within
-6.8 ps. The chip level must therefore apply its own OCV derate to
-the slice's output arcs and keep that much margin on the input setup figures, or time its paths to
-the slice against the port budgets, which the block meets with its derates.
+The Liberty views carry no on-chip variation derate, because ``write_timing_model`` leaves derates
+to the level that reads the model. Against the block's own timing with the derates of the
+constraints, the views are optimistic on the probed ports, output arrivals and input setup figures
+alike, by 20.0 to 36.7 ps at SS, 13.8 to 26.3 ps at TT and 10.9 to 20.8 ps at FF (``make
+view-review`` on the ``signoff-13`` build; ``views-1`` explains the gap). With the block's derates
+at 1.0 the views agree with it within 8.6 ps at SS, 5.7 at TT and 4.3 at FF. The chip level must
+therefore apply its own OCV derate to the slice's output arcs and keep that much margin on the input
+setup figures, or time its paths to the slice against the port budgets, which the block meets with
+its derates.
 
 Estimates
 ---------
