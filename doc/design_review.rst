@@ -212,7 +212,9 @@ a release 1.2 build, and with what result, is stated in the README and in ``runs
      - high
      - The mean arrival at the port registers stays within 10 ps of 303.2, 238.1 and 204.1 ps at
        SS, TT and FF, or the shift is declared as an interface change in the notes and views. The
-       release targets check holds it.
+       release targets check holds it. In ``signoff-13`` it reads 313.0, 242.2 and 204.2 ps, 9.8 ps
+       later at SS, so nothing is declared, and the integration notes give the new figures and the
+       hold that a chip tree balanced to release 1.1 loses at the inputs.
      - view review against the final database and the insertion table of the integration notes
       
    * - T5
@@ -222,6 +224,9 @@ a release 1.2 build, and with what result, is stated in the README and in ``runs
      - medium
      - Balancing, split, repeater and macro buffers are LVT, and the Vt report counts the clock
        cells by role and Vt. Leakage is held to no higher than release 1.1, and power is to fall
-       through the delay cells' dynamic power.
+       through the delay cells' dynamic power. Balanced one leaf at a time, 459 LVT buffers took back
+       the saving (``signoff-11``, 68.804 mW against 68.774); a clock gate whose leaves are all early
+       now gets one buffer at its input, and ``signoff-13`` has 244 balancing buffers, 68.730 mW and
+       1.783 mW of leakage at SS.
      - Vt and leakage report before and after recovery, and the sign-off power check
       
