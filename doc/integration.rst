@@ -9,10 +9,13 @@ KSIP slice). These notes collect what the chip level has to provide and what it 
 Figures that come from a run name it. These notes describe release 1.2 (commit ``126291a``). Its
 figures are those of the build ``signoff-13``, from which the committed views and the sign-off
 record were written, and which gave SIGNOFF PASS with every own check passing
-(``runs/signoff-13.rst``). Release 1.1 (``1170c52``, clean-checkout run ``signoff-9``) is the
-previous release; where a figure of release 1.2 differs from it, both are given. ``make
-handoff-figures`` prints every figure below from a build folder. Run ``views-1`` explains the
-comparison of the hand-off views with the block's own timing.
+(``runs/signoff-13.rst``). The clean-checkout ``make signoff`` of that commit, ``signoff-14``, gave
+databases and views equal byte for byte to those of ``signoff-13``, SIGNOFF PASS with every own
+check passing, and its release run ``release-4`` passed with nothing open (``runs/signoff-14.rst``).
+Release 1.1 (``1170c52``, clean-checkout run ``signoff-9``) is the previous release; where a figure
+of release 1.2 differs from it, both are given. ``make handoff-figures`` prints every figure below
+from a build folder. Run ``views-1`` explains the comparison of the hand-off views with the block's
+own timing.
 
 Pins
 ----

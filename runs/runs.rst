@@ -291,6 +291,25 @@ hold figures of placement runs are not judged.
      - 0
      - 0 (``drc``, ``routing``); no rule-check marker added by the ECO
      - 8,957.3
+   * - ``signoff-14``
+     - ``126291a``
+     - ``make signoff`` from a clean checkout of the release 1.2 commit; SIGNOFF PASS (``rebuilt``
+       4 of 4, ``record`` 17 of 17) and every own check; databases equal to ``signoff-13``'s
+     - +32.0 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0 (``drc``, ``routing``); no rule-check marker added by the ECO
+     - 8,957.3
+   * - ``release-4``
+     - ``126291a``
+     - ``signoff run --release`` on the ``signoff-14`` build
+     - +32.0
+     - 0
+     - +5.8
+     - 0
+     - 0; SIGNOFF PASS with the release bars, nothing open (30 passed, ``lock`` compared)
+     - 8,957.3
 
 Records of the runs that decided something:
 
@@ -323,3 +342,5 @@ Records of the runs that decided something:
   defect and its power by cell role, and trial t11.
 - ``signoff-13.rst``: the release 1.2 build, with trial t11 and the ECO stage's narrower rip-up,
   from which the views and the record were written.
+- ``signoff-14.rst``: ``make signoff`` from a clean checkout of the release 1.2 commit, its release
+  run (``release-4``), and its databases against ``signoff-13``'s.

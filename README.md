@@ -6,25 +6,28 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM macros.
 
-![Routed layout of release 1.2, build signoff-13](runs/signoff-13/layout.png)
+![Routed layout of release 1.2, build signoff-13, whose final database signoff-14 repeats byte for byte](runs/signoff-13/layout.png)
 
-**Status: release 1.2 (clock tree and scan order), commit `126291a`, is built and passes sign-off on
-its build `signoff-13`; its clean-checkout `make signoff` (`signoff-14`) is running and is not yet
-part of this record.** `signoff-13` gave SIGNOFF PASS (28 passed), every own check passed, and the
-release targets check passed on every row (`runs/signoff-13.rst`). The committed views and
-`runs/signoff.csv` were written from it. It is not a clean-checkout build of one commit: its ECO
-stage ran again after the fix of `86bf16a` over the routed database of `5dc9778`, whose stage
-inputs up to routing are the same. The previous release is release 1.1, commit `1170c52`, signed
-off by a clean-checkout `make signoff` (`signoff-9`) and its release run (`release-3`); it stays
-buildable at that commit.
+**Status: release 1.2 (clock tree and scan order), commit `126291a`, signed off by `make signoff`
+from a clean checkout of that commit (`signoff-14`), with its release run (`release-4`) passing with
+nothing open.** A fresh clone at `126291a` with an empty build folder ran a plain `make signoff` at
+the flow's eight threads: it rebuilt the design from synthesis to the hand-off views, gave SIGNOFF
+PASS (29 passed, `rebuilt` 4 of 4 against the committed views, `record` 17 of 17 against
+`runs/signoff.csv`), every own check passed and every row of the release 1.2 targets check passed
+(`make signoff rc=0`, 1 hour 58 minutes). `signoff run --release` on the same build then gave
+SIGNOFF PASS with nothing open (30 passed). Every database of that build equals byte for byte those
+of `signoff-13`, the build from which the views and the record were written (`runs/signoff-13.rst`,
+`runs/signoff-14.rst`). The previous release is release 1.1, commit `1170c52` (`signoff-9`,
+`release-3`); it stays buildable at that commit.
 
 ## Release 1.2 against release 1.1
 
-Release 1.1 figures are from `signoff-9` (`1170c52`), release 1.2 figures from `signoff-13`
-(`126291a`): sign-off, the own clock check, `make vt-report` and `make final-targets`, which holds
-each row to its target and fails `make signoff` on a miss.
+Release 1.1 figures are from `signoff-9` (`1170c52`), release 1.2 figures from `signoff-14`, the
+clean-checkout `make signoff` of `126291a`, whose databases equal `signoff-13`'s: sign-off, the own
+clock check, `make vt-report` and `make final-targets`, which holds each row to its target and fails
+`make signoff` on a miss.
 
-| Figure | Release 1.1 | Release 1.2 target | Release 1.2, `signoff-13` |
+| Figure | Release 1.1 | Release 1.2 target | Release 1.2, `signoff-14` |
 |---|---|---|---|
 | Hold delay cells | 7,437 in the final database (7,536 in `signoff-3`) | at most 1,200 | 1,031 (903 tree stage, 111 global routing, 17 ECO) |
 | Placed standard cells | 66,200 | at most 62,000 | 60,031 |
@@ -47,27 +50,29 @@ saved) before gate balancing (trial t11, `5dc9778`) met it by 0.044 mW.
 
 ## Targets and measured results
 
-Figures are from `signoff-13` (release 1.2, `126291a`): its sign-off run, own checks, `make
-vt-report` and `make handoff-figures` (`runs/signoff-13/`). Release 1.1's are in `runs/signoff-9.rst`
-and release 1.0's in `runs/signoff-3.rst`.
+Figures are from `signoff-14`, the clean-checkout `make signoff` of the release 1.2 commit
+`126291a`, and its release run `release-4` (`runs/signoff-14/`); its databases equal those of
+`signoff-13`, whose build folder gave `make vt-report` and `make handoff-figures`
+(`runs/signoff-13/`). Release 1.1's are in `runs/signoff-9.rst` and release 1.0's in
+`runs/signoff-3.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +32.0 ps at SS (+208.6 TT, +288.0 FF; shift mode +281.3 at SS), extracted wires | `signoff-13`, `126291a` |
-| Hold at FF (and SS), both modes | slack >= 0 | +5.8 ps at FF, +25.7 at SS, +13.8 at TT; every scan hop timed in the shift mode | `signoff-13`, `126291a` |
-| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 51.1 ps at SS, 46.6 at TT, 47.6 at FF (own check, both modes) | `signoff-13`, `126291a` |
-| `clk` insertion delay and skew at SS | at most 400 ps and 100 ps | 319.5 to 356.8 ps, skew 37.3 ps (both modes) | `signoff-13`, `126291a` |
-| Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `signoff-13` |
-| Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `signoff-13` |
-| Cell count | about 52,000 | 59,472 synthesized; 60,031 placed standard cells by our Vt count (sign-off's placed_cells: 60,175), no fill or taps | `signoff-13`, `126291a` |
-| Outline | 2:1, long edge south, 54% start | die 232.74 x 116.37 um (27,084 um2, goal at most 27,100), 54.1% as sized at RTL freeze, 57.8% routed | `signoff-13`, `126291a` |
-| SLVT share during closure | at most 25% of cells | 7.5% before recovery, 6.4% after | `signoff-13`, `126291a` |
-| RVT share after recovery | at least 35% of cells | 1.7% before recovery (the hold delay cells), 38.4% after | `signoff-13`, `126291a` |
-| Static IR drop | within 2% per rail | 1.09% at 68.73 mW | `signoff-13`, `126291a` |
-| Scan shift through all nine chains, four-state reset | no miss | both pass on the final netlist | `signoff-13`, `126291a` |
-| Mutants | 26 of 30 and 14 of 20 | 100% of both sets with the pin probes; by the bench alone, which binds at a release, 90.0% and 95.0% | `signoff-13`, `126291a` |
-| Coverage of lines and branches | 90% | 97.9% and 98.3% | `signoff-13`, `126291a` |
-| Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS on `signoff-13` (28 passed; the record run); DRC 0 (on the 58 of 288 windows that the deck samples; 74,883 markers in rules that stock blocks break too), LVS pass, router 0 | `signoff-13`, `126291a` |
+| Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +32.0 ps at SS (+208.6 TT, +288.0 FF; shift mode +281.3 at SS), extracted wires | `signoff-14`, `126291a` |
+| Hold at FF (and SS), both modes | slack >= 0 | +5.8 ps at FF, +25.7 at SS, +13.8 at TT; every scan hop timed in the shift mode | `signoff-14`, `126291a` |
+| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 51.1 ps at SS, 46.6 at TT, 47.6 at FF (own check, both modes) | `signoff-14`, `126291a` |
+| `clk` insertion delay and skew at SS | at most 400 ps and 100 ps | 319.5 to 356.8 ps, skew 37.3 ps (both modes) | `signoff-14`, `126291a` |
+| Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `signoff-14` |
+| Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `signoff-14` |
+| Cell count | about 52,000 | 59,472 synthesized; 60,031 placed standard cells by our Vt count (sign-off's placed_cells: 60,175), no fill or taps | `signoff-14`, `126291a` |
+| Outline | 2:1, long edge south, 54% start | die 232.74 x 116.37 um (27,084 um2, goal at most 27,100), 54.1% as sized at RTL freeze, 57.8% routed | `signoff-14`, `126291a` |
+| SLVT share during closure | at most 25% of cells | 7.5% before recovery, 6.4% after | `signoff-14`, `126291a` |
+| RVT share after recovery | at least 35% of cells | 1.7% before recovery (the hold delay cells), 38.4% after | `signoff-14`, `126291a` |
+| Static IR drop | within 2% per rail | 1.09% at 68.73 mW | `signoff-14`, `126291a` |
+| Scan shift through all nine chains, four-state reset | no miss | both pass on the final netlist | `signoff-14`, `126291a` |
+| Mutants | 26 of 30 and 14 of 20 | 100% of both sets with the pin probes; by the bench alone, which binds at a release, 90.0% and 95.0% (survivors 11, 17 and 18, as in release 1.1) | `signoff-14`, `release-4`, `126291a` |
+| Coverage of lines and branches | 90% | 97.9% and 98.3% | `signoff-14`, `126291a` |
+| Routed GDS, DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS (`make signoff` from a clean checkout, and the release run with nothing open); DRC 0 (on the 58 of 288 windows that the deck samples; 74,883 markers in rules that stock blocks break too), LVS pass, router 0 | `signoff-14`, `release-4`, `126291a` |
 
 Timing figures rest on the typical-only SRAM Liberty with a 10% derate, and power and IR drop on
 the macro power that the specification assumes, so those figures are estimates. Run records are in
@@ -98,13 +103,15 @@ Closed:
   to 50 ps on estimated wires with leaf and clock-gate balancing, routing on M2 to M7 with no
   violation, an ECO stage on the routed database that adds no clock buffer, leakage recovery to
   38.4% RVT, fill, GDS and the hand-off views.
-- Release 1.2's targets, every one met in `signoff-13` (table above), with views and record
-  written from that build (`126291a`).
-- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing for release 1.1
-  at `1170c52` (`signoff-9`) and release 1.0 (`signoff-3`). It compares with `runs/signoff.csv`;
-  `make signoff-record` rewrites the record on purpose.
-- Repeatability of release 1.1: three clean builds gave byte-equal databases after every stage and
-  byte-equal views, netlist and constraints (`runs/signoff-7.rst`, `runs/signoff-9.rst`).
+- Release 1.2's targets, every one met (table above), with views and record written from
+  `signoff-13` and repeated by the clean checkout `signoff-14` (`126291a`).
+- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing for release 1.2
+  at `126291a` (`signoff-14`), release 1.1 at `1170c52` (`signoff-9`) and release 1.0
+  (`signoff-3`), each with its release run passing with nothing open. It compares with
+  `runs/signoff.csv`; `make signoff-record` rewrites the record on purpose.
+- Repeatability: the clean build `signoff-14` gave databases, netlist and views byte-equal to those
+  of `signoff-13`, as three clean builds of release 1.1 did (`runs/signoff-7.rst`,
+  `runs/signoff-9.rst`, `runs/signoff-14.rst`).
 - The ECO stage compares a whole-block rule check before and after itself, marker by marker, routes
   again the nets of added markers for up to five rounds, and fails on an added marker or a short.
   On a pin without access (DRT-1231) it first clears only the nets of that pin's cell; in
@@ -118,16 +125,20 @@ Closed:
 - CI runs coverage with the function checks, beside the flow.
 
 Open (sign-off has none: `signoff/pending` is empty):
-- Release 1.2 has no clean-checkout sign-off yet. `make signoff` from a fresh clone of `126291a`
-  (`signoff-14`) and the release run `signoff run --release` on it had not finished when this was
-  written.
+- Three mutants survive the bench alone (survivors 11, 17 and 18 of the release run: a clock gate's
+  test enable stuck at 1, a bank's write enable stuck at 1 and a key FIFO's write clock inverted),
+  as in release 1.1. The pin probes catch all three; the bench is locked for this release, so no
+  test was added.
+- In the clean checkout's `make signoff` the `lock` check was not applicable, because that clone lay
+  where the command finds no locked copies; the release run's checkout of the same commit, over the
+  same build, compared them (`lock` 3 of 3).
 - Margins that release 1.2 leaves thin: the latest `clk` sink at SS is 3.2 ps inside its 360 ps
   target, power 0.044 mW below release 1.1's, and the port-register mean 0.2 ps inside the 10 ps
   window at SS. Hold at FF is +5.8 ps.
 - The sign-off command's `rtl` check, which compares the RTL with the synthesized netlist, is not
   a full proof: 2 of its 27,152 compare points (row 119 of residue level 4 in each Barrett reducer)
   rest on 20,000 random cycles (note in `runs/signoff-9/summary.txt`, and again in
-  `runs/signoff-13/summary.txt`). The check passes with that note.
+  `runs/signoff-14/summary.txt`). The check passes with that note.
 - Estimates: paths through the SRAM and register-file macros rest on their typical-only views under a
   10% derate, and power (68.7 mW) and IR drop rest on the macro power the specification assumes.
 - The Liberty views carry no on-chip variation derate; the chip level applies its own
@@ -187,8 +198,8 @@ a flow run; on earlier machines it passed in 26.9 minutes alone on the machine (
 `e74eabe`; 20.5 minutes at `f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
 run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
 flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
-not run the routing stages or the whole sign-off, which `make signoff` does (3 hours 2 minutes
-from a clean checkout in `signoff-9`).
+not run the routing stages or the whole sign-off, which `make signoff` does (1 hour 58 minutes
+from a clean checkout in `signoff-14` on this machine; 3 hours 2 minutes in `signoff-9`).
 
 ## Tools
 
