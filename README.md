@@ -143,9 +143,10 @@ Open (sign-off has none: `signoff/pending` is empty):
   10% derate, and power (68.7 mW) and IR drop rest on the macro power the specification assumes.
 - The Liberty views carry no on-chip variation derate; the chip level applies its own
   (`doc/integration.rst`).
-- CI aims at 20 minutes: a clean clone of `5dc9778` with an empty home folder passed in 12.7
-  minutes beside a flow run on this machine; on earlier machines clean clones alone took 26.9 and
-  27.5 minutes (`e74eabe`, `ce713ee`).
+- CI aims at 20 minutes: clean clones with an empty home folder passed in 16.1 minutes at
+  `9470b04` with nothing else running, and in 12.7 minutes at `5dc9778` beside a flow run, on this
+  machine; on earlier machines clean clones alone took 26.9 and 27.5 minutes (`e74eabe`,
+  `ce713ee`).
 - Repeated code between flow stages (parasitics and report blocks in `eco.tcl`, `route.tcl` and
   `final.tcl`; the repair steps of `cts_repair.tcl` and `global_route.tcl`), found by the duplicates
   tool, is left as it is so that the committed scripts stay those that built the signed-off database.
@@ -193,8 +194,9 @@ The test command is `make ci`. It runs the model's self-test, `signoff run signo
 lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and Vt checks, the
 scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
 function checks run beside the flow, and the four checks of the placed design side by side. On a
-clean clone of `5dc9778` with an empty home folder it passed in 12.7 minutes on this machine, beside
-a flow run; on earlier machines it passed in 26.9 minutes alone on the machine (commit
+clean clone with an empty home folder it passed in 16.1 minutes on this machine (commit `9470b04`,
+nothing else running) and in 12.7 minutes beside a flow run (`5dc9778`); on earlier machines it
+passed in 26.9 minutes alone on the machine (commit
 `e74eabe`; 20.5 minutes at `f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
 run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
 flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
