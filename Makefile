@@ -164,20 +164,21 @@ views-commit: $(COMMITTED_VIEWS)
 # at each corner the Liberty view's port figures against the final database
 REVIEW_DIR = $(CHECK_DIR)/views
 VIEW_REVIEWS := view-review-lef $(foreach c,SS TT FF,view-review-$(c))
+CHECK_VIEWS = $(subst $(FLOW_DIR)/,$(CHECK_FLOW)/,$(COMMITTED_VIEWS))
 
 .PHONY: view-review $(VIEW_REVIEWS)
 
 view-review: $(VIEW_REVIEWS)
 
-view-review-lef: $(FLOW_DIR)/views/ksip.lef
-	REVIEW=lef REVIEW_VIEWS=$(FLOW_DIR)/views REVIEW_REPORT=$(REVIEW_DIR)/lef.txt \
+view-review-lef: $(CHECK_FLOW)/views/ksip.lef
+	REVIEW=lef REVIEW_VIEWS=$(CHECK_FLOW)/views REVIEW_REPORT=$(REVIEW_DIR)/lef.txt \
 	  openroad -threads $(THREADS) -exit -no_init scripts/view_review.tcl
 
-$(foreach c,SS TT FF,view-review-$(c)): view-review-%: $(COMMITTED_VIEWS)
-	REVIEW=model REVIEW_CORNER=$* REVIEW_VIEWS=$(FLOW_DIR)/views REVIEW_REPORT=$(REVIEW_DIR)/$*_liberty.txt \
+$(foreach c,SS TT FF,view-review-$(c)): view-review-%: $(CHECK_VIEWS)
+	REVIEW=model REVIEW_CORNER=$* REVIEW_VIEWS=$(CHECK_FLOW)/views REVIEW_REPORT=$(REVIEW_DIR)/$*_liberty.txt \
 	  openroad -threads $(THREADS) -exit -no_init scripts/view_review.tcl
-	REVIEW=block REVIEW_CORNER=$* REVIEW_VIEWS=$(FLOW_DIR)/views REVIEW_REPORT=$(REVIEW_DIR)/$*.txt \
-	  REVIEW_DB=$(FLOW_DIR)/6_final.odb REVIEW_SPEF=$(FLOW_DIR)/6_final.spef \
+	REVIEW=block REVIEW_CORNER=$* REVIEW_VIEWS=$(CHECK_FLOW)/views REVIEW_REPORT=$(REVIEW_DIR)/$*.txt \
+	  REVIEW_DB=$(CHECK_FLOW)/6_final.odb REVIEW_SPEF=$(CHECK_FLOW)/6_final.spef \
 	  openroad -threads $(THREADS) -exit -no_init scripts/view_review.tcl
 
 # REPORTS AND CHECKS
@@ -254,6 +255,8 @@ reset-check: $(RESET_NETLISTS)
 # signoff-record runs the command again with --record, which rewrites runs/signoff.csv; it is run
 # on purpose, after a change that moves the figures, and the file is committed with the change.
 SIGNOFF_OUT ?= build/signoff/ksip
+# The own checks read the final database of this flow folder; the ECO's sign-off points them at its own
+CHECK_FLOW ?= $(FLOW_DIR)
 CLOCK_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
 FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) $(VIEW_REVIEWS) \
   final-targets
@@ -271,17 +274,17 @@ signoff-record: $(FLOW_DIR)/6_final.gds views
 
 signoff-own: $(FINAL_CHECKS)
 
-final-scan: $(FLOW_DIR)/6_final.gds
-	scripts/scan_check.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt $(CHECK_DIR)/scan_final
+final-scan: $(CHECK_FLOW)/6_final.gds
+	scripts/scan_check.sh $(CHECK_FLOW)/6_final.v $(CHECK_FLOW)/reports/scan_chains.txt $(CHECK_DIR)/scan_final
 
-final-reset: $(FLOW_DIR)/6_final.gds
-	scripts/reset_check.sh $(FLOW_DIR)/6_final.v
+final-reset: $(CHECK_FLOW)/6_final.gds
+	scripts/reset_check.sh $(CHECK_FLOW)/6_final.v
 
-final-vt: $(FLOW_DIR)/6_final.gds
-	RVT_MIN_PCT=35 $(OPENROAD) -db $(FLOW_DIR)/6_final.odb scripts/vt_mix.tcl
+final-vt: $(CHECK_FLOW)/6_final.gds
+	RVT_MIN_PCT=35 $(OPENROAD) -db $(CHECK_FLOW)/6_final.odb scripts/vt_mix.tcl
 
-final-floorplan: $(FLOW_DIR)/6_final.gds
-	$(OPENROAD) -db $(FLOW_DIR)/6_final.odb scripts/check_floorplan.tcl
+final-floorplan: $(CHECK_FLOW)/6_final.gds
+	$(OPENROAD) -db $(CHECK_FLOW)/6_final.odb scripts/check_floorplan.tcl
 
 # Release 1.2 targets against release 1.1, from the sign-off report, the clock checks and the Vt report
 final-targets: vt-report $(CLOCK_CHECKS)
@@ -290,9 +293,9 @@ final-targets: vt-report $(CLOCK_CHECKS)
 # The clock tree of the final database, sink by sink, with a summary by gate, stage and place
 .PHONY: tree-report
 
-tree-report: $(FLOW_DIR)/6_final.gds
+tree-report: $(CHECK_FLOW)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/tree
-	TREE_DB=$(FLOW_DIR)/6_final.odb TREE_SPEF=$(FLOW_DIR)/6_final.spef TREE_OUT=$(CHECK_DIR)/tree/dump.tsv \
+	TREE_DB=$(CHECK_FLOW)/6_final.odb TREE_SPEF=$(CHECK_FLOW)/6_final.spef TREE_OUT=$(CHECK_DIR)/tree/dump.tsv \
 	  $(OPENROAD) scripts/clock_tree_dump.tcl > $(CHECK_DIR)/tree/dump.log 2>&1
 	python3 scripts/clock_tree_summary.py $(CHECK_DIR)/tree/dump.tsv > $(CHECK_DIR)/tree/summary.txt
 
@@ -301,13 +304,13 @@ tree-report: $(FLOW_DIR)/6_final.gds
 # reads, so the report goes on past it.
 .PHONY: vt-report
 
-vt-report: $(FLOW_DIR)/6_final.gds
+vt-report: $(CHECK_FLOW)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/vt
-	-$(OPENROAD) -db $(FLOW_DIR)/5_2_eco.odb scripts/vt_mix.tcl > $(CHECK_DIR)/vt/before.txt
-	-$(OPENROAD) -db $(FLOW_DIR)/6_final.odb scripts/vt_mix.tcl > $(CHECK_DIR)/vt/after.txt
-	LEAKAGE_DB=$(FLOW_DIR)/5_2_eco.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_before.txt \
+	-$(OPENROAD) -db $(CHECK_FLOW)/5_2_eco.odb scripts/vt_mix.tcl > $(CHECK_DIR)/vt/before.txt
+	-$(OPENROAD) -db $(CHECK_FLOW)/6_final.odb scripts/vt_mix.tcl > $(CHECK_DIR)/vt/after.txt
+	LEAKAGE_DB=$(CHECK_FLOW)/5_2_eco.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_before.txt \
 	  $(OPENROAD) scripts/leakage.tcl
-	LEAKAGE_DB=$(FLOW_DIR)/6_final.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_after.txt \
+	LEAKAGE_DB=$(CHECK_FLOW)/6_final.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_after.txt \
 	  $(OPENROAD) scripts/leakage.tcl
 
 # The figures that the README and doc/integration.rst quote, read from this build's sign-off report,
@@ -318,8 +321,106 @@ handoff-figures: vt-report
 	python3 scripts/handoff_figures.py build
 
 # A static pattern, since make looks up no implicit rule for a phony target
-$(CLOCK_CHECKS): clock-%: $(FLOW_DIR)/6_final.gds
+$(CLOCK_CHECKS): clock-%: $(CHECK_FLOW)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/clock
-	CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(FLOW_DIR)/6_final.spef \
+	CHECK_DB=$(CHECK_FLOW)/6_final.odb CHECK_SPEF=$(CHECK_FLOW)/6_final.spef \
 	  CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
 	  CHECK_REPORT=$(CHECK_DIR)/clock/$*.txt $(OPENROAD) scripts/clock_check.tcl
+
+# FUNCTIONAL ECO 1 (RELEASE 1.3)
+# Release 1.2 stays as it is built above. The ECO's RTL, bench and model changes are patches in
+# eco/, applied to copies in build/eco1/src; the patched RTL is synthesized with release 1.2's
+# settings (a copy of flow/config.mk beside it), and the ECO stage edits a copy of release 1.2's
+# final database. Each part of the copy is made again only when the content of its inputs changes.
+ECO_DIR  := build/eco1
+ECO_SRC  := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_SYNTH_HOME := $(CURDIR)/$(ECO_DIR)/synth
+ECO_SYNTH_RESULTS := $(ECO_SYNTH_HOME)/results/asap7/ksip/$(FLOW_VARIANT)
+ECO_SYNTH_REPORTS := $(ECO_SYNTH_HOME)/reports/asap7/ksip/$(FLOW_VARIANT)
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_SRC)/rtl.done $(ECO_SRC)/tb.done $(ECO_SRC)/model.done
+
+# Copy a committed folder into the source copy and apply its patch from eco/
+define eco_copy
+	rm -rf $(ECO_SRC)/$(1)
+	@mkdir -p $(ECO_SRC)
+	cp -r $(1) $(ECO_SRC)/$(1)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < eco/$(1).patch
+	touch $@
+endef
+
+$(ECO_SRC)/rtl.done: $(call content,$(wildcard rtl/*.sv) eco/rtl.patch flow/config.mk $(wildcard constraints/*))
+	$(call eco_copy,rtl)
+	rm -rf $(ECO_SRC)/constraints $(ECO_SRC)/flow
+	cp -r constraints $(ECO_SRC)/constraints
+	mkdir -p $(ECO_SRC)/flow
+	cp flow/config.mk $(ECO_SRC)/flow/config.mk
+
+$(ECO_SRC)/tb.done: $(call content,$(wildcard tb/*) eco/tb.patch)
+	$(call eco_copy,tb)
+
+$(ECO_SRC)/model.done: $(call content,$(wildcard model/*.py) eco/model.patch)
+	$(call eco_copy,model)
+
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/rtl.done
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_SRC)/flow/config.mk \
+	  WORK_HOME=$(ECO_SYNTH_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+	@mkdir -p $(ECO_FLOW)/reports
+	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $@
+	cp $(ECO_SYNTH_REPORTS)/synth_stat.txt $(ECO_FLOW)/reports/synth_stat.txt
+
+# ECO STAGE
+# The patch is derived from the resynthesized netlist against release 1.2's, and the stage applies
+# it to a copy of release 1.2's final database. Recovery, finishing and views then run as for
+# release 1.2, in the ECO's own folder.
+define eco_stage
+	@mkdir -p $(ECO_FLOW)/logs
+	FLOW_DIR=$(ECO_FLOW) $(2) $(OPENROAD) $(1) 2>&1 | tee $(ECO_FLOW)/logs/$(basename $(notdir $@)).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
+
+.PHONY: eco1 eco1-views
+
+eco1: $(ECO_FLOW)/6_final.gds
+
+$(ECO_FLOW)/patch.tcl: $(ECO_FLOW)/1_synth.v $(FLOW_DIR)/1_synth.v $(call content,flow/scripts/eco1_patch.py)
+	python3 flow/scripts/eco1_patch.py --new $(ECO_FLOW)/1_synth.v --old $(FLOW_DIR)/1_synth.v --out $@
+
+$(ECO_FLOW)/5_2_eco.odb: $(FLOW_DIR)/6_final.gds $(ECO_FLOW)/patch.tcl \
+  $(call content,flow/scripts/eco1.tcl flow/scripts/eco_route.tcl) $(STAGE_DEPENDS)
+	$(call eco_stage,flow/scripts/eco1.tcl,ECO_START=$(FLOW_DIR)/6_final.odb ECO_PATCH=$(ECO_FLOW)/patch.tcl)
+
+$(ECO_FLOW)/5_recover.odb: $(ECO_FLOW)/5_2_eco.odb $(call content,flow/scripts/eco1_recover.tcl)
+	$(call eco_stage,flow/scripts/eco1_recover.tcl)
+
+$(ECO_FLOW)/6_final.gds: export QT_QPA_PLATFORM = offscreen
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_recover.odb $(call content,flow/scripts/final.tcl)
+	$(call eco_stage,flow/scripts/final.tcl)
+
+ECO_VIEW_FILES := $(subst $(FLOW_DIR)/,$(ECO_FLOW)/,$(VIEW_FILES))
+ECO_VIEW_DEPENDS = $(ECO_FLOW)/6_final.gds $(call content,flow/scripts/views.tcl scripts/corner_liberty.tcl $(wildcard constraints/*))
+
+eco1-views: $(ECO_VIEW_FILES)
+	cp $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/views/
+
+$(ECO_FLOW)/views/ksip_%.lib: $(ECO_VIEW_DEPENDS)
+	FLOW_DIR=$(ECO_FLOW) VIEW=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1
+
+$(ECO_FLOW)/views/ksip.lef: $(ECO_VIEW_DEPENDS)
+	FLOW_DIR=$(ECO_FLOW) VIEW=lef $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_lef.log 2>&1
+
+$(ECO_FLOW)/views/ksip_func.sdc $(ECO_FLOW)/views/ksip_shift.sdc: $(ECO_FLOW)/views/ksip_%.sdc: $(ECO_VIEW_DEPENDS)
+	FLOW_DIR=$(ECO_FLOW) VIEW=$* $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1
+
+# The ECO's committed views live in views/eco1, apart from release 1.2's
+.PHONY: eco1-views-commit
+
+eco1-views-commit: $(subst $(FLOW_DIR)/,$(ECO_FLOW)/,$(COMMITTED_VIEWS))
+	@mkdir -p views/eco1
+	cp $^ views/eco1/

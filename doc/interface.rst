@@ -9,6 +9,11 @@ clock domain reaches the prime table, the tile geometry, status and counters.
 Widths are given for ``LANES`` = 2, the configuration that is built. Lane ``l`` of a bus whose lanes
 are ``W`` bits wide occupies bits ``[W*l+W-1 : W*l]``. ``ID`` reports the lane count.
 
+This document describes interface version 0x02, which release 1.3 implements. Against interface
+version 0x01 (releases 1.0 to 1.2) it adds one register, ``RESULT_STALL_COUNT`` at 0x1C, and ``ID``
+reports version 0x02. Both are marked *(interface version 0x02)* where they are defined. Ports, pins,
+budgets, throughput, latency and every other register are those of version 0x01.
+
 Conventions
 -----------
 
@@ -481,6 +486,10 @@ register. The configuration reset resets no register.
      - ``STALL_COUNT``
      - RO
      - cycles with ``digit_valid`` high and ``digit_ready`` low
+   * - 0x1C
+     - ``RESULT_STALL_COUNT``
+     - RO
+     - cycles with ``result_valid`` high and ``result_ready`` low *(interface version 0x02)*
    * - 0x40 + 4i
      - ``PRIME[i]``, i = 0 to 15
      - RW
@@ -511,10 +520,10 @@ ID (0x00)
    * - 7:0
      - ``version``
      - RO
-     - 0x01
-     - interface version
+     - 0x02
+     - interface version *(interface version 0x02; 0x01 before)*
 
-The register reads 0x4B530201.
+The register reads 0x4B530202 (0x4B530201 in interface version 0x01).
 
 GEOMETRY (0x04)
 ~~~~~~~~~~~~~~~
@@ -632,8 +641,8 @@ a tile's first beat until the acceptance of its last beat, so a tile of one beat
 returns it to 0. ``sweep_active`` is 1 from the core reset, or from the execution edge of CLEAR, until
 the last word of the sweep is written.
 
-Counters (0x10, 0x14, 0x18)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Counters (0x10, 0x14, 0x18, 0x1C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -659,10 +668,17 @@ Counters (0x10, 0x14, 0x18)
      - RO
      - 0
      - cycles with ``digit_valid`` high and ``digit_ready`` low
+   * - ``RESULT_STALL_COUNT``
+     - 31:0
+     - RO
+     - 0
+     - cycles with ``result_valid`` high and ``result_ready`` low *(interface version 0x02)*
 
 The counters wrap at 2^32 and are not changed by CLEAR. A read returns the count at an edge between
 the rise of ``reg_req`` and the rise of ``reg_ack``, and may lag the port by up to two cycles. Writes
-are ignored.
+are ignored. ``RESULT_STALL_COUNT`` counts every ``clk`` cycle in which ``result_valid`` is high and
+``result_ready`` is low, so a result beat held for ``n`` cycles before its transfer adds ``n``. In
+interface version 0x01, address 0x1C read 0.
 
 PRIME[i] (0x40 + 4i)
 ~~~~~~~~~~~~~~~~~~~~

@@ -522,6 +522,82 @@ Signals route on M1 to M7. M8 and M9 carry power only, and the supply pins of th
   only where straps happen to overlap (R13). The via cut pitches follow the kit's rules.
 - M8 and M9 straps, and the supply pins on M9.
 
+Functional ECO 1
+----------------
+
+Release 1.3 adds ``RESULT_STALL_COUNT`` (interface version 0x02) as a functional ECO on the release
+1.2 final database. ``rtl/``, ``tb/``, ``model/``, the constraints and the release 1.2 flow scripts
+stay as they are, so ``make`` still rebuilds release 1.2 byte for byte. The RTL, bench and model
+changes are patches in ``eco/`` that make applies to copies in ``build/eco1/src``, and the patched RTL
+is synthesized with release 1.2's settings.
+
+The netlist patch is written by ``flow/scripts/eco1_patch.py``. The cones of the registers that the
+resynthesized netlist has and release 1.2's lacks (the 32 counter flops, the event flop and the new
+clock gate) are copied from the resynthesized netlist up to the nets whose structure release 1.2's
+netlist already has, matched by structure from registers and ports with buffers left out. The read
+leg is kept smaller by hand. Each ``core_rdata[i]`` gains an OR of its old next state with
+``RESULT_STALL_COUNT[i]`` on a read of 0x1C, and on a read of ``ID`` bit 0 is cleared and bit 1 set.
+Synthesis rebuilt the whole read multiplexer instead. The ``equiv`` check of ``ksip_eco1`` proves
+the patched netlist against the resynthesized one.
+
+``flow/scripts/eco1.tcl`` applies the patch:
+
+- Fill is removed, the new cells start at the mean place of the cells they connect to, and the
+  legalizer places them with every start cell locked. The finishing stage fills again.
+- The new gate's clock pin joins the net on ``u_gate_stall``'s clock pin. Under it, a copy of
+  ``u_gate_stall``'s tree (one root buffer, four leaf buffers of the same masters) drives the 32
+  counter flops, a quarter on each leaf by place. The event flop joins the leaf of
+  ``credit_return``, beside which it captures ``result_ready``, so that its arrival is that of a port
+  register already in the mean.
+- The counter flops form one serpentine entered and left at the ``clk`` chain hop nearest to them,
+  and the event flop joins a hop between two flops of its own leaf. Chain lengths then grow by 32 and
+  1 at most, to 1,098 flops at worst against the 1,100 allowed, and the reissued chain table
+  (``build/eco1/flow/reports/scan_chains.txt``) gives each chain's length and inversion.
+- Repair runs with every start cell and clock net held, so that it can only add buffers and size new
+  cells. New cells start LVT, and only they are moved to RVT by slack afterwards
+  (``flow/scripts/eco1_recover.tcl``).
+- Nets with a pin on a new cell lose their wires and are routed again. A pin without access takes
+  the nets of its cell, then those within 10 and 20 um. Those and any nets of added rule-check
+  markers are the neighbouring nets, counted apart (``build/eco1/flow/reports/eco1_neighbours.txt``).
+
+Derived counts
+~~~~~~~~~~~~~~
+
+These are written down from the patch before the ECO's first run. The targets allow 1.5 times each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Nets
+   * - Counter, event flop and clock gate (34 registers and 94 cells from the resynthesized netlist)
+     - 128
+     - 128 outputs
+   * - Read leg by hand (7 decode cells, and 2 cells a bit)
+     - 71
+     - 71 outputs
+   * - Clock tree of the new gate (root and four leaves)
+     - 5
+     - 5 outputs
+   * - Start nets that gain or lose a pin (the inverted reset and the result event term, ``scan_en``,
+       eight address and one write QN, 32 old ``core_rdata`` next states, two scan-enable nets, the
+       gate's clock node and the event flop's leaf)
+     - 0
+     - 48
+   * - Scan stitching (the two hops that the new flops enter)
+     - 0
+     - 2
+   * - Hold cells at the new hops (two cross-gate hops at 0.76 each)
+     - 2
+     - 2
+   * - Total
+     - 206
+     - 256
+
+The bounds are therefore 309 cells added and 384 nets of the patch routed again, with at most
+1,000 neighbouring nets beside them.
+
 Budgets and estimates
 ---------------------
 
