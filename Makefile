@@ -8,6 +8,10 @@ DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
 SYNTH_HOME   ?= $(CURDIR)/build/synth
 FLOW_DIR     ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# Release 1.3's functional ECO builds in a folder of its own beside release 1.2's
+ECO_DIR      := build/eco1
+ECO_SRC      := $(ECO_DIR)/src
+ECO_FLOW     := $(ECO_DIR)/flow
 
 export FLOW_DIR PLATFORM_DIR
 
@@ -213,11 +217,14 @@ CI_THREADS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-model ci-function ci-flow
 
-ci-model:
+ci-model: eco-sources
 	python3 model/ksip_model.py selftest
+	python3 build/eco1/src/model/ksip_model.py selftest
 
-ci-function:
+# The ECO's function checks follow release 1.2's, so that CI stays within 15 cores
+ci-function: eco-sources
 	signoff run signoff/ksip.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(CI_THREADS)
+	signoff run signoff/ksip_eco1.toml --only lock,design,bench --out $(CI_OUT)/function_eco1 -j $(CI_THREADS)
 
 ci-flow: check scan-check reset-check ci-early
 
@@ -244,33 +251,58 @@ reset-check: $(RESET_NETLISTS)
 	scripts/reset_check.sh $(RESET_NETLISTS)
 
 # SIGN-OFF
-# The installed signoff command on the final database, its main figures compared with
-# runs/signoff.csv (the 'record' check), then the project's own checks of what it doesn't measure:
-# scan shift through every chain and the four-state reset on the final netlist, the Vt mix (SLVT at
-# most 25%, RVT at least 35%) and the utilization and floorplan of the final database, and the
-# clock trees (slew at every tree pin, a clock at every sink, insertion delay and skew, and in the
-# shift mode a hold check on every scan hop) at each corner in each mode, the review of the
-# hand-off views, and the release 1.2 targets. Every check runs even when one fails, and the target
-# fails if any did.
-# signoff-record runs the command again with --record, which rewrites runs/signoff.csv; it is run
-# on purpose, after a change that moves the figures, and the file is committed with the change.
+# For release 1.2 and then for the ECO: the installed signoff command on the final database, its
+# main figures compared with runs/signoff.csv (the 'record' check), then the project's own checks of
+# what it doesn't measure: scan shift through every chain and the four-state reset on the final
+# netlist, the Vt mix (SLVT at most 25%, RVT at least 35%) and the utilization and floorplan of the
+# final database, and the clock trees (slew at every tree pin, a clock at every sink, insertion
+# delay and skew, and in the shift mode a hold check on every scan hop) at each corner in each mode,
+# the review of the hand-off views, and the release targets (1.2 for ksip, 1.3 for the ECO). Every
+# check runs even when one fails, and the target fails if any did.
+# signoff-record and signoff-record-eco1 run the command again with --record, which rewrites
+# runs/signoff.csv; they are run on purpose, after a change that moves the figures, and the file is
+# committed with the change.
 SIGNOFF_OUT ?= build/signoff/ksip
 # The own checks read the final database of this flow folder; the ECO's sign-off points them at its own
 CHECK_FLOW ?= $(FLOW_DIR)
+ECO_SIGNOFF_OUT ?= build/signoff/ksip_eco1
+ECO_CHECKS = CHECK_FLOW=$(ECO_FLOW) CHECK_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+  TARGETS_CHECK="python3 scripts/release13_targets.py --checks $(ECO_DIR)/checks \
+  --signoff $(ECO_SIGNOFF_OUT) --frozen-signoff $(SIGNOFF_OUT) --flow $(ECO_FLOW) \
+  --hashes runs/signoff-14/databases.sha256"
 CLOCK_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
 FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) $(VIEW_REVIEWS) \
   final-targets
 
 .PHONY: signoff signoff-record signoff-own $(FINAL_CHECKS)
 
-signoff: $(FLOW_DIR)/6_final.gds views
-	status=0; \
-	signoff run signoff/ksip.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own || status=1; \
-	exit $$status
+# Release 1.2's checks run beside the ECO stage, so each takes seven threads to the flow's eight,
+# and the ECO's sign-off then runs alone on fourteen. A failed part leaves a mark in build/signoff,
+# and the target fails on any mark.
+SIGNOFF_MARKS := build/signoff/failed
+ECO_SIGNOFF_THREADS ?= 14
+
+signoff:
+	rm -rf $(SIGNOFF_MARKS)
+	$(MAKE) --no-print-directory -j 2 THREADS=7 signoff-eco1-checks
+	@if [ -d $(SIGNOFF_MARKS) ]; then echo "sign-off failed: $$(ls $(SIGNOFF_MARKS))"; exit 1; fi
+
+.PHONY: signoff-ksip-checks signoff-eco1-checks
+
+signoff-ksip-checks: $(FLOW_DIR)/6_final.gds views
+	@mkdir -p build/signoff
+	signoff run signoff/ksip.toml -j $(THREADS) --out $(SIGNOFF_OUT) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip; }
+	$(MAKE) --no-print-directory -k signoff-own || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip-own; }
+
+signoff-eco1-checks: signoff-ksip-checks $(ECO_FLOW)/6_final.gds eco1-views
+	signoff run signoff/ksip_eco1.toml -j $(ECO_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1; }
+	$(MAKE) --no-print-directory -k signoff-own $(ECO_CHECKS) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1-own; }
 
 signoff-record: $(FLOW_DIR)/6_final.gds views
 	signoff run signoff/ksip.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)
+
+signoff-record-eco1: $(ECO_FLOW)/6_final.gds eco1-views
+	signoff run signoff/ksip_eco1.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT)
 
 signoff-own: $(FINAL_CHECKS)
 
@@ -286,9 +318,12 @@ final-vt: $(CHECK_FLOW)/6_final.gds
 final-floorplan: $(CHECK_FLOW)/6_final.gds
 	$(OPENROAD) -db $(CHECK_FLOW)/6_final.odb scripts/check_floorplan.tcl
 
-# Release 1.2 targets against release 1.1, from the sign-off report, the clock checks and the Vt report
+# Release 1.2 targets against release 1.1, from the sign-off report, the clock checks and the Vt
+# report; the ECO's sign-off names the release 1.3 targets instead
+TARGETS_CHECK ?= python3 scripts/release_targets.py --checks $(CHECK_DIR) --signoff $(SIGNOFF_OUT)
+
 final-targets: vt-report $(CLOCK_CHECKS)
-	python3 scripts/release_targets.py --checks $(CHECK_DIR) --signoff $(SIGNOFF_OUT)
+	$(TARGETS_CHECK)
 
 # The clock tree of the final database, sink by sink, with a summary by gate, stage and place
 .PHONY: tree-report
@@ -320,6 +355,13 @@ vt-report: $(CHECK_FLOW)/6_final.gds
 handoff-figures: vt-report
 	python3 scripts/handoff_figures.py build
 
+# The same figures of the ECO's final database, once its sign-off and own checks have run
+.PHONY: handoff-figures-eco1
+
+handoff-figures-eco1:
+	$(MAKE) --no-print-directory vt-report $(ECO_CHECKS)
+	python3 scripts/handoff_figures.py $(ECO_DIR) $(ECO_SIGNOFF_OUT)/report.json
+
 # A static pattern, since make looks up no implicit rule for a phony target
 $(CLOCK_CHECKS): clock-%: $(CHECK_FLOW)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/clock
@@ -332,9 +374,6 @@ $(CLOCK_CHECKS): clock-%: $(CHECK_FLOW)/6_final.gds
 # eco/, applied to copies in build/eco1/src; the patched RTL is synthesized with release 1.2's
 # settings (a copy of flow/config.mk beside it), and the ECO stage edits a copy of release 1.2's
 # final database. Each part of the copy is made again only when the content of its inputs changes.
-ECO_DIR  := build/eco1
-ECO_SRC  := $(ECO_DIR)/src
-ECO_FLOW := $(ECO_DIR)/flow
 ECO_SYNTH_HOME := $(CURDIR)/$(ECO_DIR)/synth
 ECO_SYNTH_RESULTS := $(ECO_SYNTH_HOME)/results/asap7/ksip/$(FLOW_VARIANT)
 ECO_SYNTH_REPORTS := $(ECO_SYNTH_HOME)/reports/asap7/ksip/$(FLOW_VARIANT)

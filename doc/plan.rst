@@ -553,8 +553,13 @@ the patched netlist against the resynthesized one.
   and the event flop joins a hop between two flops of its own leaf. Chain lengths then grow by 32 and
   1 at most, to 1,098 flops at worst against the 1,100 allowed, and the reissued chain table
   (``build/eco1/flow/reports/scan_chains.txt``) gives each chain's length and inversion.
-- Repair runs with every start cell and clock net held, so that it can only add buffers and size new
-  cells. New cells start LVT, and only they are moved to RVT by slack afterwards
+- The counter's serpentine is entered and left through a hold delay cell each, since it crosses from
+  one gate's tree to another's there.
+- Repair runs with every start cell, every clock net and every net with a pin on a start cell
+  held, so that it can only size new cells and buffer nets between them. A start net that gains more
+  than four new loads (the inverted reset and the counter's scan enable) therefore hands them to a
+  fanout buffer of its own. New nets are timed on placement estimates here, since only the start nets
+  have extracted wires. New cells start LVT, and only they are moved to RVT by slack afterwards
   (``flow/scripts/eco1_recover.tcl``).
 - Nets with a pin on a new cell lose their wires and are routed again. A pin without access takes
   the nets of its cell, then those within 10 and 20 um. Those and any nets of added rule-check
@@ -591,11 +596,14 @@ These are written down from the patch before the ECO's first run. The targets al
    * - Hold cells at the new hops (two cross-gate hops at 0.76 each)
      - 2
      - 2
+   * - Fanout buffers of the inverted reset and of the counter's scan enable
+     - 2
+     - 2
    * - Total
-     - 206
-     - 256
+     - 208
+     - 258
 
-The bounds are therefore 309 cells added and 384 nets of the patch routed again, with at most
+The bounds are therefore 312 cells added and 387 nets of the patch routed again, with at most
 1,000 neighbouring nets beside them.
 
 Budgets and estimates

@@ -210,3 +210,91 @@ README.
 The RTL change that the worst setup path calls for (``doc/plan.rst``, RTL freeze) passed the bench,
 coverage (97.9% and 98.3%), the mutants (30 of 30 and 20 of 20) and the ``rtl`` check on its own
 (``build/fn_dup``, commit ``c22938f``), but it is not part of the released design.
+
+ECO 1 bench (release 1.3)
+-------------------------
+
+Release 1.3 adds ``RESULT_STALL_COUNT`` at 0x1C and reports interface version 0x02 in ``ID``. The
+release 1.2 bench and model stay frozen. Their changes are ``eco/tb.patch`` and ``eco/model.patch``,
+which ``make eco-sources`` applies to copies in ``build/eco1/src``. The design's bench already holds
+twelve runs, the most that sign-off takes, so the run ``+test=result_stall +seed=16`` is an extra
+bench of ``signoff/ksip_eco1.toml``.
+
+The bench keeps its own count of result stalls. At every ``clk`` edge it adds one when ``result_valid``
+was high and ``result_ready`` low in the cycle that ended there, the same sampling as a transfer, and it
+clears the count with the rest of its model at the core reset. The counter check that the runs already
+made once traffic has stopped now also compares ``RESULT_STALL_COUNT`` with this count exactly. It runs
+at the end of every test but ``reset_crossing``, after every reset round of ``resets`` and after the two
+long stalls of ``backpressure``, and ``random`` reads the register at the end of each of its 40 rounds.
+``ID_VALUE`` is 0x4B530202 wherever the bench reads ``ID``, and 0x1C has left the list of unmapped
+addresses in ``config``. The model reads 0 at 0x1C, as it does for ``STALL_COUNT``, because it has no
+cycle timing, and its self-test checks the new ``ID`` and that a write to 0x1C is ignored.
+
+The run ``result_stall`` drives ``result_ready`` in a new mode, ``READY_BURSTS``, with low and high
+phases of 1 to 8 cycles and a share of low phases (5% or 20%) that last 60 to 400 cycles. Its checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - What it checks
+     - Seen to fail on
+   * - Count after traffic
+     - the register equals the bench's count once a tile has drained, for limb-major, digit-major and
+       one-beat tiles, and the count is not zero
+     - the bench's count one high (``read 0x00000eda at 0x1c, expected 0x00000edb``), and the first
+       tile without back-pressure (``random back-pressure stalled no result beat``)
+   * - Reads in traffic
+     - 16 reads under back-pressure, one after a CLEAR and one before each core reset lie between
+       the count two edges before the first edge that can see ``reg_req`` and the count when
+       ``reg_ack`` rises
+     - the window cut to the count at ``reg_ack`` (``9116, expected 9130 to 9130``) or at ``reg_req``
+       (``9116, expected 9105 to 9105``)
+   * - Writes
+     - writes of all ones and of zero leave the count
+     - the bench expecting the written value
+   * - Unmapped neighbours
+     - 0x1D, 0x1E, 0x1F, 0x3C and 0x9C read 0 while the count is not zero
+     - 0x1C added to that list (``unmapped 0x1c: read 0x00003890``)
+   * - CLEAR
+     - the count reads the same before and after a CLEAR with no traffic between, and keeps counting
+       across a CLEAR in mid-tile while results wait
+     - the bench clearing its count at CLEAR (``after CLEAR: read 0x00003890 ... expected 0x00000000``)
+   * - Configuration reset
+     - a reset of 32 ns while idle, and one during a read in traffic, leave the count
+     - the bench clearing its count at the configuration reset
+   * - Core reset
+     - five core resets (32 ns at a steady count and with results waiting, longer ones in random
+       traffic, together with the configuration reset, and in test mode), each with a count above
+       zero. A read queued during the reset, the first access after it, returns 0.
+     - an expected value of 1 in place of 0, and the bench keeping its count through the reset
+       (``before core reset 1: RESULT_STALL_COUNT 607, expected 22164 to 22189``)
+   * - ``ID``
+     - 0x4B530202 in ``workload``, ``config``, ``resets`` and ``random``
+     - 0x4B530201, the release 1.2 value, in each of those runs
+
+Each failure above was seen on a scratch copy of the patched bench outside the repository, in which
+a plusarg selects one deliberate fault, run against the patched RTL. The model's new checks were seen
+to fail on copies that report version 0x03 (``FAIL ID value``), keep a write to 0x1C (``FAIL
+RESULT_STALL_COUNT after a write``) and let 0x1D alias 0x1C (``FAIL unmapped address``).
+
+We ran ``signoff run signoff/ksip_eco1.toml --only design,bench`` (``build/signoff/eco1_tb``). All
+thirteen runs pass, with 7.9 s of simulation, ``FIGURE limb_cycles 1536`` and ``FIGURE
+result_latency 17``. The design check fails one item, ``bench/runs: 13 runs (at most 12)``, because
+the sign-off command accepts twelve runs and the ECO's design file lists thirteen. This stays open
+until one run of ``eco/design.json`` is merged into another.
+
+The coverage and mutant checks (``--only coverage,mutants``, ``build/signoff/eco1_mut``) pass. Line
+and branch coverage are 97.9% (653 of 667) and 98.3% (292 of 297), and the points not reached are
+those of release 1.2 (four ``default`` arms and the macro model). The benches catch 30 of 30 and 20
+of 20 mutants, one more proved equivalent. The bench alone catches 27 of 30 and 19 of 20, and the
+probe build catches the other four (11, 17, 18 and control 96), the same cases as in release 1.2. No
+mutant of the default draw lies in the ECO's logic. In six further draws (``--seed 2`` to ``7``,
+``build/signoff/eco1_mut_seed*``) two fell in it, the inverted ``result_ready`` term of the stall
+event and the inverted reset value of the stall flag, and both were caught. The survivors of those
+draws all lie in release 1.2 logic.
+
+The wrap at 2^32 is not simulated. No run counts past 33,781 stalls (``backpressure``), so bits 16
+to 31 of the counter only ever read 0. In the further draws, mutants in bits 16 and 23 of
+``RESULT_COUNT`` survived for the same reason.

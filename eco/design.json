@@ -66,8 +66,7 @@
       "+test=config +seed=9",
       "+test=resets +seed=10",
       "+test=reset_crossing +seed=11",
-      "+test=random +seed=12",
-      "+test=result_stall +seed=16"
+      "+test=random +seed=12"
     ],
     "data": [
       "tests/cases"

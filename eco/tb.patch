@@ -1,4 +1,4 @@
-Functional ECO 1 (release 1.3): the bench checks RESULT_STALL_COUNT at 0x1C and ID 0x4B530202, with the new run +test=result_stall
+Functional ECO 1 (release 1.3): the bench checks RESULT_STALL_COUNT at 0x1C and ID 0x4B530202; the backpressure run ends with the new test result_stall
 Applied by make (patch -p1) to a copy of tb/ in build/eco1/src
 --- a/tb/ksip_tb.sv
 +++ b/tb/ksip_tb.sv
@@ -311,7 +311,15 @@ Applied by make (patch -p1) to a copy of tb/ in build/eco1/src
    // TEST PROCESSES
  
    // One process per test keeps each generated function to a size the C++ compiler handles quickly
-@@ -2701,6 +2901,14 @@
+@@ -2649,6 +2849,7 @@
+     wait (run_started);
+     if (test_name == "backpressure") begin
+       test_backpressure();
++      test_result_stall();
+       run_finished = 1;
+     end
+   end
+@@ -2701,6 +2902,14 @@
      end
    end
  
@@ -326,7 +334,7 @@ Applied by make (patch -p1) to a copy of tb/ in build/eco1/src
    // MAIN
  
    initial begin
-@@ -2779,7 +2987,7 @@
+@@ -2779,7 +2988,7 @@
  
      case (test_name)
        "workload", "digit_major", "small_tiles", "gaps", "keys", "backpressure", "primes", "limits", "config", "resets",

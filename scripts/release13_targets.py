@@ -5,7 +5,7 @@ import json
 import re
 from pathlib import Path
 
-from release_targets import INTERFACE_SHIFT, fail, find, read
+from release_targets import fail, find, read
 
 # RELEASE 1.2 FIGURES
 # From the clean-checkout build of commit 126291a (run signoff-14), in ps unless named otherwise
@@ -32,10 +32,13 @@ CLOCK_SLEW_MAX = 60.0
 POWER_MAX_MW = 68.83
 RVT_MIN_PCT = 35.0
 SLVT_MAX_PCT = 25.0
-CELLS_DERIVED = 206
-NETS_DERIVED = 256
+CELLS_DERIVED = 208
+NETS_DERIVED = 258
 NEIGHBOURS_MAX = 1000
 LONGEST_CHAIN_MAX = 1100
+
+# A moved mean of the ECO is declared in a file of its own, since release 1.2's targets read theirs
+INTERFACE_SHIFT = Path(__file__).resolve().parent.parent / "signoff/interface_shift_eco1.txt"
 
 
 def report_of(path):
@@ -117,16 +120,12 @@ def main():
                 if not found:
                     fail(f"{INTERFACE_SHIFT}: unparsed line {line!r}")
                 declared[found.group(1)] = float(found.group(2))
-    clock_lines = {item["name"]: item["text"] for item in checks.get("clocks", {}).get("items", [])}
+    # Sign-off's mean is that of the early and late arrival's midpoint over every clk flop
     for corner, before in PORT_ARRIVAL.items():
-        name = f"port_skew/func/{corner}/clk"
-        found = re.search(r"mean ([\d.]+); \d+ of (\d+) port registers", clock_lines.get(name, ""))
-        if not found:
-            fail(f"no port-register mean in the clocks check's {name}")
-        mean = float(found.group(1)) * 1000
+        mean = figure(f"clock_arrival_clk_func_{corner}_ns") * 1000
         reference = declared.get(corner, RELEASE_11_ARRIVAL[corner])
         label = "declared" if corner in declared else "release 1.1"
-        target(f"clk mean at {found.group(2)} port registers {corner} (ps)", f"{before:.1f}", f"{mean:.1f}",
+        target(f"sign-off mean clk arrival {corner} (ps)", f"{before:.1f}", f"{mean:.1f}",
                f"{label} {reference:.1f} +- {ARRIVAL_WINDOW:.0f}", abs(mean - reference) <= ARRIVAL_WINDOW)
     slews = []
     for corner in ("SS", "TT", "FF"):

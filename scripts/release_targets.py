@@ -160,7 +160,7 @@ def main():
             mean, registers = arrivals[mode, corner]
             reference = declared.get(corner, before)
             label = "declared" if corner in declared else "release 1.1"
-            target(f"clk mean at {registers} port registers {corner} {mode} (ps)", f"{before:.1f}",
+            target(f"sign-off mean clk arrival {corner} {mode} (ps)", f"{before:.1f}",
                    f"{mean:.1f}", f"{label} {reference:.1f} +- {ARRIVAL_WINDOW:.0f}",
                    abs(mean - reference) <= ARRIVAL_WINDOW)
     for mode, before in SETUP_SLACK.items():

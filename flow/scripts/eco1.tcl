@@ -82,12 +82,32 @@ foreach entry $eco_patch {
   }
 }
 
-# Clock pins: the gate joins the node that clocks u_gate_stall, the event flop the leaf of the
-# credit_return flop beside it, and the counter flops the gate's own tree built below
+# Clock pins: the gate joins the node that clocks u_gate_stall, and the counter flops the gate's
+# own tree built below. The event flop is a port register, and release 1.2 left 0.2 ps of the
+# port-register mean's window at SS, so it joins the earliest free-running leaf among the flops
+# within 20 um of credit_return, beside which it captures result_ready.
 set stall_gate [start_inst u_regs.u_gate_stall.u_icg]
 set gate_clock_net [[$stall_gate findITerm CLK] getNet]
 set credit_flop [start_inst {u_datapath.u_result_queue.credit_return$_SDFF_PP0_}]
-set event_leaf [[$credit_flop findITerm CLK] getNet]
+set event_leaf ""
+lassign [$credit_flop getLocation] credit_x credit_y
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {abs($x - $credit_x) + abs($y - $credit_y) > $reach} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  set driver [lindex [lmap iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm getInst } else continue
+  }] 0]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  if {$event_leaf eq "" || $arrival < $event_arrival} {
+    set event_leaf $leaf
+    set event_arrival $arrival
+  }
+}
+puts [format "ECO: event flop on leaf %s, %.1f ps at SS" [$event_leaf getName] $event_arrival]
 set stall_flop [start_inst {u_regs.stall_count\[0\]$_SDFF_PP0_}]
 set counter_scan_enable [[$stall_flop findITerm SE] getNet]
 set event_scan_enable [[$credit_flop findITerm SE] getNet]
@@ -139,17 +159,48 @@ foreach entry $eco_patch {
 if {[llength $counter_flops] != 32 || $event_flop eq "" || $gate eq ""} {
   error "ECO: the patch lacks the counter, its event flop or its clock gate"
 }
+
+# FANOUT
+# Repair may not buffer a net with a pin on a start cell, so a start net that gains more than four
+# new loads (the inverted reset of the counter and the counter's scan enable) hands them to a
+# buffer of its own, whose net repair is free to buffer further
+set fanout_index 0
+set added_names [dict create]
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]] || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $added_names [[$iterm getInst] getName]]} { set iterm } else continue
+  }]
+  if {[llength $loads] <= 4} continue
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] eco1_fanout_$fanout_index]
+  set buffered [odb::dbNet_create $block eco1_net_fanout_$fanout_index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend added $buffer
+  puts "ECO: [llength $loads] new loads of [$net getName] behind [$buffer getName]"
+  incr fanout_index
+}
 global_connect
 puts "ECO: [llength $added] cells from the patch, [dict size $new_nets] new nets"
 
 # PLACEMENT
-# Each new cell starts at the mean of the cells that it connects to, over nets of up to 40 pins,
-# and the legalizer then finds free sites with every start cell locked
+# Each new cell starts at the mean of the cells that it connects to over nets of up to eight pins,
+# and the legalizer then finds free sites with every start cell locked. Wider nets (resets, scan
+# enables, clock leaves) would pull a cell away from its logic: the stall event's AND gate, drawn
+# to the reset's fanout buffer, put 122 ps on the result_ready path through the start NOR gate
+# that it loads, and setup fell to +16.5 ps.
 proc neighbours {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 40} continue
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 8} continue
     foreach other [$net getITerms] {
       if {[$other getInst] ne $inst} {
         lappend found [$other getInst]
@@ -276,8 +327,14 @@ foreach group $groups {
   lappend clock_cells $leaf
   incr index
 }
-lassign [$gate getLocation] x y
-$root setLocation $x $y
+# The gate sits beside u_gate_stall, so that the node they share gains little wire, and the root
+# halfway between it and its leaves
+lassign [$stall_gate getLocation] gate_x gate_y
+$gate setLocation $gate_x $gate_y
+set xs [lmap leaf [lrange $clock_cells 1 end] {lindex [$leaf getLocation] 0}]
+set ys [lmap leaf [lrange $clock_cells 1 end] {lindex [$leaf getLocation] 1}]
+$root setLocation [expr {($gate_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}] \
+  [expr {($gate_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
 $root setPlacementStatus PLACED
 foreach net [list $gate_net $root_net {*}[lmap leaf [lrange $clock_cells 1 end] {[$leaf findITerm Y] getNet}]] {
   $net setSigType CLOCK
@@ -322,12 +379,31 @@ proc nearest_hop {x y flops} {
   }
   return [lrange $best 1 2]
 }
-proc insert_chain {to chain} {
+# A hop between two gates' trees gets a hold delay cell on the way in and out, where release 1.1
+# needed 0.76 a hop; repair may size them, but not buffer a net with a pin on a start cell
+proc hold_cell {name net near} {
+  upvar #0 added added block block
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block eco1_net_$name]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $cell setLocation {*}[$near getLocation]
+  $cell setPlacementStatus PLACED
+  lappend added $cell
+  return $output
+}
+proc insert_chain {to chain {hold ""}} {
   set into [$to findITerm SI]
   set from_net [$into getNet]
+  if {$hold ne ""} {
+    set from_net [hold_cell ${hold}_in $from_net [lindex $chain 0]]
+  }
   foreach inst $chain {
     [$inst findITerm SI] connect $from_net
     set from_net [[$inst findITerm QN] getNet]
+  }
+  if {$hold ne ""} {
+    set from_net [hold_cell ${hold}_out $from_net $to]
   }
   $into disconnect
   $into connect $from_net
@@ -355,7 +431,7 @@ set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 if {[distance [lindex $order end] {*}[$hop_from getLocation]] < [distance [lindex $order 0] {*}[$hop_from getLocation]]} {
   set order [lreverse $order]
 }
-insert_chain $hop_to $order
+insert_chain $hop_to $order eco1_scan_hold
 puts "ECO scan: counter flops between [$hop_from getName] and [$hop_to getName]"
 
 set leaf_flops [lmap iterm [$event_leaf getITerms] {
@@ -379,6 +455,9 @@ if {$event_hop eq ""} {
 }
 insert_chain [lindex $event_hop 2] [list $event_flop]
 puts "ECO scan: event flop between [[lindex $event_hop 1] getName] and [[lindex $event_hop 2] getName]"
+
+global_connect
+legalize
 
 # CHAIN TABLE
 # Traced from each scan output back to its scan input, with the chain's inversion
@@ -416,33 +495,48 @@ close $channel
 puts [exec cat $reports_dir/scan_chains.txt]
 
 # REPAIR
-# Start cells keep their masters and the clock nets get no buffer, so the repairs work on the new
-# cells and the nets around them
-set touched_start {}
+# Start cells keep their masters, and repair may not buffer a net with a pin on a start cell (the
+# resizer stops on a load it may not touch, RSZ-3006), so the repairs size the new cells and buffer
+# only nets between new cells. Pin swaps and cloning would reconnect pins on held nets (ODB-0372),
+# so setup repair leaves them out. Only the start nets have extracted parasitics, and the new ones
+# would be timed with none (the counter's carry chain then passed here and read -198 ps once
+# routed), so every net is estimated from placement.
+set new_set [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $start_cells [$inst getName]]} {
+    dict set new_set [$inst getName] 1
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
-    lappend touched_start $inst
+    lappend held $inst
   }
 }
-set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+  if {[$net isDoNotTouch] || [$net isSpecial]} continue
+  set free [expr {[$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0}]
+  foreach iterm [$net getITerms] {
+    if {!$free} break
+    if {![dict exists $new_set [[$iterm getInst] getName]]} {
+      set free 0
+    }
+  }
+  if {!$free} {
     $net setDoNotTouch 1
-    lappend clock_nets $net
+    lappend held $net
   }
 }
+estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 25 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 40 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
-foreach net $clock_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $touched_start {
-  $inst setDoNotTouch 0
+foreach object $held {
+  $object setDoNotTouch 0
 }
 legalize
 

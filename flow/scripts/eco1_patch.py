@@ -193,8 +193,10 @@ def derive(new, old):
     return patch
 
 
+# New nets get a prefix of their own, apart from the cells', because the SPEF reader takes a node
+# "NAME:N" for pin N of a cell NAME wherever such a cell exists
 def new_net_name(net):
-    return "eco1" + net if re.match(r"^_\d+_$", net) else net
+    return "eco1_net" + net if re.match(r"^_\d+_$", net) else net
 
 
 # READ LEG BY HAND
@@ -213,7 +215,7 @@ def read_leg(patch):
     cells = []
 
     def cell(name, cell_type, pins):
-        output = ("new", "eco1_" + name)
+        output = ("new", "eco1_net_" + name)
         pins = dict(pins, Y=output)
         cells.append(("logic", "eco1_" + name, cell_type, pins))
         return output
