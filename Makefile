@@ -296,7 +296,13 @@ signoff-ksip-checks: $(FLOW_DIR)/6_final.gds views
 
 signoff-eco1-checks: signoff-ksip-checks $(ECO_FLOW)/6_final.gds eco1-views
 	signoff run signoff/ksip_eco1.toml -j $(ECO_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1; }
-	$(MAKE) --no-print-directory -k signoff-own $(ECO_CHECKS) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1-own; }
+	$(MAKE) --no-print-directory signoff-own-eco1 || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1-own; }
+
+# The own checks on the ECO's final database, its sign-off report and release 1.2's
+.PHONY: signoff-own-eco1
+
+signoff-own-eco1:
+	$(MAKE) --no-print-directory -k signoff-own $(ECO_CHECKS)
 
 signoff-record: $(FLOW_DIR)/6_final.gds views
 	signoff run signoff/ksip.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)

@@ -143,18 +143,18 @@ module = "fakeregfile_128x64"
 reason = "simulation model of a kit macro, not part of the design"
 
 # FROZEN
-# The ECO edits a copy of the release 1.2 final database. The new gate's 33 sinks and the copy of
-# u_gate_stall's tree under it join the clock tree. Fill comes out so that the new cells find free
+# The ECO edits a copy of the release 1.2 final database. The new gate's 33 sinks and the copies of
+# u_gate_stall's leaf buffers under it join the clock tree. Fill comes out so that the new cells find free
 # sites and goes in again around them; the check does not count fill cells as a change, and an
 # entry for them would match nothing, so they are not listed.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.result_stall_count*", "u_datapath.u_result_queue.result_stall*", "u_regs.u_gate_result_stall*", "eco1_clk*"]
-reason = "the counter flops, the event flop, the new clock gate and the copy of u_gate_stall's tree under it are the ECO's added sinks and clock cells"
+reason = "the counter flops, the event flop, the new clock gate and the copies of u_gate_stall's leaf buffers under it are the ECO's added sinks and clock cells"
 
 # RELEASE 1.3 TARGETS
-# Cells and nets of the patch within 1.5 times the counts derived in doc/plan.rst (208 cells, 258
+# Cells and nets of the patch within 1.5 times the counts derived in doc/plan.rst (207 cells, 257
 # nets), with at most 1,000 neighbouring nets routed again beside them
 [[goal]]
 figure = "cells_moved"
@@ -162,11 +162,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 312
+max = 310
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1387
+max = 1385
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -276,8 +276,11 @@ relax $added
 legalize
 
 # CLOCK TREE OF THE NEW GATE
-# A copy of the tree under u_gate_stall: its root buffer's master, then one leaf buffer of its
-# leaf master for each of its leaves, each taking a quarter of the counter flops by place
+# The leaves of the tree under u_gate_stall, copied: one leaf buffer of its leaf master for each of
+# its leaves, each taking a quarter of the counter flops by place. The gate drives them without the
+# root buffer that u_gate_stall has, since with it the counter flops were the latest clk sinks,
+# 357.8 ps at SS against the 360 ps allowed. An ICGx2 then gave the leaves 84 ps of slew and the
+# flops 367.8 ps; an ICGx5 gives 42 ps and 351.2 ps, which u_gate_stall's flops read too.
 set stall_root [lindex [lmap iterm [[[$stall_gate findITerm GCLK] getNet] getITerms] {
   if {[$iterm isInputSignal]} { $iterm getInst } else continue
 }] 0]
@@ -287,13 +290,9 @@ set stall_leaves [lmap iterm [[[$stall_root findITerm Y] getNet] getITerms] {
   } else continue
 }]
 set leaf_master [[lindex $stall_leaves 0] getMaster]
+$gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
 set gate_net [[$gate findITerm GCLK] getNet]
-set root [odb::dbInst_create $block [$stall_root getMaster] eco1_clkbuf_0_result_stall_clk]
-set root_net [odb::dbNet_create $block eco1_clknet_0_result_stall_clk]
-[$root findITerm A] connect $gate_net
-[$root findITerm Y] connect $root_net
-lappend added $root
-set clock_cells [list $root]
+set clock_cells {}
 
 set by_x [lsort -integer -index 1 [lmap inst $counter_flops {list $inst [lindex [$inst getLocation] 0]}]]
 set groups {}
@@ -314,7 +313,7 @@ set index 0
 foreach group $groups {
   set leaf [odb::dbInst_create $block $leaf_master eco1_clkbuf_leaf_${index}_result_stall_clk]
   set leaf_net [odb::dbNet_create $block eco1_clknet_leaf_${index}_result_stall_clk]
-  [$leaf findITerm A] connect $root_net
+  [$leaf findITerm A] connect $gate_net
   [$leaf findITerm Y] connect $leaf_net
   foreach flop $group {
     [$flop findITerm CLK] connect $leaf_net
@@ -327,16 +326,9 @@ foreach group $groups {
   lappend clock_cells $leaf
   incr index
 }
-# The gate sits beside u_gate_stall, so that the node they share gains little wire, and the root
-# halfway between it and its leaves
-lassign [$stall_gate getLocation] gate_x gate_y
-$gate setLocation $gate_x $gate_y
-set xs [lmap leaf [lrange $clock_cells 1 end] {lindex [$leaf getLocation] 0}]
-set ys [lmap leaf [lrange $clock_cells 1 end] {lindex [$leaf getLocation] 1}]
-$root setLocation [expr {($gate_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}] \
-  [expr {($gate_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
-$root setPlacementStatus PLACED
-foreach net [list $gate_net $root_net {*}[lmap leaf [lrange $clock_cells 1 end] {[$leaf findITerm Y] getNet}]] {
+# The gate sits beside u_gate_stall, so that the node they share gains little wire
+$gate setLocation {*}[$stall_gate getLocation]
+foreach net [list $gate_net {*}[lmap leaf $clock_cells {[$leaf findITerm Y] getNet}]] {
   $net setSigType CLOCK
 }
 global_connect
@@ -500,7 +492,8 @@ puts [exec cat $reports_dir/scan_chains.txt]
 # only nets between new cells. Pin swaps and cloning would reconnect pins on held nets (ODB-0372),
 # so setup repair leaves them out. Only the start nets have extracted parasitics, and the new ones
 # would be timed with none (the counter's carry chain then passed here and read -198 ps once
-# routed), so every net is estimated from placement.
+# routed), so every net is estimated from placement. The estimate read the chain 33 ps better than
+# the routed wires (+45.7 against +12.7 ps), so setup is repaired to a margin of 80 ps.
 set new_set [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
@@ -530,7 +523,29 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 40 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+
+# Setup repair works worst endpoint first and stops at one that it can't improve, and on estimated
+# wires some start paths read below the margin (+50.0 ps at an accumulator sum bit), though
+# sign-off read them at +32 ps. Those endpoints are left out of setup repair, the read leg's
+# core_rdata inputs aside.
+set start_endpoints {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_set [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {!([regexp {^(SDFH|ICG)} $master] || [$inst isBlock]) || [string match *core_rdata* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ![regexp {^(CLK|clk)$} $pin] && [$iterm getNet] ne "NULL"
+        && [$iterm getSigType] ne "CLOCK"} {
+      lappend start_endpoints [get_pins "[$inst getName]/$pin"]
+    }
+  }
+}
+set_false_path -setup -to $start_endpoints
+set_false_path -setup -to [all_outputs]
+repair_timing -setup -setup_margin 80 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+unset_path_exceptions -setup -to $start_endpoints
+unset_path_exceptions -setup -to [all_outputs]
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -verbose

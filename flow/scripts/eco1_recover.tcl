@@ -8,8 +8,9 @@ source flow/scripts/setup.tcl
 source flow/scripts/slack_table.tcl
 set_propagated_clock [all_clocks]
 
-# Least setup slack, in ps, that a swap may leave at SS, as in release 1.2's recovery
-set setup_guard 25.0
+# Least setup slack, in ps, that a swap may leave at SS. Release 1.2's recovery keeps 25 ps; at that
+# guard the counter's carry chain read +25.6 ps at sign-off, so the ECO's cells keep 30.
+set setup_guard 30.0
 
 foreach corner {ss ff} {
   read_spef -corner $corner $flow_dir/5_2_eco.spef
