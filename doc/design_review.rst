@@ -230,3 +230,72 @@ a release 1.2 build, and with what result, is stated in the README and in ``runs
        1.783 mW of leakage at SS.
      - Vt and leakage report before and after recovery, and the sign-off power check
       
+
+The functional ECO of release 1.3 (``RESULT_STALL_COUNT``) was reviewed against the whole plan,
+and the review of release 1.2's hand-off added D7. The fixes are in the plan (KSIP slice design,
+Functional ECO 1) and in the integration notes. The covering checks are those of ``make signoff``,
+which runs both sign-off configurations. Their results are stated in the README and in
+``runs/eco1-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The event flop captures ``result_ready``, so it is a port register. Release 1.2's mean
+       ``clk`` arrival is 313.0 ps at SS, 0.2 ps inside the 10 ps window around release 1.1's
+       303.2 ps. A late leaf for the new flops, or a reroute near the port registers, takes it out
+       while the block's own sign-off still passes, since its budgets count from its own mean.
+     - high
+     - The mean is held to release 1.1's figures at SS, TT and FF, or declared. Sign-off's mean is
+       the midpoint of the early and late arrival over every ``clk`` flop (D7), so the 32 counter
+       flops count as well as the event flop. The event flop takes the earliest free-running leaf
+       within 20 um of ``credit_return``, and the new gate sits beside ``u_gate_stall`` and drives
+       its leaf buffers without a root buffer.
+     - the release 1.3 targets check (``scripts/release13_targets.py``) on sign-off's figures, and
+       the view review on the ECO's final database
+   * - E2
+     - The release 1.2 final database is filled, so 200 new cells find no free site, and once fill
+       is out, M2 wires of unchanged nets still cross the gaps. With only the changed nets routed
+       again the router stops on a pin without access, and with the wider rip-up the count of nets
+       routed again overruns its bound.
+     - high
+     - The stage removes fill, places the new cells with every start cell locked and fills again.
+       Nets that the router or the rule-check rounds had to take with them are counted apart
+       (``eco1_neighbours.txt``) and held to 1,000. The ``frozen`` check does not count fill, so
+       fill is not listed as an exception, and no start cell is removed.
+     - the ``frozen`` check of ``ksip_eco1`` (``cells_moved``, ``cells_added`` and
+       ``nets_rerouted``), the stage's rule check before and after, and the release 1.3 targets
+   * - E3
+     - A counter flop inserted at its nearest hop inside another gate's group makes two cross-gate
+       hops, so 33 flops make up to 66, about 50 hold cells and 116 nets that the derived counts
+       never saw.
+     - medium
+     - The 32 counter flops form one serpentine entered and left at one hop, through a hold delay
+       cell each way, and the event flop joins a hop between two flops of its own leaf. The derived
+       counts include both (``doc/plan.rst``), and the chain table is written again with each
+       chain's length and inversion.
+     - the scan shift simulation through every chain on the ECO's final netlist, the chain table
+       in the integration notes, and the cells counted by ``frozen``
+   * - E4
+     - With the documents kept as patches, ``doc/interface.rst`` still shows ``ID`` as 0x4B530201 and
+       nothing at 0x1C, while the handed-off netlist reads 0x4B530202 and a count at 0x1C.
+     - medium
+     - ``doc/`` is edited in place for release 1.3 and marks the new register and version as
+       interface version 0x02. Only the RTL, bench and model changes are patches in ``eco/``.
+     - the ECO bench, written from the edited interface document (Verification, ECO 1 bench)
+   * - D7
+     - The integration notes gave the mean ``clk`` arrival as 313.0 ps at SS, below the clock
+       check's earliest sink of 319.5 ps, so the two figures use different arrivals, and a chip
+       tree balanced to the wrong one is off by about 25 ps at SS.
+     - medium
+     - Sign-off's mean is the midpoint of the early and the late arrival at each ``clk`` flop, with
+       extracted wires, the 5% derates and the pin driven by a ``BUFx2_ASAP7_75t_R``, averaged over
+       every flop. The clock check gives the derated late arrival. The integration notes now say so
+       and give both, and the chip's tree is to be balanced against the mean.
+     - the release targets checks, which read sign-off's figure, and the integration notes

@@ -6,16 +6,25 @@ endpoint on its south edge and takes its clocks, resets, register port and scan 
 Port widths, budgets and every rule at the ports are in the interface document (Interface of the
 KSIP slice). These notes collect what the chip level has to provide and what it can rely on.
 
-Figures that come from a run name it. These notes describe release 1.2 (commit ``126291a``). Its
-figures are those of the build ``signoff-13``, from which the committed views and the sign-off
-record were written, and which gave SIGNOFF PASS with every own check passing
-(``runs/signoff-13.rst``). The clean-checkout ``make signoff`` of that commit, ``signoff-14``, gave
-databases and views equal byte for byte to those of ``signoff-13``, SIGNOFF PASS with every own
-check passing, and its release run ``release-4`` passed with nothing open (``runs/signoff-14.rst``).
-Release 1.1 (``1170c52``, clean-checkout run ``signoff-9``) is the previous release; where a figure
-of release 1.2 differs from it, both are given. ``make handoff-figures`` prints every figure below
-from a build folder. Run ``views-1`` explains the comparison of the hand-off views with the block's
+Figures that come from a run name it. These notes describe release 1.3, the functional ECO that adds
+``RESULT_STALL_COUNT`` at 0x1C and reports interface version 0x02 in ``ID`` (Interface of the KSIP
+slice). Ports, pins, pin order, outline, budgets and the power pins are those of release 1.2
+(commit ``126291a``), and the ``frozen`` check of the ECO's sign-off holds them. The ECO edits a copy
+of release 1.2's final database (KSIP slice design, Functional ECO 1), and its figures are those of
+the build ``signoff-15``, from which the ECO's views (``views/eco1/``) and sign-off record were
+written (``runs/signoff-15.rst``). Where a figure of release 1.3 differs from release 1.2's
+(``signoff-13`` and its clean-checkout repeat ``signoff-14``), both are given. ``make
+handoff-figures-eco1`` prints the ECO's figures from a build folder, and ``make handoff-figures``
+those of release 1.2. Run ``views-1`` explains the comparison of the hand-off views with the block's
 own timing.
+
+Release 1.3 changes for the chip level:
+
+- One more register, read-only, and ``ID`` = 0x4B530202. The port behaviour is otherwise unchanged.
+- 33 more ``clk`` flops, 32 of them behind a new clock gate whose clock pin joins the node of
+  ``u_gate_stall``. The clock arrivals below include them.
+- Chains 3 and 4 are 32 and 1 flops longer, and chain 4 no longer inverts (Scan).
+- The hand-off views of release 1.3 are in ``views/eco1/``. Those in ``views/`` stay release 1.2's.
 
 Pins
 ----
@@ -114,13 +123,30 @@ Clock insertion delay
 ---------------------
 
 The chip's clock tree must balance against the latency from the ``clk`` and ``cfg_clk`` pins to the
-registers inside the slice. The port budgets assume that the chip's registers that talk to a port see
-the clock at the mean arrival of the slice's port registers, so the chip's tree should reach the
-``clk`` pin earlier than those registers by that mean (313.0 ps at SS, see below). The figures
-below are from ``scripts/clock_check.tcl`` on the final database with extracted wires, each corner
-and mode in a session of its own, with the pin driven by a ``BUFx2_ASAP7_75t_R`` and the derates of
-the mode. In the shift mode the clock passes through
-the clock gates held open by ``scan_en``.
+registers inside the slice. The port budgets count from sign-off's mean clock arrival, so the chip's
+registers that talk to a port should see the clock at that mean, and the chip's tree should reach
+the ``clk`` pin earlier than them by it.
+
+Sign-off's mean is taken as follows. For each flop it takes the midpoint of the early and the late
+arrival of the rising edge at the clock pin, with extracted wires, the 5% derates of the constraints
+and the pin driven by a ``BUFx2_ASAP7_75t_R``, and it averages the midpoints over every flop of the
+clock. The macros are left out, and the port registers are only held within 50 ps of the mean
+(200 ps for ``cfg_clk``). In release 1.3 the mean is 313.07 ps at SS, 242.21 ps at TT and
+204.22 ps at FF for ``clk``, over 8,548 flops, and 124.5, 94.3 and 78.4 ps for ``cfg_clk``
+(``signoff-15``). Release 1.2 read 313.0, 242.2 and 204.2 ps, and release 1.1 303.2, 238.1 and
+204.1 ps. The move against release 1.1, +9.87 ps at SS, +4.11 ps at TT and +0.12 ps at FF, is within the 10 ps that a release may move it
+without a declared interface change, so ``signoff/interface_shift_eco1.txt`` declares none.
+Release 1.2's notes called this figure the mean arrival at the 253 port registers, which it is not.
+On release 1.2's database those registers averaged 309.7, 239.9 and 202.3 ps.
+
+The table below is from ``scripts/clock_check.tcl`` on the final database with extracted wires, each
+corner and mode in a session of its own, with the same driver and derates. It gives derated late
+arrivals (``arrival_max_rise``), which serve the insertion and skew budgets and must not be used to
+balance the chip's tree. On release 1.2's database the late arrivals lay 24.7 ps above the mean on
+average at SS, 18.5 ps at TT and 15.2 ps at FF (10.8, 7.7 and 6.1 ps for ``cfg_clk``), from one
+session script that is not part of the project. The pin's driver adds 14.6 ps to the mean at SS,
+9.7 ps at TT and 6.8 ps at FF, so a chip that drives the pin otherwise sees other arrivals. In the
+shift mode the clock passes through the clock gates held open by ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +159,19 @@ the clock gates held open by ``scan_en``.
      - Sinks
    * - SS
      - ``clk``
-     - 319.5 to 356.8
+     - 319.4 to 356.7
      - 37.3
-     - 8,521 flops and macros
+     - 8,554 flops and macros
    * - SS
      - ``cfg_clk``
-     - 133.4 to 140.6
+     - 133.3 to 140.6
      - 7.2
      - 83 flops
    * - TT
      - ``clk``
-     - 245.5 to 280.4
+     - 245.5 to 280.3
      - 34.9
-     - 8,521
+     - 8,554
    * - TT
      - ``cfg_clk``
      - 100.3 to 106.6
@@ -153,37 +179,25 @@ the clock gates held open by ``scan_en``.
      - 83
    * - FF
      - ``clk``
-     - 205.9 to 239.5
+     - 205.8 to 239.5
      - 33.7
-     - 8,521
+     - 8,554
    * - FF
      - ``cfg_clk``
-     - 82.9 to 88.4
+     - 82.8 to 88.4
      - 5.6
      - 83
 
 The two modes give the same figures at every corner, because both take the same tree and the shift
-mode holds every clock gate open (run ``signoff-13``, both modes). At SS the earliest ``clk`` sink is
-the ``a_final`` flop of the component 0 accumulator and the latest a ``w1_data`` flop of the same
-accumulator; at TT and FF they are a multiplier row flop of lane 0 and an ``a_pair`` flop of the
-component 1 accumulator. The pin's driver accounts for about 10 ps of each figure at SS. Release
-1.1 read 289.5 to 387.9 ps at SS (skew 98.3 ps); release 1.2 rebuilt the tree stage (``doc/plan.rst``,
-Clock trees), and the ECO stage adds no clock buffer.
-
-The mean ``clk`` arrival at the port registers, which the port budgets refer to, is 313.0 ps at SS,
-242.2 ps at TT and 204.2 ps at FF (sign-off's ``clocks`` check, ``signoff-13``, 253 port registers in
-the functional mode). Against release 1.1 (303.2, 238.1 and 204.1 ps) it moved 9.8 ps later at SS,
-4.1 ps at TT and 0.1 ps at FF, within the 10 ps that the release allows without a declared interface
-change, so ``signoff/interface_shift.txt`` declares none. A chip tree balanced to release 1.1's
-figures still sees the slice's port registers up to 9.8 ps later at SS: that much hold is lost at the
-slice's inputs and gained at its outputs, unless the chip tree is balanced to the figures above. The
-mean arrival of the ``cfg_clk`` port registers is 124.5, 94.3 and 78.4 ps. The ``cfg_clk`` sinks
-read 133.4 to 140.6 ps at SS in the table above, against release 1.1's 117.0 to 132.8 ps.
+mode holds every clock gate open. Release 1.2 read 319.5 to 356.8 ps at SS (skew 37.3 ps) over 8,521
+sinks. The ECO's 33 new sinks are the 32 counter flops behind the new gate, whose clock pin joins the
+node of ``u_gate_stall`` and which drives copies of ``u_gate_stall``'s four leaf buffers, and the
+event flop on the free-running leaf of ``credit_return``. The node's added load moves
+``u_gate_stall``'s flops about 5 ps later.
 
 The Liberty views give the trees without derates and with an ideal pin as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (rising edge): ``clk`` 273.2 to 323.9 ps at SS, 212.4 to 256.5 ps at TT
-and 180.1 to 220.9 ps at FF, and ``cfg_clk`` 104.4 to 118.0, 80.4 to 91.1 and 68.1 to 77.0 ps
-(``views/``; release 1.1: ``clk`` 252.5 to 354.6, 199.3 to 282.0 and 172.5 to 244.5 ps).
+``max_clock_tree_path`` arcs (rising edge): ``clk`` 273.2 to 323.8 ps at SS, 212.3 to 256.5 ps at TT and 180.1 to 220.8 ps at FF, and ``cfg_clk`` 104.4 to 118.0, 80.4 to 91.1 and 68.1 to 77.0 ps (``views/eco1/``; release 1.2: ``clk`` 273.2 to
+323.9 ps at SS, 212.4 to 256.5 ps at TT and 180.1 to 220.9 ps at FF).
 
 Resets and the register port
 ----------------------------
@@ -246,39 +260,61 @@ Latency and throughput
 Scan
 ----
 
-Every flop of the slice is on one of nine chains. The SRAM and FIFO macros are not scanned.
+Every flop of the slice is on one of nine chains. The SRAM and FIFO macros are not scanned. The
+table gives release 1.3, whose ECO added the 32 ``RESULT_STALL_COUNT`` flops to chain 3 and the
+stall event flop to chain 4 (``build/eco1/flow/reports/scan_chains.txt``, written by the ECO stage).
+A chain inverts when its length is odd, since every SDFH hop inverts, so chain 4 now returns the
+shifted pattern as it went in, where in release 1.2 it returned it inverted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 14 18 18 36
 
-   * - Chains
+   * - Chain
      - Clock
      - Length (flops)
+     - Inverts
      - Ports
-   * - 0 to 6
+   * - 0 to 2
      - ``clk``
      - 1,065 each
-     - ``scan_in[0..6]`` to ``scan_out[0..6]``
+     - yes
+     - ``scan_in[0..2]`` to ``scan_out[0..2]``
+   * - 3
+     - ``clk``
+     - 1,097 (1,065 in release 1.2)
+     - yes
+     - ``scan_in[3]`` to ``scan_out[3]``
+   * - 4
+     - ``clk``
+     - 1,066 (1,065)
+     - no (yes)
+     - ``scan_in[4]`` to ``scan_out[4]``
+   * - 5 and 6
+     - ``clk``
+     - 1,065 each
+     - yes
+     - ``scan_in[5..6]`` to ``scan_out[5..6]``
    * - 7
      - ``clk``
      - 1,060
+     - no
      - ``scan_in[7]`` to ``scan_out[7]``
    * - 8
      - ``cfg_clk``
      - 83
+     - yes
      - ``scan_in[8]`` to ``scan_out[8]``
 
 In test, ``scan_mode`` is held high, which takes both resets straight from their pins instead of
 through the synchronizers. ``scan_en`` high selects shift and opens every clock gate. Both clocks
 shift at 10 ns, and the scan ports have a 3.0 ns budget in the shift mode. In the functional mode
-``scan_en`` and ``scan_mode`` must be tied low. The SDFH scan flops have only an inverted output, so
-each chain inverts once per flop: an odd-length chain returns the shifted pattern inverted.
+``scan_en`` and ``scan_mode`` must be tied low.
 
-Release 1.2 stitches the chains again on the built clock tree, grouped by clock gate and leaf. Each
-chain keeps its clock, its ports and its length, so the table above is that of release 1.1, while
-the order of the flops within each chain is new. The build writes the order to
-``build/flow/reports/scan_chains.txt``.
+Release 1.2 stitched the chains again on the built clock tree, grouped by clock gate and leaf. The
+ECO keeps that order. The counter flops form one serpentine behind their own gate, entered and left
+between two flops of ``u_regs.prime_q`` through a hold delay cell each way, and the event flop sits
+between ``credit_return`` and ``u_sequencer.credits[0]``, two flops of its own leaf.
 
 Power
 -----
@@ -310,8 +346,8 @@ The chip's grid must land on these strips on M9 or from above. M8 and M9 over th
 grid (M8 straps on the same 10.8 um pitch), so chip signals may use neither there. Inside, M7 straps
 join M6 to M8, M5 and M6 straps reach the macros' M4 supply pins, and M1 and M2 rails follow the rows.
 
-Static IR drop is 1.09% (7.66 mV) from the M9 pins with ideal supplies, at 68.730 mW for the
-workload at TT (``signoff-13``; release 1.1: 1.08% at 68.774 mW). The macros' share rests on the
+Static IR drop is 1.09% (7.66 mV) from the M9 pins with ideal supplies, at 68.643 mW for the
+workload at TT (``signoff-15``; release 1.2: 1.09% at 68.730 mW, ``signoff-13``). The macros' share rests on the
 power that the specification assumes, 3 mW for each of the four ``fakeram_256x128`` banks and
 1.5 mW for each of the two ``fakeregfile_128x64`` FIFOs
 (15 mW in all, ``power.macro_mw`` of the sign-off limits), and on what their typical-only Liberty
@@ -321,78 +357,50 @@ own drop to the M9 pins adds to the 1.09%, so the two together must stay within 
 Vt mix and leakage
 ------------------
 
-Counted over placed standard cells, without fill, taps or decaps (``make vt-report`` on the
-``signoff-13`` databases; release 1.1, ``signoff-9``, had 66,200 cells, 7,437 of them hold delay
-cells, and 38.4% RVT and 6.1% SLVT after recovery):
+Counted over placed standard cells, without fill, taps or decaps (``make vt-report`` with the ECO's
+folders, on ``signoff-15``). Release 1.3's recovery moves only the ECO's own logic cells to RVT by
+slack (153 of 172), so "before" is the ECO stage's database, which already carries release 1.2's
+recovery. Release 1.2 read 55.2% LVT, 6.4% SLVT and 38.4% RVT of 60,031 cells.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Flavour
-     - Before recovery
-     - After recovery
+     - ECO stage
+     - After the ECO's recovery
      - Limit
    * - LVT
-     - 54,516 (90.8%)
-     - 33,139 (55.2%)
+     - 33,335 (55.3%)
+     - 33,182 (55.1%)
      -
    * - SLVT
-     - 4,484 (7.5%)
-     - 3,869 (6.4%)
+     - 3,883 (6.4%)
+     - 3,883 (6.4%)
      - at most 25%
    * - RVT
-     - 1,031 (1.7%, the hold delay cells)
-     - 23,023 (38.4%)
+     - 23,025 (38.2%)
+     - 23,178 (38.5%)
      - at least 35%
    * - All
-     - 60,031
-     - 60,031
+     - 60,243
+     - 60,243
      -
 
-Clock cells by role: the tree builder's 1,076 buffers and 40 latency buffers are SLVT; the 244
-balancing buffers (37 of them at clock gates), 15 split, 2 repeater, 2 root and 11 macro buffers,
-the 120 clock gates and 23 other clock cells are LVT; the tree builder's load cells are 271 LVT and
-328 SLVT.
+Clock cells by role: the tree builder's 1,076 buffers and 40 latency buffers are SLVT, and so are
+the ECO's four leaf buffers, which copy the master of ``u_gate_stall``'s leaves. The 244 balancing
+buffers, 15 split, 2 repeater, 2 root and 11 macro buffers and the 121 clock gates are LVT. The
+hold delay cells number 1,033, release 1.2's 1,031 and the two on the counter's scan hops.
 
-Leakage at SS (0.63 V, 100 C), from ``make vt-report`` (``scripts/leakage.tcl``) on the ECO database
-and the final database of ``signoff-13``, before and after the recovery stage:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Group
-     - Before recovery (mW)
-     - After recovery (mW)
-   * - Logic
-     - 0.523
-     - 0.360
-   * - Flops
-     - 0.226
-     - 0.226
-   * - Clock tree
-     - 0.423
-     - 0.423
-   * - Standard cells in all
-     - 1.172
-     - 1.009
-   * - SRAM and register-file macros (typical view)
-     - 0.773
-     - 0.773
-   * - Slice
-     - 1.947
-     - 1.783
-
-Release 1.1 read 1.947 and 1.815 mW (``signoff-9``).
-
-Recovery swaps logic cells only, so the flops and the clock tree keep their leakage. The macro figure
-is that of the typical-only views at every corner, and is an estimate.
+Leakage at SS (0.63 V, 100 C) from ``scripts/leakage.tcl``, on the ECO stage's database and the
+final one: 1.788 and 1.787 mW for the slice (flops 0.228 mW, logic 0.362 and 0.361 mW, clock tree
+0.425 mW, macros 0.773 mW from their typical views, an estimate). Release 1.2 read 1.783 mW.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off set in ``build/flow/views``:
+``make eco1-views`` builds release 1.3's hand-off set in ``build/eco1/flow/views`` with the same
+script as ``make views`` uses for release 1.2 in ``build/flow/views``:
 
 - the routed GDS (``6_final.gds``), the final netlist (``6_final.v``) and the extracted SPEF
   (``6_final.spef``, one rule set for every corner on ASAP7);
@@ -402,9 +410,10 @@ Hand-off views
   driving cell;
 - the ``func`` and ``shift`` constraints written out in full (``ksip_func.sdc``, ``ksip_shift.sdc``).
 
-The abstract and the three Liberty views are committed in ``views/``. ``make views-commit`` copies
-them from the build, and the sign-off run holds the committed copies equal to those it has just built
-(``rebuilt``). Each begins with a comment line that names the target, and carries no date.
+The abstract and the three Liberty views of release 1.3 are committed in ``views/eco1/``, and
+release 1.2's stay in ``views/``. ``make eco1-views-commit`` and ``make views-commit`` copy them from
+the build, and each sign-off configuration holds its committed copies equal to those it has just
+built (``rebuilt``). Each begins with a comment line that names the target, and carries no date.
 
 ``make view-review`` reads the views as the chip level will (``scripts/view_review.tcl``, reports in
 ``build/checks/views``). It holds the abstract's pins to the plan above, its obstructions to M1 to M9
@@ -415,8 +424,8 @@ comparison.
 The Liberty views carry no on-chip variation derate, because ``write_timing_model`` leaves derates
 to the level that reads the model. Against the block's own timing with the derates of the
 constraints, the views are optimistic on the probed ports, output arrivals and input setup figures
-alike, by 20.0 to 36.7 ps at SS, 13.8 to 26.3 ps at TT and 10.9 to 20.8 ps at FF (``make
-view-review`` on the ``signoff-13`` build; ``views-1`` explains the gap). With the block's derates
+alike, by 19.9 to 36.7 ps at SS, 13.8 to 26.4 ps at TT and 10.9 to 20.8 ps at FF (the view review of
+the ECO's database in ``signoff-15``; ``views-1`` explains the gap). With the block's derates
 at 1.0 the views agree with it within 8.6 ps at SS, 5.7 at TT and 4.3 at FF. The chip level must
 therefore apply its own OCV derate to the slice's output arcs and keep that much margin on the input
 setup figures, or time its paths to the slice against the port budgets, which the block meets with

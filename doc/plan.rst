@@ -544,9 +544,11 @@ the patched netlist against the resynthesized one.
 
 - Fill is removed, the new cells start at the mean place of the cells they connect to, and the
   legalizer places them with every start cell locked. The finishing stage fills again.
-- The new gate's clock pin joins the net on ``u_gate_stall``'s clock pin. Under it, a copy of
-  ``u_gate_stall``'s tree (one root buffer, four leaf buffers of the same masters) drives the 32
-  counter flops, a quarter on each leaf by place. The event flop joins the leaf of
+- The new gate's clock pin joins the net on ``u_gate_stall``'s clock pin, and the gate is placed
+  beside ``u_gate_stall``. It drives copies of ``u_gate_stall``'s four leaf buffers (the same master),
+  each taking a quarter of the 32 counter flops by place. ``u_gate_stall``'s root buffer is left
+  out, because with it the counter flops became the latest ``clk`` sinks (357.8 ps at SS against the
+  360 ps allowed). The event flop joins the leaf of
   ``credit_return``, beside which it captures ``result_ready``, so that its arrival is that of a port
   register already in the mean.
 - The counter flops form one serpentine entered and left at the ``clk`` chain hop nearest to them,
@@ -559,7 +561,10 @@ the patched netlist against the resynthesized one.
   held, so that it can only size new cells and buffer nets between them. A start net that gains more
   than four new loads (the inverted reset and the counter's scan enable) therefore hands them to a
   fanout buffer of its own. New nets are timed on placement estimates here, since only the start nets
-  have extracted wires. New cells start LVT, and only they are moved to RVT by slack afterwards
+  have extracted wires, and setup is repaired to 80 ps, since the estimate read the counter's carry
+  chain 33 ps better than its routed wires. Start endpoints other than the read leg's
+  ``core_rdata`` inputs are left out of setup repair, because repair stops at the first endpoint
+  that it cannot improve. New cells start LVT, and only they are moved to RVT by slack afterwards
   (``flow/scripts/eco1_recover.tcl``).
 - Nets with a pin on a new cell lose their wires and are routed again. A pin without access takes
   the nets of its cell, then those within 10 and 20 um. Those and any nets of added rule-check
@@ -582,9 +587,9 @@ These are written down from the patch before the ECO's first run. The targets al
    * - Read leg by hand (7 decode cells, and 2 cells a bit)
      - 71
      - 71 outputs
-   * - Clock tree of the new gate (root and four leaves)
-     - 5
-     - 5 outputs
+   * - Clock tree of the new gate (four leaf buffers)
+     - 4
+     - 4 outputs
    * - Start nets that gain or lose a pin (the inverted reset and the result event term, ``scan_en``,
        eight address and one write QN, 32 old ``core_rdata`` next states, two scan-enable nets, the
        gate's clock node and the event flop's leaf)
@@ -600,10 +605,10 @@ These are written down from the patch before the ECO's first run. The targets al
      - 2
      - 2
    * - Total
-     - 208
-     - 258
+     - 207
+     - 257
 
-The bounds are therefore 312 cells added and 387 nets of the patch routed again, with at most
+The bounds are therefore 310 cells added and 385 nets of the patch routed again, with at most
 1,000 neighbouring nets beside them.
 
 Budgets and estimates

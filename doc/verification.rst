@@ -217,8 +217,9 @@ ECO 1 bench (release 1.3)
 Release 1.3 adds ``RESULT_STALL_COUNT`` at 0x1C and reports interface version 0x02 in ``ID``. The
 release 1.2 bench and model stay frozen. Their changes are ``eco/tb.patch`` and ``eco/model.patch``,
 which ``make eco-sources`` applies to copies in ``build/eco1/src``. The design's bench already holds
-twelve runs, the most that sign-off takes, so the run ``+test=result_stall +seed=16`` is an extra
-bench of ``signoff/ksip_eco1.toml``.
+twelve runs, the most that sign-off takes, so the new test ``result_stall`` runs at the end of the
+``backpressure`` run (``+test=backpressure +seed=6``), after that test's own checks. It can also be
+run alone with ``+test=result_stall``.
 
 The bench keeps its own count of result stalls. At every ``clk`` edge it adds one when ``result_valid``
 was high and ``result_ready`` low in the cycle that ended there, the same sampling as a transfer, and it
@@ -279,13 +280,14 @@ a plusarg selects one deliberate fault, run against the patched RTL. The model's
 to fail on copies that report version 0x03 (``FAIL ID value``), keep a write to 0x1C (``FAIL
 RESULT_STALL_COUNT after a write``) and let 0x1D alias 0x1C (``FAIL unmapped address``).
 
-We ran ``signoff run signoff/ksip_eco1.toml --only design,bench`` (``build/signoff/eco1_tb``). All
-thirteen runs pass, with 7.9 s of simulation, ``FIGURE limb_cycles 1536`` and ``FIGURE
-result_latency 17``. The design check fails one item, ``bench/runs: 13 runs (at most 12)``, because
-the sign-off command accepts twelve runs and the ECO's design file lists thirteen. This stays open
-until one run of ``eco/design.json`` is merged into another.
+With ``result_stall`` as a thirteenth run, ``signoff run signoff/ksip_eco1.toml --only design,bench``
+passed every run but failed the design check's item ``bench/runs: 13 runs (at most 12)``. With the
+test at the end of ``backpressure``, the same command passed ``lock``, ``design`` (14 of 14) and
+``bench`` (16 of 16, ``limb_cycles`` 1536 and ``result_latency`` 17).
 
-The coverage and mutant checks (``--only coverage,mutants``, ``build/signoff/eco1_mut``) pass. Line
+The sign-off run of ``signoff-15`` on the final configuration (twelve runs) gave the same coverage and
+mutant figures as the trial below, which ran with ``result_stall`` as a thirteenth run. The coverage
+and mutant checks (``--only coverage,mutants``, ``build/signoff/eco1_mut``) pass. Line
 and branch coverage are 97.9% (653 of 667) and 98.3% (292 of 297), and the points not reached are
 those of release 1.2 (four ``default`` arms and the macro model). The benches catch 30 of 30 and 20
 of 20 mutants, one more proved equivalent. The bench alone catches 27 of 30 and 19 of 20, and the

@@ -46,3 +46,36 @@ the log), SS for setup and FF for hold, extracted wires.
        ``_069378_`` (NOR2x1) took 122.2 ps, since it now also drove the stall event's AND gate,
        which the placement had drawn to the reset's fanout buffer near the register block. The
        placement now counts nets of up to eight pins only.
+   * - a6
+     - repaired the counter to +45.7 ps on estimates, needed three rule-check rounds (a marker on
+       the read leg's ``core_rdata[5]`` input repeated once and took 113 neighbouring nets with it),
+       then routed clean
+     - Setup +12.7 ps, on the counter's carry chain again: the placement estimate read it 33 ps
+       better than the routed wires. The counter flops were clocked at 357.8 ps at SS, 2.2 ps under
+       the latest sink allowed. Setup is now repaired to 80 ps on estimates, and the new gate drives
+       copies of ``u_gate_stall``'s leaf buffers without its root buffer.
+   * - a7
+     - stopped while repairing, on purpose
+     - Setup repair on estimates reached +50.0 ps and stopped there: the worst endpoint was then an
+       accumulator sum bit, a start path that it may not change, and the counter's endpoints lay
+       behind it. Start endpoints other than the read leg's ``core_rdata`` inputs are now left out of
+       setup repair.
+   * - a8, a9
+     - stopped in repair
+     - Script errors: pin names passed to ``get_pins`` as one list kept their escapes (STA-0363),
+       and ``reset_path`` is not a command of this OpenSTA (``unset_path_exceptions`` is).
+   * - a10
+     - repaired the counter to +83.4 ps on estimates and routed it; the rule check found an added
+       M3 spacing marker on the read leg's ``core_rdata[5]`` input in rounds 1 and 2, then on the
+       unchanged net beside it in round 3, and none in round 4
+     - Setup +32.0 ps at SS, the release 1.2 path (``m3_select[2]`` to ``sum[127]``), and hold
+       +5.3 ps at FF, on the stage's own extracted timing. Its sign-off run gave SIGNOFF PASS (30
+       passed), with the counter's chain at +25.6 ps after leakage recovery had moved 152 of its
+       172 logic cells to RVT to a 25 ps guard, and a mean ``clk`` arrival of 313.12 ps at SS. The
+       own clock check failed: the ICGx2 of the new gate gave its four leaf buffers 84 ps of slew
+       and the counter flops 367.8 ps, where the stage's timing had shown no slew miss. On that
+       database an ICGx5 read 42 ps and 351.2 ps, so the new gate is now an ICGx5, and the ECO's
+       recovery keeps 30 ps of setup.
+   * - a11
+     - the stage that built ``signoff-15``
+     - See ``runs/signoff-15.rst``.

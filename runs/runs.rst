@@ -311,6 +311,25 @@ hold figures of placement runs are not judged.
      - 0; SIGNOFF PASS with the release bars, nothing open (30 passed, ``lock`` compared)
      - 8,957.3
 
+   * - ``eco1-1``
+     - ``5eb19dd`` to ``4737484``
+     - the ECO stage on a copy of ``signoff-14``'s final database, attempts a1 to a10
+     - -197.7 (a2) to +32.0 (a10)
+     - -724.7 to 0
+     - +5.0 to +5.3 (stage's own, FF)
+     - n/a
+     - 0 markers added after the last rule-check round of a2, a5, a6 and a10
+     - 8,987 (a10)
+   * - ``signoff-15``
+     - ``4737484``
+     - ECO stage a11, recovery, finishing, views, ``signoff run --record`` for ``ksip_eco1``, own checks
+     - +32.0
+     - 0
+     - +5.8
+     - n/a
+     - 0 (``drc``, ``routing``); SIGNOFF PASS for ``ksip_eco1`` and for ``ksip``
+     - 8,986.9
+
 Records of the runs that decided something:
 
 - ``synth-1.rst``: first synthesis at full size, cell count and the lane count.
@@ -344,3 +363,7 @@ Records of the runs that decided something:
   from which the views and the record were written.
 - ``signoff-14.rst``: ``make signoff`` from a clean checkout of the release 1.2 commit, its release
   run (``release-4``), and its databases against ``signoff-13``'s.
+- ``eco1-1.rst``: the release 1.3 ECO stage, from its first attempt to the one that built
+  ``signoff-15``.
+- ``signoff-15.rst``: the release 1.3 ECO build, its sign-off, record and own checks, with the
+  stage's lines, the rule checks before and after and the frozen figures.

@@ -6,19 +6,50 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM macros.
 
-![Routed layout of release 1.2, build signoff-13, whose final database signoff-14 repeats byte for byte](runs/signoff-13/layout.png)
+![Routed layout of release 1.3, the ECO's final database of build signoff-15](runs/signoff-15/layout.png)
 
-**Status: release 1.2 (clock tree and scan order), commit `126291a`, signed off by `make signoff`
-from a clean checkout of that commit (`signoff-14`), with its release run (`release-4`) passing with
-nothing open.** A fresh clone at `126291a` with an empty build folder ran a plain `make signoff` at
-the flow's eight threads: it rebuilt the design from synthesis to the hand-off views, gave SIGNOFF
-PASS (29 passed, `rebuilt` 4 of 4 against the committed views, `record` 17 of 17 against
-`runs/signoff.csv`), every own check passed and every row of the release 1.2 targets check passed
-(`make signoff rc=0`, 1 hour 58 minutes). `signoff run --release` on the same build then gave
-SIGNOFF PASS with nothing open (30 passed). Every database of that build equals byte for byte those
-of `signoff-13`, the build from which the views and the record were written (`runs/signoff-13.rst`,
-`runs/signoff-14.rst`). The previous release is release 1.1, commit `1170c52` (`signoff-9`,
-`release-3`); it stays buildable at that commit.
+**Status: release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is built and signed off on the
+working build `signoff-15`, but not yet from a clean checkout.** The ECO is a scripted stage on a
+copy of release 1.2's final database: `signoff run signoff/ksip_eco1.toml` gave SIGNOFF PASS
+(30 passed, `frozen` 7 of 7 against release 1.2's final database, `rebuilt` 4 of 4 against `views/eco1/`), every own check on the ECO's final database passed, and so did every row of the
+release 1.3 targets check (`scripts/release13_targets.py`). Release 1.2's own configuration
+`signoff/ksip.toml` still gives SIGNOFF PASS at this commit with its record and views
+(30 passed, `record` 17 of 17, `rebuilt` 4 of 4), on databases byte-equal to those of `signoff-14` (`runs/signoff-14/databases.sha256`).
+Open: a `make signoff` from a clean checkout of the release 1.3 commit, which rebuilds release 1.2
+and the ECO (about two and a half hours here), and the ECO's release run (`--release`); neither has
+run yet. Release 1.2 is commit `126291a` (`signoff-14`, `release-4`).
+
+## Release 1.3 against release 1.2
+
+Release 1.3 adds one read-only register, `RESULT_STALL_COUNT` at 0x1C, counting `clk` cycles with
+`result_valid` high and `result_ready` low, and `ID` reads 0x4B530202 (interface version 0x02,
+`doc/interface.rst`). Nothing else at the ports changes. The frozen design keeps its RTL, bench,
+model, constraints and flow scripts, so `make` rebuilds release 1.2 byte for byte. The RTL, bench and
+model changes are patches in `eco/` that make applies to copies in `build/eco1/src`. The patched RTL
+is synthesized with release 1.2's settings, `flow/scripts/eco1_patch.py` derives the netlist patch
+from it (the counter's cones by structure, the read leg by hand), and `flow/scripts/eco1.tcl` applies
+it to a copy of release 1.2's final database (`doc/plan.rst`, Functional ECO 1; `runs/eco1-1.rst`).
+
+Release 1.2 figures are from `signoff-14` (`126291a`), release 1.3 figures from `signoff-15`
+(`4737484` for every build input; the commit after it adds the views, the record and the documents, this build's ECO stage, its sign-off run and `make signoff-own-eco1`).
+
+| Figure | Release 1.2 | Release 1.3 target | Release 1.3, `signoff-15` |
+|---|---|---|---|
+| `ksip` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-14` | SIGNOFF PASS (30 passed, `record` 17 of 17, `rebuilt` 4 of 4); every release 1.2 database equals `signoff-14`'s |
+| `ksip_eco1` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (30 passed, `rebuilt` 4 of 4, `frozen` 7 of 7, `equiv` 6 of 6); `--release` not run yet |
+| Ports, pins, pin order, outline, clock tree | | unchanged (`frozen`) | unchanged, 0 changes |
+| Start cells moved | | 0 | 0 (0 removed, 0 resized) |
+| Cells added | | at most 1.5 x 207 derived | 212 (201 from the patch, 4 leaf buffers, 2 scan hold cells, 5 repair buffers) |
+| Nets of the patch routed again | | at most 1.5 x 257 derived | 262 |
+| Neighbouring nets moved by the router | | counted, at most 1,000 | 178 (sign-off's `nets_rerouted` 440 less the 262) |
+| Setup slack at SS | +32.0 ps | at least +25 ps | +32.0 ps (release 1.2's path; the counter's chain above it) |
+| Hold slack at FF and SS, both modes | +5.8 ps | not negative | +5.8 ps at FF, +25.7 ps at SS |
+| `clk` skew, latest sink, clock slew at SS | 37.3, 356.8, 51.1 ps | at most 60, 360, 60 ps | 37.3, 356.7, 55.5 ps (the slew at the event flop's clock pin) |
+| Sign-off mean `clk` arrival, SS, TT, FF | 313.0, 242.2, 204.2 ps | within 10 ps of 303.2, 238.1, 204.1 ps, or declared | 313.07, 242.21, 204.22 ps (+9.87, +4.11, +0.12); not declared |
+| Workload power | 68.730 mW | at most 68.83 mW | 68.643 mW |
+| RVT, SLVT share of placed cells | 38.4%, 6.4% | at least 35%, at most 25% | 38.5%, 6.4% of 60,243 |
+| Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0, pass |
+| Longest `clk` chain | 1,065 flops | at most 1,100 | 1,097 (chain 3); chain 4 is 1,066 and no longer inverts |
 
 ## Release 1.2 against release 1.1
 
@@ -49,6 +80,11 @@ missed by `signoff-11` (68.804 mW, its 459 balancing buffers taking back what th
 saved) before gate balancing (trial t11, `5dc9778`) met it by 0.044 mW.
 
 ## Targets and measured results
+
+This table is release 1.2's. Release 1.3's figures against the same specification are those of the
+table above and of `runs/signoff-15.rst` (`signoff-15`): the same timing, clock and function
+figures within 0.1 ps where they are not listed there, 59,224 synthesized and 60,243 placed cells,
+68.643 mW and 1.09% of IR drop.
 
 Figures are from `signoff-14`, the clean-checkout `make signoff` of the release 1.2 commit
 `126291a`, and its release run `release-4` (`runs/signoff-14/`); its databases equal those of
@@ -90,66 +126,50 @@ Vt mix by placed standard cells (`make vt-report`, `signoff-13` databases):
 
 ## What is closed and what is open
 
-Closed:
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`, with the release 1.2 rows T1 to T5), integration notes for release 1.2,
-  verification notes, and the reference model.
-- Full-size RTL and its self-checking bench (twelve runs) with pin probes at the clock gates, the
-  accumulator banks and the key FIFO macros, so that every mutant drawn is caught.
-- RTL freeze at `818e20b` with the outline figures; the outline is a locked goal. Release 1.2 keeps
-  the RTL and the testbench as frozen.
-- Constraints for the `func` and `shift` modes, and the flow from synthesis to GDS at a pinned
-  thread count: scan stitching, then restitching on the built tree, clock trees built and repaired
-  to 50 ps on estimated wires with leaf and clock-gate balancing, routing on M2 to M7 with no
-  violation, an ECO stage on the routed database that adds no clock buffer, leakage recovery to
-  38.4% RVT, fill, GDS and the hand-off views.
-- Release 1.2's targets, every one met (table above), with views and record written from
-  `signoff-13` and repeated by the clean checkout `signoff-14` (`126291a`).
-- `make signoff` from a clean checkout: SIGNOFF PASS with every own check passing for release 1.2
-  at `126291a` (`signoff-14`), release 1.1 at `1170c52` (`signoff-9`) and release 1.0
-  (`signoff-3`), each with its release run passing with nothing open. It compares with
-  `runs/signoff.csv`; `make signoff-record` rewrites the record on purpose.
-- Repeatability: the clean build `signoff-14` gave databases, netlist and views byte-equal to those
-  of `signoff-13`, as three clean builds of release 1.1 did (`runs/signoff-7.rst`,
-  `runs/signoff-9.rst`, `runs/signoff-14.rst`).
-- The ECO stage compares a whole-block rule check before and after itself, marker by marker, routes
-  again the nets of added markers for up to five rounds, and fails on an added marker or a short.
-  On a pin without access (DRT-1231) it first clears only the nets of that pin's cell; in
-  `signoff-13` that routed with no marker added, where clearing 10 um had left 19 that did not go
-  away (`runs/tree-2.rst`).
-- The shift mode: the sign-off run times every scan hop behind the clock gates, and so does the
-  own clock check (`runs/shift-1.rst`).
-- Hand-off views committed in `views/` and compared by sign-off (`rebuilt`), and read as the chip
-  level reads them (`make view-review`, `runs/views-1.rst`); integration notes in
-  `doc/integration.rst`.
-- CI runs coverage with the function checks, beside the flow.
+Closed in release 1.3:
+- `RESULT_STALL_COUNT` and `ID` version 0x02 in the interface document, marked as interface version
+  0x02, with the RTL, bench and model changes as patches in `eco/` (`rtl.patch`, `tb.patch`,
+  `model.patch`). `rtl/`, `tb/`, `model/`, `constraints/` and release 1.2's flow scripts are
+  unchanged, and the locked copies compare equal (`lock` 3 of 3).
+- The ECO bench, written from the edited interface document: every test compares the counter with
+  the bench's own count once traffic stops, and the `backpressure` run ends with the new test
+  `result_stall` (random result back-pressure, CLEAR, both resets, a read as the first access after
+  each core reset, writes to 0x1C, its unmapped neighbours and `ID`). Each new check was seen to
+  fail once on a deliberately wrong copy (`doc/verification.rst`, ECO 1 bench).
+- The ECO stage on a copy of release 1.2's final database (`flow/scripts/eco1.tcl`), with the patch
+  derived from the resynthesized RTL and proven against it by sign-off's `equiv`, start cells locked,
+  the new gate at `u_gate_stall`'s clock node, the new flops stitched into one hop each, repair that
+  touches only new cells and nets between them, a rule check before and after, recovery of the new
+  cells only, fill, GDS, netlist, SPEF and views (`views/eco1/`).
+- The derived counts written down before the run (`doc/plan.rst`, Derived counts) and held by the
+  `frozen` figures and the release 1.3 targets check.
+- `signoff/ksip_eco1.toml` with its `[frozen]` table and goals; `make signoff` runs release 1.2's
+  sign-off and own checks beside the ECO stage, then the ECO's sign-off and the own checks on its
+  database, and fails on any miss.
+- CI runs `signoff run signoff/ksip_eco1.toml --only lock,design,bench` after release 1.2's function
+  checks, and the patched model's self-test.
+- D7: the integration notes say which arrival each clock figure uses (`doc/integration.rst`, Clock
+  insertion delay).
 
 Open (sign-off has none: `signoff/pending` is empty):
-- Three mutants survive the bench alone (survivors 11, 17 and 18 of the release run: a clock gate's
-  test enable stuck at 1, a bank's write enable stuck at 1 and a key FIFO's write clock inverted),
-  as in release 1.1. The pin probes catch all three; the bench is locked for this release, so no
-  test was added.
-- In the clean checkout's `make signoff` the `lock` check was not applicable, because that clone lay
-  where the command finds no locked copies; the release run's checkout of the same commit, over the
-  same build, compared them (`lock` 3 of 3).
-- Margins that release 1.2 leaves thin: the latest `clk` sink at SS is 3.2 ps inside its 360 ps
-  target, power 0.044 mW below release 1.1's, and the port-register mean 0.2 ps inside the 10 ps
-  window at SS. Hold at FF is +5.8 ps.
-- The sign-off command's `rtl` check, which compares the RTL with the synthesized netlist, is not
-  a full proof: 2 of its 27,152 compare points (row 119 of residue level 4 in each Barrett reducer)
-  rest on 20,000 random cycles (note in `runs/signoff-9/summary.txt`, and again in
-  `runs/signoff-14/summary.txt`). The check passes with that note.
-- Estimates: paths through the SRAM and register-file macros rest on their typical-only views under a
-  10% derate, and power (68.7 mW) and IR drop rest on the macro power the specification assumes.
-- The Liberty views carry no on-chip variation derate; the chip level applies its own
-  (`doc/integration.rst`).
-- CI aims at 20 minutes: clean clones with an empty home folder passed in 16.1 minutes at
-  `9470b04` with nothing else running, and in 12.7 minutes at `5dc9778` beside a flow run, on this
-  machine; on earlier machines clean clones alone took 26.9 and 27.5 minutes (`e74eabe`,
-  `ce713ee`).
-- Repeated code between flow stages (parasitics and report blocks in `eco.tcl`, `route.tcl` and
-  `final.tcl`; the repair steps of `cts_repair.tcl` and `global_route.tcl`), found by the duplicates
-  tool, is left as it is so that the committed scripts stay those that built the signed-off database.
+- No `make signoff` from a clean checkout of the release 1.3 commit has run, nor the ECO's release
+  run. Both are the next work; the build `signoff-15` started from a copy of `signoff-14`'s build
+  folder, whose release 1.2 databases it kept.
+- The ECO stage's rule-check rounds: on the read leg's `core_rdata[5]` input an M3 spacing marker
+  needs four rounds, moving to the unchanged net beside it in the third (`runs/eco1-1.rst`).
+- The ECO bench never counts past 33,781 stalls, so counter bits 16 to 31 only ever read 0 and the
+  wrap at 2^32 is not simulated. No drawn mutant fell there; one would survive the bench.
+- Repeated code: the ECO's route and rule-check procedures (`flow/scripts/eco_route.tcl`) and its
+  recovery repeat parts of release 1.2's `eco.tcl` and `recover.tcl`, which stay unchanged so that
+  they rebuild release 1.2.
+- The view headers that `flow/scripts/views.tcl` writes name `make views` also for the ECO's views,
+  which `make eco1-views` builds with the same script.
+- Carried over from release 1.2: three mutants survive the bench alone (survivors 11, 17 and 18; the
+  pin probes catch them); the `rtl` check rests 2 of its compare points on random cycles; paths
+  through the SRAM and register-file macros, power and IR drop are estimates; the Liberty views
+  carry no OCV derate; repeated code between release 1.2's flow stages is left as it is.
+- CI aims at 20 minutes: a clean clone of `4737484` with an empty home folder passed in 21.1
+  minutes, beside an ECO route and a sign-off run on the same machine.
 
 ## Building
 
@@ -166,13 +186,22 @@ make final           # fill, database, DEF, netlist, GDS, SPEF, layout picture, 
 make views           # hand-off set in build/flow/views: GDS, abstract LEF, Liberty at SS, TT and FF,
                      # netlist, SPEF, and the func and shift constraints written out in full
 make views-commit    # copy the abstract and the Liberty views into views/ (committed)
-make signoff         # everything above, then signoff run (compared with runs/signoff.csv) and our
-                     # own checks on the final database, views included
-make signoff-record  # signoff run --record: rewrites runs/signoff.csv, run on purpose
+make eco-sources     # copies of rtl/, tb/ and model/ with the patches of eco/ in build/eco1/src
+make eco-synth       # the patched RTL synthesized with release 1.2's settings (build/eco1/flow)
+make eco1            # the ECO: patch derived (eco1_patch.py), applied to a copy of release 1.2's
+                     # final database (eco1.tcl), new cells recovered, fill, GDS, SPEF, netlist
+make eco1-views      # the ECO's hand-off set in build/eco1/flow/views
+make eco1-views-commit # copy the ECO's abstract and Liberty views into views/eco1/ (committed)
+make signoff         # everything above; release 1.2's sign-off and own checks beside the ECO stage,
+                     # then the ECO's sign-off and own checks; fails on any miss
+make signoff-record  # signoff run --record for ksip: rewrites its rows of runs/signoff.csv
+make signoff-record-eco1 # the same for ksip_eco1
+make signoff-own-eco1 # the own checks and release 1.3 targets on the ECO's final database
 make view-review     # the views read as the chip level reads them, against the final database
 make tree-report     # every clk sink's arrival at SS, by gate, stage and place
 make vt-report       # Vt mix and leakage at SS before and after leakage recovery
 make handoff-figures # the figures that this README and the integration notes quote, from build/
+make handoff-figures-eco1 # the same for the ECO's final database
 make reports         # timing, area and the layout picture of the placed design
 make check           # floorplan, pin, chain and Vt-mix checks on the placed design
 make early           # signoff run --early on the placed design
@@ -190,12 +219,13 @@ The flow uses no mirroring step, whose choice varied between builds at the same 
 sources changes, not their dates, so a fresh checkout over an existing `build/` redoes only what
 changed.
 
-The test command is `make ci`. It runs the model's self-test, `signoff run signoff/ksip.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and Vt checks, the
+The test command is `make ci`. It runs the model's self-test and the patched model's, `signoff run
+signoff/ksip.toml --only lock,design,bench,coverage,mutants` and then `signoff run
+signoff/ksip_eco1.toml --only lock,design,bench` on the patched copies, the flow through placement, the floorplan and Vt checks, the
 scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
 function checks run beside the flow, and the four checks of the placed design side by side. On a
-clean clone with an empty home folder it passed in 16.1 minutes on this machine (commit `9470b04`,
-nothing else running) and in 12.7 minutes beside a flow run (`5dc9778`); on earlier machines it
+clean clone with an empty home folder it passed in 21.1 minutes at `4737484`, beside an ECO route and
+a sign-off run, and in 16.1 minutes at `9470b04` with nothing else running and in 12.7 minutes beside a flow run (`5dc9778`); on earlier machines it
 passed in 26.9 minutes alone on the machine (commit
 `e74eabe`; 20.5 minutes at `f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
 run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
@@ -223,7 +253,8 @@ from a clean checkout in `signoff-14` on this machine; 3 hours 2 minutes in `sig
 | `constraints/` | SDC by mode, with shared files by clock and interface |
 | `flow/` | ORFS synthesis settings and the OpenROAD stage scripts |
 | `scripts/` | own checks that sign-off does not make, and the tree, Vt and leakage reports |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | the hand-off abstract and Liberty views, written by `make views` and copied by `make views-commit` |
+| `signoff/` | sign-off configurations (`ksip` for release 1.2, `ksip_eco1` for the ECO), locked limits and the pending list |
+| `views/` | release 1.2's hand-off abstract and Liberty views, written by `make views` and copied by `make views-commit`; release 1.3's in `views/eco1/` (`make eco1-views-commit`) |
+| `eco/` | the ECO's RTL, bench and model patches and its design file, which make applies to copies in `build/eco1/src` |
 | `doc/` | specification, interface, review table, integration and verification notes |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
