@@ -6,7 +6,9 @@ copy of release 1.2's final database. Every attempt below started from the same 
 ``signoff-14``'s build folder, whose databases are listed in ``runs/signoff-14/databases.sha256``, and
 ran at eight threads. The patch had 34 registers and clock gates and 94 cells from the resynthesized
 netlist, 71 cells of the read leg by hand, and 32 rewired ``core_rdata`` inputs in every attempt. The
-figures are the stage's own (``build/eco1/flow/reports/5_2_eco_timing.txt``, the rule checks and
+derived counts of ``doc/plan.rst`` were first written before a1 and revised with the stage's design,
+before a3 (two fanout buffers) and before a7 (no root buffer), so the bounds that the targets check
+applies are those written before a7. The figures are the stage's own (``build/eco1/flow/reports/5_2_eco_timing.txt``, the rule checks and
 the log), SS for setup and FF for hold, extracted wires.
 
 .. list-table::

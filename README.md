@@ -162,6 +162,8 @@ Open (sign-off has none: `signoff/pending` is empty):
 - Repeated code: the ECO's route and rule-check procedures (`flow/scripts/eco_route.tcl`) and its
   recovery repeat parts of release 1.2's `eco.tcl` and `recover.tcl`, which stay unchanged so that
   they rebuild release 1.2.
+- The new gate's four leaf buffers copy the master of `u_gate_stall`'s leaves, which is SLVT, while
+  the ECO's other new cells start LVT; recovery keeps clock cells' flavours.
 - The view headers that `flow/scripts/views.tcl` writes name `make views` also for the ECO's views,
   which `make eco1-views` builds with the same script.
 - Carried over from release 1.2: three mutants survive the bench alone (survivors 11, 17 and 18; the
