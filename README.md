@@ -155,6 +155,9 @@ Open (sign-off has none: `signoff/pending` is empty):
 - No `make signoff` from a clean checkout of the release 1.3 commit has run, nor the ECO's release
   run. Both are the next work; the build `signoff-15` started from a copy of `signoff-14`'s build
   folder, whose release 1.2 databases it kept.
+- Thin margins in release 1.3: the sign-off mean `clk` arrival at SS is 0.13 ps inside its
+  window (313.07 against 313.2 ps), the latest `clk` sink 3.3 ps inside 360 ps, and the clock slew at
+  the event flop's clock pin 55.5 ps against 60. Hold at FF is +5.8 ps.
 - The ECO stage's rule-check rounds: on the read leg's `core_rdata[5]` input an M3 spacing marker
   needs four rounds, moving to the unchanged net beside it in the third (`runs/eco1-1.rst`).
 - The ECO bench never counts past 33,781 stalls, so counter bits 16 to 31 only ever read 0 and the
