@@ -220,6 +220,7 @@ ci:
 ci-model: eco-sources
 	python3 model/ksip_model.py selftest
 	python3 build/eco1/src/model/ksip_model.py selftest
+	$(MAKE) --no-print-directory eco1-counter-proof
 
 # The ECO's function checks follow release 1.2's, so that CI stays within 15 cores
 ci-function: eco-sources
@@ -297,6 +298,7 @@ signoff-ksip-checks: $(FLOW_DIR)/6_final.gds views
 signoff-eco1-checks: signoff-ksip-checks $(ECO_FLOW)/6_final.gds eco1-views
 	signoff run signoff/ksip_eco1.toml -j $(ECO_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1; }
 	$(MAKE) --no-print-directory signoff-own-eco1 || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1-own; }
+	$(MAKE) --no-print-directory eco1-counter-proof || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/eco1-counter-proof; }
 
 # The own checks on the ECO's final database, its sign-off report and release 1.2's
 .PHONY: signoff-own-eco1
@@ -454,14 +456,27 @@ ECO_VIEW_DEPENDS = $(ECO_FLOW)/6_final.gds $(call content,flow/scripts/views.tcl
 eco1-views: $(ECO_VIEW_FILES)
 	cp $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/views/
 
+# views.tcl is release 1.2's and names 'make views' in each view's first line; the ECO's views
+# name their own target there
+ECO_VIEW_TAG = sed -i "1s/'make views' from the final database/'make eco1-views' from the ECO's final database/" $@
+
 $(ECO_FLOW)/views/ksip_%.lib: $(ECO_VIEW_DEPENDS)
 	FLOW_DIR=$(ECO_FLOW) VIEW=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1
+	$(ECO_VIEW_TAG)
 
 $(ECO_FLOW)/views/ksip.lef: $(ECO_VIEW_DEPENDS)
 	FLOW_DIR=$(ECO_FLOW) VIEW=lef $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_lef.log 2>&1
+	$(ECO_VIEW_TAG)
 
 $(ECO_FLOW)/views/ksip_func.sdc $(ECO_FLOW)/views/ksip_shift.sdc: $(ECO_FLOW)/views/ksip_%.sdc: $(ECO_VIEW_DEPENDS)
 	FLOW_DIR=$(ECO_FLOW) VIEW=$* $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1
+
+# RESULT_STALL_COUNT by k-induction on the patched ksip_regs, from every count including the wrap
+# at 2^32, which the bench never reaches; three mutants of the counter must each be refused
+.PHONY: eco1-counter-proof
+
+eco1-counter-proof: $(ECO_SRC)/rtl.done
+	tests/eco1_counter/prove.sh $(ECO_SRC)/rtl $(ECO_DIR)/checks/counter_proof
 
 # The ECO's committed views live in views/eco1, apart from release 1.2's
 .PHONY: eco1-views-commit

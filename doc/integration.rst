@@ -191,7 +191,7 @@ shift mode the clock passes through the clock gates held open by ``scan_en``.
 The two modes give the same figures at every corner, because both take the same tree and the shift
 mode holds every clock gate open. Release 1.2 read 319.5 to 356.8 ps at SS (skew 37.3 ps) over 8,521
 sinks. The ECO's 33 new sinks are the 32 counter flops behind the new gate, whose clock pin joins the
-node of ``u_gate_stall`` and which drives copies of ``u_gate_stall``'s four leaf buffers, and the
+node of ``u_gate_stall`` and which drives four LVT ``BUFx6f`` leaf buffers, and the
 event flop on the free-running leaf of ``credit_return``. The node's added load moves
 ``u_gate_stall``'s flops about 5 ps later.
 
@@ -387,9 +387,9 @@ recovery. Release 1.2 read 55.2% LVT, 6.4% SLVT and 38.4% RVT of 60,031 cells.
      - 60,243
      -
 
-Clock cells by role: the tree builder's 1,076 buffers and 40 latency buffers are SLVT, and so are
-the ECO's four leaf buffers, which copy the master of ``u_gate_stall``'s leaves. The 244 balancing
-buffers, 15 split, 2 repeater, 2 root and 11 macro buffers and the 121 clock gates are LVT. The
+Clock cells by role: the tree builder's 1,076 buffers and 40 latency buffers are SLVT. The 244
+balancing buffers, 15 split, 2 repeater, 2 root and 11 macro buffers, the ECO's four leaf buffers and
+the 121 clock gates are LVT. The
 hold delay cells number 1,033, release 1.2's 1,031 and the two on the counter's scan hops.
 
 Leakage at SS (0.63 V, 100 C) from ``scripts/leakage.tcl``, on the ECO stage's database and the

@@ -545,10 +545,13 @@ the patched netlist against the resynthesized one.
 - Fill is removed, the new cells start at the mean place of the cells they connect to, and the
   legalizer places them with every start cell locked. The finishing stage fills again.
 - The new gate's clock pin joins the net on ``u_gate_stall``'s clock pin, and the gate is placed
-  beside ``u_gate_stall``. It drives copies of ``u_gate_stall``'s four leaf buffers (the same master),
-  each taking a quarter of the 32 counter flops by place. ``u_gate_stall``'s root buffer is left
-  out, because with it the counter flops became the latest ``clk`` sinks (357.8 ps at SS against the
-  360 ps allowed). The event flop joins the leaf of
+  beside ``u_gate_stall``. It drives four leaf buffers, one for each of ``u_gate_stall``'s four
+  leaves, each taking a quarter of the 32 counter flops by place. ``u_gate_stall``'s root buffer is
+  left out, because with it the counter flops became the latest ``clk`` sinks (357.8 ps at SS against
+  the 360 ps allowed). The leaves are LVT ``BUFx6f``, since new cells start LVT: a copy of
+  ``u_gate_stall``'s SLVT ``BUFx16f`` in LVT loads the gate more and put the counter flops at up to
+  357.5 ps at SS. The gate stays an ICGx5, because a larger gate loads the node that it shares with
+  ``u_gate_stall`` and made ``u_gate_stall``'s flops later than 360 ps. The event flop joins the leaf of
   ``credit_return``, beside which it captures ``result_ready``, so that its arrival is that of a port
   register already in the mean.
 - The counter flops form one serpentine entered and left at the ``clk`` chain hop nearest to them,

@@ -300,3 +300,26 @@ draws all lie in release 1.2 logic.
 The wrap at 2^32 is not simulated. No run counts past 33,781 stalls (``backpressure``), so bits 16
 to 31 of the counter only ever read 0. In the further draws, mutants in bits 16 and 23 of
 ``RESULT_COUNT`` survived for the same reason.
+
+Formal proof of the counter
+---------------------------
+
+``make eco1-counter-proof`` (``tests/eco1_counter/prove.sh``) proves the counter's function for every
+count, the high bits and the wrap included. ``tests/eco1_counter/result_stall_props.sv`` is bound into
+the patched ``ksip_regs`` and keeps its own count of the cycles with ``result_stall_event`` high after
+a core reset, modulo 2^32; the assertion is that ``RESULT_STALL_COUNT`` equals it in every cycle
+after the first core reset, with the scan test enable held low. CLEAR and register writes are not
+inputs of the reference, so the proof also shows that they leave the counter unchanged. SymbiYosys
+proves it by k-induction at depth 4 (``multiclock on``, so the clock gates are timed as gated
+clocks), with ``tests/eco1_counter/icg_model.sv`` standing for the kit's clock gate: a latch that is
+open while ``CLK`` is low passes ``ENA | SE``, and ``GCLK`` is ``CLK`` with the latched enable. The
+proof is of the RTL; sign-off's ``equiv`` check carries it to the ECO's netlist.
+
+The script then runs the same proof on three mutants and fails unless each is refused with a failed
+assertion: bits 31 to 16 that never change (``high_half``), a counter that stops at 2^32 - 1
+(``saturate``), and a counter that CLEAR also resets (``clear``). The first two are refused in the
+induction step, since no bounded trace from reset reaches 2^16 stalls; the third likewise, since a
+CLEAR needs more than the four steps of the base case to cross the register interface. A fourth
+edit, a counter that adds 2, was refused in the base case at step 3 when the proof was written,
+which shows that the assertion is reached from reset. The proof and the three mutants take about
+4 s; CI runs them in ``ci-model``, and ``make signoff`` after the ECO's own checks.

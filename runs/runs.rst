@@ -329,6 +329,17 @@ hold figures of placement runs are not judged.
      - n/a
      - 0 (``drc``, ``routing``); SIGNOFF PASS for ``ksip_eco1`` and for ``ksip``
      - 8,986.9
+   * - ``eco1-2``
+     - ``132b6df`` with the LVT ``BUFx6f`` leaf buffers (committed after it)
+     - ECO stage, recovery, finishing, views, ``signoff run --record`` for ``ksip_eco1`` (14 threads),
+       own checks and the counter proof, on a copy of ``signoff-15``'s build folder
+     - +30.5
+     - 0
+     - +5.8
+     - n/a
+     - 0 (``drc``, ``routing``); no rule-check marker added in the first round; SIGNOFF PASS for
+       ``ksip_eco1`` (``lock`` not applicable outside the project checkout)
+     - 8,986.4
 
 Records of the runs that decided something:
 
@@ -367,3 +378,5 @@ Records of the runs that decided something:
   ``signoff-15``.
 - ``signoff-15.rst``: the release 1.3 ECO build, its sign-off, record and own checks, with the
   stage's lines, the rule checks before and after and the frozen figures.
+- ``eco1-2.rst``: the ECO stage with LVT leaf buffers for the new gate, whose views and record are
+  committed.

@@ -16,16 +16,16 @@ ksip,timed_endpoints,36210
 ksip,wire_length_um,358181
 ksip_eco1,bench_limb_cycles,1536
 ksip_eco1,bench_result_latency,17
-ksip_eco1,cell_area_um2,8986.92
+ksip_eco1,cell_area_um2,8986.44
 ksip_eco1,core_area_um2,26334.5
 ksip_eco1,die_area_um2,27084
 ksip_eco1,excepted_endpoints,1446
 ksip_eco1,exceptions,12
-ksip_eco1,hold_slack_ns,0.005839
+ksip_eco1,hold_slack_ns,0.005835
 ksip_eco1,max_delays_ns,1
 ksip_eco1,period_ns,1
-ksip_eco1,power_mw,68.6434
-ksip_eco1,setup_slack_ns,0.032
+ksip_eco1,power_mw,68.6428
+ksip_eco1,setup_slack_ns,0.030453
 ksip_eco1,synth_cells,59224
 ksip_eco1,timed_endpoints,36344
-ksip_eco1,wire_length_um,359841
+ksip_eco1,wire_length_um,359839

@@ -112,7 +112,7 @@ stage = "layout"
 reason = "flops become scan flops and the chains are stitched after global placement"
 
 # HAND-OFF VIEWS
-# The committed abstract and Liberty views equal those that make views builds from the final database
+# The committed abstract and Liberty views equal those that make eco1-views builds from the final database
 [[rebuilt]]
 committed = "views/eco1/*.lef"
 built = "build/eco1/flow/views/*.lef"

@@ -276,11 +276,15 @@ relax $added
 legalize
 
 # CLOCK TREE OF THE NEW GATE
-# The leaves of the tree under u_gate_stall, copied: one leaf buffer of its leaf master for each of
-# its leaves, each taking a quarter of the counter flops by place. The gate drives them without the
-# root buffer that u_gate_stall has, since with it the counter flops were the latest clk sinks,
-# 357.8 ps at SS against the 360 ps allowed. An ICGx2 then gave the leaves 84 ps of slew and the
-# flops 367.8 ps; an ICGx5 gives 42 ps and 351.2 ps, which u_gate_stall's flops read too.
+# The leaves of the tree under u_gate_stall, copied: one leaf buffer for each of its leaves, each
+# taking a quarter of the counter flops by place. The gate drives them without the root buffer that
+# u_gate_stall has, since with it the counter flops were the latest clk sinks, 357.8 ps at SS
+# against the 360 ps allowed. An ICGx2 then gave the leaves 84 ps of slew and the flops 367.8 ps;
+# an ICGx5 gives 42 ps and 351.2 ps, which u_gate_stall's flops read too. A larger gate loads the
+# node that it shares with u_gate_stall and makes u_gate_stall's flops later than 360 ps.
+# New cells start LVT, so the leaves are not u_gate_stall's SLVT BUFx16f: an LVT BUFx16f puts the
+# counter flops at up to 357.5 ps at SS, and an LVT BUFx6f, which loads the gate less, at up to
+# 348.7 ps with 19 ps of slew at the flops (both read with the first ECO's parasitics).
 set stall_root [lindex [lmap iterm [[[$stall_gate findITerm GCLK] getNet] getITerms] {
   if {[$iterm isInputSignal]} { $iterm getInst } else continue
 }] 0]
@@ -289,7 +293,7 @@ set stall_leaves [lmap iterm [[[$stall_root findITerm Y] getNet] getITerms] {
     $iterm getInst
   } else continue
 }]
-set leaf_master [[lindex $stall_leaves 0] getMaster]
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
 set gate_net [[$gate findITerm GCLK] getNet]
 set clock_cells {}

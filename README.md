@@ -19,6 +19,13 @@ Open: a `make signoff` from a clean checkout of the release 1.3 commit, which re
 and the ECO (about two and a half hours here), and the ECO's release run (`--release`); neither has
 run yet. Release 1.2 is commit `126291a` (`signoff-14`, `release-4`).
 
+Since `signoff-15`, the ECO's four leaf buffers are LVT `BUFx6f` in place of copies of
+`u_gate_stall`'s SLVT `BUFx16f`, the ECO's views name `make eco1-views`, and a formal proof covers
+the counter's high bits and wrap (`make eco1-counter-proof`). The trial build of that stage
+(`eco1-2`, on a copy of `signoff-15`'s build folder) gave SIGNOFF PASS for `ksip_eco1` (29 passed;
+`lock` not applicable outside the project checkout), every own check and all 33 release 1.3 target
+rows; its views and record are those committed. The table below is still `signoff-15`'s.
+
 ## Release 1.3 against release 1.2
 
 Release 1.3 adds one read-only register, `RESULT_STALL_COUNT` at 0x1C, counting `clk` cycles with
@@ -158,17 +165,17 @@ Open (sign-off has none: `signoff/pending` is empty):
 - Thin margins in release 1.3: the sign-off mean `clk` arrival at SS is 0.13 ps inside its
   window (313.07 against 313.2 ps), the latest `clk` sink 3.3 ps inside 360 ps, and the clock slew at
   the event flop's clock pin 55.5 ps against 60. Hold at FF is +5.8 ps.
-- The ECO stage's rule-check rounds: on the read leg's `core_rdata[5]` input an M3 spacing marker
-  needs four rounds, moving to the unchanged net beside it in the third (`runs/eco1-1.rst`).
+- The ECO stage's rule-check rounds in `signoff-15`: on the read leg's `core_rdata[5]` input an M3
+  spacing marker needed four rounds, moving to the unchanged net beside it in the third
+  (`runs/eco1-1.rst`). With the LVT leaf buffers the trial `eco1-2` added no marker in its first
+  round.
 - The ECO bench never counts past 33,781 stalls, so counter bits 16 to 31 only ever read 0 and the
-  wrap at 2^32 is not simulated. No drawn mutant fell there; one would survive the bench.
+  wrap at 2^32 is not simulated. The formal proof (`tests/eco1_counter/`) covers them on the RTL,
+  and sign-off's `equiv` carries the RTL to the netlist; a mutant there would still survive the
+  bench.
 - Repeated code: the ECO's route and rule-check procedures (`flow/scripts/eco_route.tcl`) and its
   recovery repeat parts of release 1.2's `eco.tcl` and `recover.tcl`, which stay unchanged so that
   they rebuild release 1.2.
-- The new gate's four leaf buffers copy the master of `u_gate_stall`'s leaves, which is SLVT, while
-  the ECO's other new cells start LVT; recovery keeps clock cells' flavours.
-- The view headers that `flow/scripts/views.tcl` writes name `make views` also for the ECO's views,
-  which `make eco1-views` builds with the same script.
 - Carried over from release 1.2: three mutants survive the bench alone (survivors 11, 17 and 18; the
   pin probes catch them); the `rtl` check rests 2 of its compare points on random cycles; paths
   through the SRAM and register-file macros, power and IR drop are estimates; the Liberty views
@@ -202,6 +209,7 @@ make signoff         # everything above; release 1.2's sign-off and own checks b
 make signoff-record  # signoff run --record for ksip: rewrites its rows of runs/signoff.csv
 make signoff-record-eco1 # the same for ksip_eco1
 make signoff-own-eco1 # the own checks and release 1.3 targets on the ECO's final database
+make eco1-counter-proof # RESULT_STALL_COUNT by k-induction on the patched RTL, and three mutants
 make view-review     # the views read as the chip level reads them, against the final database
 make tree-report     # every clk sink's arrival at SS, by gate, stage and place
 make vt-report       # Vt mix and leakage at SS before and after leakage recovery
@@ -224,7 +232,8 @@ The flow uses no mirroring step, whose choice varied between builds at the same 
 sources changes, not their dates, so a fresh checkout over an existing `build/` redoes only what
 changed.
 
-The test command is `make ci`. It runs the model's self-test and the patched model's, `signoff run
+The test command is `make ci`. It runs the model's self-test and the patched model's, the
+counter's formal proof, `signoff run
 signoff/ksip.toml --only lock,design,bench,coverage,mutants` and then `signoff run
 signoff/ksip_eco1.toml --only lock,design,bench` on the patched copies, the flow through placement, the floorplan and Vt checks, the
 scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
@@ -243,6 +252,7 @@ from a clean checkout in `signoff-14` on this machine; 3 hours 2 minutes in `sig
 - `signoff` (the project's sign-off command; only SIGNOFF PASS signs off)
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and OpenSTA
 - Yosys with `read_slang`, Verilator, Icarus Verilog
+- SymbiYosys (`sby`) with Yices (`yices-smt2`), for the counter's formal proof
 - Python 3.11 (standard library only) for the reference model and the clock tree summary
 - ImageMagick `convert`, only to reduce the committed layout pictures
 
@@ -255,6 +265,7 @@ from a clean checkout in `signoff-14` on this machine; 3 hours 2 minutes in `sig
 | `tb/` | the top-level bench and its pin probes |
 | `model/` | the reference model |
 | `tests/cases/` | inputs written by the project (the prime list, generated by the model) |
+| `tests/eco1_counter/` | the formal proof of `RESULT_STALL_COUNT` on the patched RTL, with its clock-gate model |
 | `constraints/` | SDC by mode, with shared files by clock and interface |
 | `flow/` | ORFS synthesis settings and the OpenROAD stage scripts |
 | `scripts/` | own checks that sign-off does not make, and the tree, Vt and leakage reports |
