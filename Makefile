@@ -12,6 +12,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ECO_DIR      := build/eco1
 ECO_SRC      := $(ECO_DIR)/src
 ECO_FLOW     := $(ECO_DIR)/flow
+# The own checks read the final database of this flow folder; the ECO's sign-off points them at its
+# own. Set here, ahead of every rule that names it as a prerequisite, which make expands on reading.
+CHECK_FLOW   ?= $(FLOW_DIR)
 
 export FLOW_DIR PLATFORM_DIR
 
@@ -264,8 +267,6 @@ reset-check: $(RESET_NETLISTS)
 # runs/signoff.csv; they are run on purpose, after a change that moves the figures, and the file is
 # committed with the change.
 SIGNOFF_OUT ?= build/signoff/ksip
-# The own checks read the final database of this flow folder; the ECO's sign-off points them at its own
-CHECK_FLOW ?= $(FLOW_DIR)
 ECO_SIGNOFF_OUT ?= build/signoff/ksip_eco1
 ECO_CHECKS = CHECK_FLOW=$(ECO_FLOW) CHECK_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
   TARGETS_CHECK="python3 scripts/release13_targets.py --checks $(ECO_DIR)/checks \
@@ -295,7 +296,7 @@ signoff-ksip-checks: $(FLOW_DIR)/6_final.gds views
 	signoff run signoff/ksip.toml -j $(THREADS) --out $(SIGNOFF_OUT) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip; }
 	$(MAKE) --no-print-directory -k signoff-own || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip-own; }
 
-signoff-eco1-checks: signoff-ksip-checks $(ECO_FLOW)/6_final.gds eco1-views
+signoff-eco1-checks: signoff-ksip-checks eco-sources $(ECO_FLOW)/6_final.gds eco1-views
 	signoff run signoff/ksip_eco1.toml -j $(ECO_SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1; }
 	$(MAKE) --no-print-directory signoff-own-eco1 || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco1-own; }
 	$(MAKE) --no-print-directory eco1-counter-proof || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/eco1-counter-proof; }
@@ -309,7 +310,7 @@ signoff-own-eco1:
 signoff-record: $(FLOW_DIR)/6_final.gds views
 	signoff run signoff/ksip.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)
 
-signoff-record-eco1: $(ECO_FLOW)/6_final.gds eco1-views
+signoff-record-eco1: eco-sources $(ECO_FLOW)/6_final.gds eco1-views
 	signoff run signoff/ksip_eco1.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT)
 
 signoff-own: $(FINAL_CHECKS)
