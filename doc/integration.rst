@@ -11,8 +11,9 @@ Figures that come from a run name it. These notes describe release 1.3, the func
 slice). Ports, pins, pin order, outline, budgets and the power pins are those of release 1.2
 (commit ``126291a``), and the ``frozen`` check of the ECO's sign-off holds them. The ECO edits a copy
 of release 1.2's final database (KSIP slice design, Functional ECO 1), and its figures are those of
-the build ``signoff-15``, from which the ECO's views (``views/eco1/``) and sign-off record were
-written (``runs/signoff-15.rst``). Where a figure of release 1.3 differs from release 1.2's
+the build ``eco1-2`` (``runs/eco1-2.rst``), which wrote the views in ``views/eco1/`` and the
+sign-off record. The clean-checkout build ``signoff-16`` rebuilt byte-equal databases and views
+(``runs/signoff-16.rst``). Where a figure of release 1.3 differs from release 1.2's
 (``signoff-13`` and its clean-checkout repeat ``signoff-14``), both are given. ``make
 handoff-figures-eco1`` prints the ECO's figures from a build folder, and ``make handoff-figures``
 those of release 1.2. Run ``views-1`` explains the comparison of the hand-off views with the block's
@@ -131,10 +132,10 @@ Sign-off's mean is taken as follows. For each flop it takes the midpoint of the 
 arrival of the rising edge at the clock pin, with extracted wires, the 5% derates of the constraints
 and the pin driven by a ``BUFx2_ASAP7_75t_R``, and it averages the midpoints over every flop of the
 clock. The macros are left out, and the port registers are only held within 50 ps of the mean
-(200 ps for ``cfg_clk``). In release 1.3 the mean is 313.07 ps at SS, 242.21 ps at TT and
-204.22 ps at FF for ``clk``, over 8,548 flops, and 124.5, 94.3 and 78.4 ps for ``cfg_clk``
-(``signoff-15``). Release 1.2 read 313.0, 242.2 and 204.2 ps, and release 1.1 303.2, 238.1 and
-204.1 ps. The move against release 1.1, +9.87 ps at SS, +4.11 ps at TT and +0.12 ps at FF, is within the 10 ps that a release may move it
+(200 ps for ``cfg_clk``). In release 1.3 the mean is 313.06 ps at SS, 242.20 ps at TT and
+204.21 ps at FF for ``clk``, over 8,548 flops, and 124.5, 94.3 and 78.4 ps for ``cfg_clk``
+(``eco1-2``). Release 1.2 read 313.0, 242.2 and 204.2 ps, and release 1.1 303.2, 238.1 and
+204.1 ps. The move against release 1.1, +9.86 ps at SS, +4.10 ps at TT and +0.11 ps at FF, is within the 10 ps that a release may move it
 without a declared interface change, so ``signoff/interface_shift_eco1.txt`` declares none.
 Release 1.2's notes called this figure the mean arrival at the 253 port registers, which it is not.
 On release 1.2's database those registers averaged 309.7, 239.9 and 202.3 ps.
@@ -164,7 +165,7 @@ shift mode the clock passes through the clock gates held open by ``scan_en``.
      - 8,554 flops and macros
    * - SS
      - ``cfg_clk``
-     - 133.3 to 140.6
+     - 133.4 to 140.6
      - 7.2
      - 83 flops
    * - TT
@@ -184,7 +185,7 @@ shift mode the clock passes through the clock gates held open by ``scan_en``.
      - 8,554
    * - FF
      - ``cfg_clk``
-     - 82.8 to 88.4
+     - 82.9 to 88.4
      - 5.6
      - 83
 
@@ -347,7 +348,7 @@ grid (M8 straps on the same 10.8 um pitch), so chip signals may use neither ther
 join M6 to M8, M5 and M6 straps reach the macros' M4 supply pins, and M1 and M2 rails follow the rows.
 
 Static IR drop is 1.09% (7.66 mV) from the M9 pins with ideal supplies, at 68.643 mW for the
-workload at TT (``signoff-15``; release 1.2: 1.09% at 68.730 mW, ``signoff-13``). The macros' share rests on the
+workload at TT (``eco1-2``; release 1.2: 1.09% at 68.730 mW, ``signoff-13``). The macros' share rests on the
 power that the specification assumes, 3 mW for each of the four ``fakeram_256x128`` banks and
 1.5 mW for each of the two ``fakeregfile_128x64`` FIFOs
 (15 mW in all, ``power.macro_mw`` of the sign-off limits), and on what their typical-only Liberty
@@ -358,8 +359,8 @@ Vt mix and leakage
 ------------------
 
 Counted over placed standard cells, without fill, taps or decaps (``make vt-report`` with the ECO's
-folders, on ``signoff-15``). Release 1.3's recovery moves only the ECO's own logic cells to RVT by
-slack (153 of 172), so "before" is the ECO stage's database, which already carries release 1.2's
+folders, on ``eco1-2``). Release 1.3's recovery moves only the ECO's own logic cells to RVT by
+slack (155 of 172), so "before" is the ECO stage's database, which already carries release 1.2's
 recovery. Release 1.2 read 55.2% LVT, 6.4% SLVT and 38.4% RVT of 60,031 cells.
 
 .. list-table::
@@ -371,16 +372,16 @@ recovery. Release 1.2 read 55.2% LVT, 6.4% SLVT and 38.4% RVT of 60,031 cells.
      - After the ECO's recovery
      - Limit
    * - LVT
-     - 33,335 (55.3%)
-     - 33,182 (55.1%)
+     - 33,338 (55.3%)
+     - 33,183 (55.1%)
      -
    * - SLVT
-     - 3,883 (6.4%)
-     - 3,883 (6.4%)
+     - 3,880 (6.4%)
+     - 3,880 (6.4%)
      - at most 25%
    * - RVT
      - 23,025 (38.2%)
-     - 23,178 (38.5%)
+     - 23,180 (38.5%)
      - at least 35%
    * - All
      - 60,243
@@ -393,8 +394,8 @@ the 121 clock gates are LVT. The
 hold delay cells number 1,033, release 1.2's 1,031 and the two on the counter's scan hops.
 
 Leakage at SS (0.63 V, 100 C) from ``scripts/leakage.tcl``, on the ECO stage's database and the
-final one: 1.788 and 1.787 mW for the slice (flops 0.228 mW, logic 0.362 and 0.361 mW, clock tree
-0.425 mW, macros 0.773 mW from their typical views, an estimate). Release 1.2 read 1.783 mW.
+final one: 1.787 and 1.785 mW for the slice (flops 0.228 mW, logic 0.362 and 0.361 mW, clock tree
+0.423 mW, macros 0.773 mW from their typical views, an estimate). Release 1.2 read 1.783 mW.
 
 Hand-off views
 --------------
@@ -424,8 +425,8 @@ comparison.
 The Liberty views carry no on-chip variation derate, because ``write_timing_model`` leaves derates
 to the level that reads the model. Against the block's own timing with the derates of the
 constraints, the views are optimistic on the probed ports, output arrivals and input setup figures
-alike, by 19.9 to 36.7 ps at SS, 13.8 to 26.4 ps at TT and 10.9 to 20.8 ps at FF (the view review of
-the ECO's database in ``signoff-15``; ``views-1`` explains the gap). With the block's derates
+alike, by 19.9 to 36.7 ps at SS, 13.8 to 26.4 ps at TT and 10.8 to 20.8 ps at FF (the view review of
+the ECO's database in ``eco1-2``; ``views-1`` explains the gap). With the block's derates
 at 1.0 the views agree with it within 8.6 ps at SS, 5.7 at TT and 4.3 at FF. The chip level must
 therefore apply its own OCV derate to the slice's output arcs and keep that much margin on the input
 setup figures, or time its paths to the slice against the port budgets, which the block meets with

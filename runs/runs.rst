@@ -340,6 +340,16 @@ hold figures of placement runs are not judged.
      - 0 (``drc``, ``routing``); no rule-check marker added in the first round; SIGNOFF PASS for
        ``ksip_eco1`` (``lock`` not applicable outside the project checkout)
      - 8,986.4
+   * - ``signoff-16``
+     - ``4b54ff8``
+     - ``make signoff`` from a clean checkout; databases equal to ``signoff-14``'s and ``eco1-2``'s;
+       SIGNOFF PASS for ``ksip``, SIGNOFF FAIL for ``ksip_eco1`` (no patched bench or model copy)
+     - +30.5 (``eco1-2``'s database)
+     - 0
+     - +5.8
+     - n/a
+     - 0 (``drc``, ``routing``)
+     - 8,986.4
 
 Records of the runs that decided something:
 
@@ -380,3 +390,5 @@ Records of the runs that decided something:
   stage's lines, the rule checks before and after and the frozen figures.
 - ``eco1-2.rst``: the ECO stage with LVT leaf buffers for the new gate, whose views and record are
   committed.
+- ``signoff-16.rst``: the clean-checkout ``make signoff`` of ``4b54ff8``, which rebuilt every
+  database byte for byte and failed on two faults of the Makefile's rules.

@@ -6,25 +6,21 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM macros.
 
-![Routed layout of release 1.3, the ECO's final database of build signoff-15](runs/signoff-15/layout.png)
+![Routed layout of release 1.3, the ECO's final database of build eco1-2](runs/eco1-2/layout.png)
 
 **Status: release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is built and signed off on the
-working build `signoff-15`, but not yet from a clean checkout.** The ECO is a scripted stage on a
-copy of release 1.2's final database: `signoff run signoff/ksip_eco1.toml` gave SIGNOFF PASS
-(30 passed, `frozen` 7 of 7 against release 1.2's final database, `rebuilt` 4 of 4 against `views/eco1/`), every own check on the ECO's final database passed, and so did every row of the
-release 1.3 targets check (`scripts/release13_targets.py`). Release 1.2's own configuration
-`signoff/ksip.toml` still gives SIGNOFF PASS at this commit with its record and views
-(30 passed, `record` 17 of 17, `rebuilt` 4 of 4), on databases byte-equal to those of `signoff-14` (`runs/signoff-14/databases.sha256`).
-Open: a `make signoff` from a clean checkout of the release 1.3 commit, which rebuilds release 1.2
-and the ECO (about two and a half hours here), and the ECO's release run (`--release`); neither has
-run yet. Release 1.2 is commit `126291a` (`signoff-14`, `release-4`).
-
-Since `signoff-15`, the ECO's four leaf buffers are LVT `BUFx6f` in place of copies of
-`u_gate_stall`'s SLVT `BUFx16f`, the ECO's views name `make eco1-views`, and a formal proof covers
-the counter's high bits and wrap (`make eco1-counter-proof`). The trial build of that stage
-(`eco1-2`, on a copy of `signoff-15`'s build folder) gave SIGNOFF PASS for `ksip_eco1` (29 passed;
-`lock` not applicable outside the project checkout), every own check and all 33 release 1.3 target
-rows; its views and record are those committed. The table below is still `signoff-15`'s.
+build `eco1-2`, but its clean-checkout `make signoff` has not yet passed.** `make signoff` from a
+fresh clone of `4b54ff8` (`signoff-16`) rebuilt release 1.2 and the ECO byte for byte: every release
+1.2 database equals `signoff-14`'s, and the ECO's database, netlist and views equal `eco1-2`'s (its
+SPEF differs only in the date line, its GDS only in timestamps). `signoff run signoff/ksip.toml`
+gave SIGNOFF PASS there. The run still failed, on two faults of the Makefile's own rules, which
+`851aef4` fixes: release 1.2's own checks looked for `/views/ksip.lef` (the view-review rules were
+read before `CHECK_FLOW` was set), and the ECO's sign-off found no patched bench or model copy, so
+`ksip_eco1` gave SIGNOFF FAIL (`design`, `bench`, `coverage`, `mutants`, `gatesim`, `power`, `ir`,
+`goals`, `record`) and the release 1.3 targets check had no power figure. `eco1-2`, on a copy of
+`signoff-15`'s build folder, gave SIGNOFF PASS for `ksip_eco1`, every own check and all 33 release
+1.3 target rows. Open: a clean-checkout `make signoff` of `851aef4` or later, and the ECO's release
+run (`--release`). Release 1.2 is commit `126291a` (`signoff-14`, `release-4`).
 
 ## Release 1.3 against release 1.2
 
@@ -37,24 +33,26 @@ is synthesized with release 1.2's settings, `flow/scripts/eco1_patch.py` derives
 from it (the counter's cones by structure, the read leg by hand), and `flow/scripts/eco1.tcl` applies
 it to a copy of release 1.2's final database (`doc/plan.rst`, Functional ECO 1; `runs/eco1-1.rst`).
 
-Release 1.2 figures are from `signoff-14` (`126291a`), release 1.3 figures from `signoff-15`
-(`4737484` for every build input; the commit after it adds the views, the record and the documents, this build's ECO stage, its sign-off run and `make signoff-own-eco1`).
+Release 1.2 figures are from `signoff-14` (`126291a`), release 1.3 figures from `eco1-2` (build
+inputs of `4b54ff8`; `runs/eco1-2.rst`), whose databases the clean-checkout build `signoff-16`
+rebuilt byte for byte. `signoff-15` (`runs/signoff-15.rst`) is the build before the ECO's leaf
+buffers became LVT.
 
-| Figure | Release 1.2 | Release 1.3 target | Release 1.3, `signoff-15` |
+| Figure | Release 1.2 | Release 1.3 target | Release 1.3, `eco1-2` |
 |---|---|---|---|
-| `ksip` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-14` | SIGNOFF PASS (30 passed, `record` 17 of 17, `rebuilt` 4 of 4); every release 1.2 database equals `signoff-14`'s |
-| `ksip_eco1` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (30 passed, `rebuilt` 4 of 4, `frozen` 7 of 7, `equiv` 6 of 6); `--release` not run yet |
+| `ksip` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-14` | SIGNOFF PASS in `signoff-16` (29 passed; `lock` not applicable in a clone outside the project checkout); every release 1.2 database equals `signoff-14`'s |
+| `ksip_eco1` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (29 passed, `rebuilt` 4 of 4, `frozen` 7 of 7, `equiv` 6 of 6, `record` written; `lock` not applicable outside the project checkout); `--release` not run |
 | Ports, pins, pin order, outline, clock tree | | unchanged (`frozen`) | unchanged, 0 changes |
 | Start cells moved | | 0 | 0 (0 removed, 0 resized) |
 | Cells added | | at most 1.5 x 207 derived | 212 (201 from the patch, 4 leaf buffers, 2 scan hold cells, 5 repair buffers) |
 | Nets of the patch routed again | | at most 1.5 x 257 derived | 262 |
-| Neighbouring nets moved by the router | | counted, at most 1,000 | 178 (sign-off's `nets_rerouted` 440 less the 262) |
-| Setup slack at SS | +32.0 ps | at least +25 ps | +32.0 ps (release 1.2's path; the counter's chain above it) |
+| Neighbouring nets moved by the router | | counted, at most 1,000 | 86 (sign-off's `nets_rerouted` 348 less the 262) |
+| Setup slack at SS | +32.0 ps | at least +25 ps | +30.5 ps (the counter's carry chain, recovered to a 30 ps guard) |
 | Hold slack at FF and SS, both modes | +5.8 ps | not negative | +5.8 ps at FF, +25.7 ps at SS |
-| `clk` skew, latest sink, clock slew at SS | 37.3, 356.8, 51.1 ps | at most 60, 360, 60 ps | 37.3, 356.7, 55.5 ps (the slew at the event flop's clock pin) |
-| Sign-off mean `clk` arrival, SS, TT, FF | 313.0, 242.2, 204.2 ps | within 10 ps of 303.2, 238.1, 204.1 ps, or declared | 313.07, 242.21, 204.22 ps (+9.87, +4.11, +0.12); not declared |
+| `clk` skew, latest sink, clock slew at SS | 37.3, 356.8, 51.1 ps | at most 60, 360, 60 ps | 37.3, 356.7, 55.1 ps (the slew at the event flop's clock pin) |
+| Sign-off mean `clk` arrival, SS, TT, FF | 313.0, 242.2, 204.2 ps | within 10 ps of 303.2, 238.1, 204.1 ps, or declared | 313.06, 242.20, 204.21 ps (+9.86, +4.10, +0.11); not declared |
 | Workload power | 68.730 mW | at most 68.83 mW | 68.643 mW |
-| RVT, SLVT share of placed cells | 38.4%, 6.4% | at least 35%, at most 25% | 38.5%, 6.4% of 60,243 |
+| RVT, SLVT share of placed cells | 38.4%, 6.4% | at least 35%, at most 25% | 38.5%, 6.4% of 60,243; the ECO's 4 leaf buffers LVT |
 | Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0, pass |
 | Longest `clk` chain | 1,065 flops | at most 1,100 | 1,097 (chain 3); chain 4 is 1,066 and no longer inverts |
 
@@ -89,9 +87,10 @@ saved) before gate balancing (trial t11, `5dc9778`) met it by 0.044 mW.
 ## Targets and measured results
 
 This table is release 1.2's. Release 1.3's figures against the same specification are those of the
-table above and of `runs/signoff-15.rst` (`signoff-15`): the same timing, clock and function
-figures within 0.1 ps where they are not listed there, 59,224 synthesized and 60,243 placed cells,
-68.643 mW and 1.09% of IR drop.
+table above and of `runs/eco1-2.rst` (`eco1-2`, build inputs of `4b54ff8`): the same clock and function
+figures within 0.1 ps where they are not listed there, setup +30.5 ps at SS (+207.9 TT, +288.5 FF),
+59,224 synthesized and 60,243 placed cells, 68.643 mW and 1.09% of IR drop, and leakage at SS of
+1.785 mW.
 
 Figures are from `signoff-14`, the clean-checkout `make signoff` of the release 1.2 commit
 `126291a`, and its release run `release-4` (`runs/signoff-14/`); its databases equal those of
@@ -154,25 +153,35 @@ Closed in release 1.3:
   sign-off and own checks beside the ECO stage, then the ECO's sign-off and the own checks on its
   database, and fails on any miss.
 - CI runs `signoff run signoff/ksip_eco1.toml --only lock,design,bench` after release 1.2's function
-  checks, and the patched model's self-test.
+  checks, the patched model's self-test and the counter's formal proof.
+- The counter's formal proof (`make eco1-counter-proof`, `tests/eco1_counter/`): `RESULT_STALL_COUNT`
+  equals an independent count of stall cycles after every core reset, by k-induction, so from every
+  count including the wrap at 2^32; three mutants (frozen high half, saturation, reset by CLEAR) are
+  each refused (`doc/verification.rst`, Formal proof of the counter).
+- The ECO's four leaf buffers are LVT `BUFx6f`, as new cells start LVT (`runs/eco1-2.rst`), and the
+  ECO's views name `make eco1-views` in their first line.
+- The release 1.2 and ECO databases rebuild byte for byte from a clean checkout (`signoff-16`).
 - D7: the integration notes say which arrival each clock figure uses (`doc/integration.rst`, Clock
   insertion delay).
 
 Open (sign-off has none: `signoff/pending` is empty):
-- No `make signoff` from a clean checkout of the release 1.3 commit has run, nor the ECO's release
-  run. Both are the next work; the build `signoff-15` started from a copy of `signoff-14`'s build
-  folder, whose release 1.2 databases it kept.
-- Thin margins in release 1.3: the sign-off mean `clk` arrival at SS is 0.13 ps inside its
-  window (313.07 against 313.2 ps), the latest `clk` sink 3.3 ps inside 360 ps, and the clock slew at
-  the event flop's clock pin 55.5 ps against 60. Hold at FF is +5.8 ps.
-- The ECO stage's rule-check rounds in `signoff-15`: on the read leg's `core_rdata[5]` input an M3
-  spacing marker needed four rounds, moving to the unchanged net beside it in the third
-  (`runs/eco1-1.rst`). With the LVT leaf buffers the trial `eco1-2` added no marker in its first
-  round.
+- No clean-checkout `make signoff` of the release 1.3 commit has passed yet, and the ECO's release
+  run has not run. `signoff-16` (`4b54ff8`) failed on the two Makefile faults that `851aef4` fixes
+  (above); a `make signoff` of `851aef4` over `signoff-16`'s build folder was started and had not
+  finished when this was written.
+- Thin margins in release 1.3: the sign-off mean `clk` arrival at SS is 0.14 ps inside its
+  window (313.06 against 313.2 ps), the latest `clk` sink 3.3 ps inside 360 ps (release 1.2's
+  `w1_data[122]`; the counter flops are earlier), and the clock slew at the event flop's clock pin
+  55.1 ps against 60, the load that it adds to the earliest free-running leaf, which it joins to
+  hold the mean. Hold at FF is +5.8 ps.
 - The ECO bench never counts past 33,781 stalls, so counter bits 16 to 31 only ever read 0 and the
-  wrap at 2^32 is not simulated. The formal proof (`tests/eco1_counter/`) covers them on the RTL,
-  and sign-off's `equiv` carries the RTL to the netlist; a mutant there would still survive the
-  bench.
+  wrap at 2^32 is not simulated. The formal proof covers them on the RTL, and sign-off's `equiv`
+  carries the RTL to the netlist, but a mutant there would still survive the bench and its gate
+  simulation.
+- The ECO stage's rule check needed four rounds in `signoff-15` for a marker at the read leg's
+  `core_rdata[5]` input; with the LVT leaf buffers the placement differs and `signoff-16` added no
+  marker in its first round. The repeat-detection of those rounds was not changed, so a marker that
+  moves between nets can still take several rounds.
 - Repeated code: the ECO's route and rule-check procedures (`flow/scripts/eco_route.tcl`) and its
   recovery repeat parts of release 1.2's `eco.tcl` and `recover.tcl`, which stay unchanged so that
   they rebuild release 1.2.
@@ -180,8 +189,8 @@ Open (sign-off has none: `signoff/pending` is empty):
   pin probes catch them); the `rtl` check rests 2 of its compare points on random cycles; paths
   through the SRAM and register-file macros, power and IR drop are estimates; the Liberty views
   carry no OCV derate; repeated code between release 1.2's flow stages is left as it is.
-- CI aims at 20 minutes: a clean clone of `4737484` with an empty home folder passed in 21.1
-  minutes, beside an ECO route and a sign-off run on the same machine.
+- CI aims at 20 minutes: a clean clone of `4b54ff8` with an empty home folder passed in 21.1
+  minutes (1,265 s), beside the routing of `signoff-16` on the same machine.
 
 ## Building
 
@@ -238,7 +247,7 @@ signoff/ksip.toml --only lock,design,bench,coverage,mutants` and then `signoff r
 signoff/ksip_eco1.toml --only lock,design,bench` on the patched copies, the flow through placement, the floorplan and Vt checks, the
 scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
 function checks run beside the flow, and the four checks of the placed design side by side. On a
-clean clone with an empty home folder it passed in 21.1 minutes at `4737484`, beside an ECO route and
+clean clone with an empty home folder it passed in 21.1 minutes at `4b54ff8` beside the routing of a clean-checkout `make signoff`, and at `4737484` beside an ECO route and
 a sign-off run, and in 16.1 minutes at `9470b04` with nothing else running and in 12.7 minutes beside a flow run (`5dc9778`); on earlier machines it
 passed in 26.9 minutes alone on the machine (commit
 `e74eabe`; 20.5 minutes at `f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
