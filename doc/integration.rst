@@ -12,8 +12,9 @@ slice). Ports, pins, pin order, outline, budgets and the power pins are those of
 (commit ``126291a``), and the ``frozen`` check of the ECO's sign-off holds them. The ECO edits a copy
 of release 1.2's final database (KSIP slice design, Functional ECO 1), and its figures are those of
 the build ``eco1-2`` (``runs/eco1-2.rst``), which wrote the views in ``views/eco1/`` and the
-sign-off record. The clean-checkout build ``signoff-16`` rebuilt byte-equal databases and views
-(``runs/signoff-16.rst``). Where a figure of release 1.3 differs from release 1.2's
+sign-off record. The clean-checkout builds ``signoff-16`` and ``signoff-17`` rebuilt byte-equal
+databases and views (``runs/signoff-16.rst``, ``runs/signoff-17.rst``), and ``signoff-17``'s
+checkout passed the release run ``release-5`` on its own build. Where a figure of release 1.3 differs from release 1.2's
 (``signoff-13`` and its clean-checkout repeat ``signoff-14``), both are given. ``make
 handoff-figures-eco1`` prints the ECO's figures from a build folder, and ``make handoff-figures``
 those of release 1.2. Run ``views-1`` explains the comparison of the hand-off views with the block's

@@ -350,6 +350,26 @@ hold figures of placement runs are not judged.
      - n/a
      - 0 (``drc``, ``routing``)
      - 8,986.4
+   * - ``signoff-17``
+     - ``5db7697``
+     - ``make signoff`` from a clean checkout of the release 1.3 commit; databases equal to
+       ``signoff-14``'s and ``signoff-16``'s; SIGNOFF PASS for ``ksip`` and ``ksip_eco1``
+       (``record`` 17 of 17, ``lock`` compared), every own check and the counter proof
+     - +30.5
+     - 0
+     - +5.8
+     - n/a
+     - 0 (``drc``, ``routing``)
+     - 8,986.4
+   * - ``release-5``
+     - ``5db7697``
+     - ``signoff run signoff/ksip_eco1.toml --release`` on the ``signoff-17`` build
+     - +30.5
+     - 0
+     - +5.8
+     - n/a
+     - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
+     - 8,986.4
 
 Records of the runs that decided something:
 
@@ -392,3 +412,5 @@ Records of the runs that decided something:
   committed.
 - ``signoff-16.rst``: the clean-checkout ``make signoff`` of ``4b54ff8``, which rebuilt every
   database byte for byte and failed on two faults of the Makefile's rules.
+- ``signoff-17.rst``: ``make signoff`` from a clean checkout of the release 1.3 commit, its release
+  run (``release-5``), and its databases against ``signoff-14``'s and ``signoff-16``'s.

@@ -6,21 +6,17 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM macros.
 
-![Routed layout of release 1.3, the ECO's final database of build eco1-2](runs/eco1-2/layout.png)
+![Routed layout of release 1.3, the ECO's final database of the clean-checkout build signoff-17](runs/signoff-17/layout.png)
 
-**Status: release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is built and signed off on the
-build `eco1-2`, but its clean-checkout `make signoff` has not yet passed.** `make signoff` from a
-fresh clone of `4b54ff8` (`signoff-16`) rebuilt release 1.2 and the ECO byte for byte: every release
-1.2 database equals `signoff-14`'s, and the ECO's database, netlist and views equal `eco1-2`'s (its
-SPEF differs only in the date line, its GDS only in timestamps). `signoff run signoff/ksip.toml`
-gave SIGNOFF PASS there. The run still failed, on two faults of the Makefile's own rules, which
-`851aef4` fixes: release 1.2's own checks looked for `/views/ksip.lef` (the view-review rules were
-read before `CHECK_FLOW` was set), and the ECO's sign-off found no patched bench or model copy, so
-`ksip_eco1` gave SIGNOFF FAIL (`design`, `bench`, `coverage`, `mutants`, `gatesim`, `power`, `ir`,
-`goals`, `record`) and the release 1.3 targets check had no power figure. `eco1-2`, on a copy of
-`signoff-15`'s build folder, gave SIGNOFF PASS for `ksip_eco1`, every own check and all 33 release
-1.3 target rows. Open: a clean-checkout `make signoff` of `851aef4` or later, and the ECO's release
-run (`--release`). Release 1.2 is commit `126291a` (`signoff-14`, `release-4`).
+**Status: release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is signed off, at commit
+`5db7697`.** `make signoff` from a fresh clone of `5db7697` with an empty build folder
+(`signoff-17`, `runs/signoff-17.rst`) rebuilt release 1.2 and the ECO, gave SIGNOFF PASS for
+`ksip` (30 passed) and for `ksip_eco1` (31 passed, `record` 17 of 17, `lock` compared), and passed
+every own check, all 33 release 1.3 target rows and the counter's formal proof. Every release 1.2
+database equals `signoff-14`'s, and the ECO's database, netlist and views equal `signoff-16`'s and
+`eco1-2`'s. `signoff run signoff/ksip_eco1.toml --release` on that build (`release-5`) gave SIGNOFF
+PASS with nothing open. Release 1.2 is commit `126291a` (`signoff-14`, `release-4`). What is still
+open, thin margins among it, is listed below.
 
 ## Release 1.3 against release 1.2
 
@@ -33,15 +29,16 @@ is synthesized with release 1.2's settings, `flow/scripts/eco1_patch.py` derives
 from it (the counter's cones by structure, the read leg by hand), and `flow/scripts/eco1.tcl` applies
 it to a copy of release 1.2's final database (`doc/plan.rst`, Functional ECO 1; `runs/eco1-1.rst`).
 
-Release 1.2 figures are from `signoff-14` (`126291a`), release 1.3 figures from `eco1-2` (build
-inputs of `4b54ff8`; `runs/eco1-2.rst`), whose databases the clean-checkout build `signoff-16`
-rebuilt byte for byte. `signoff-15` (`runs/signoff-15.rst`) is the build before the ECO's leaf
-buffers became LVT.
+Release 1.2 figures are from `signoff-14` (`126291a`), release 1.3 figures from `signoff-17`, the
+clean-checkout `make signoff` of `5db7697`, and its release run `release-5` (`runs/signoff-17.rst`).
+Its figures equal those of the trial build `eco1-2` (`runs/eco1-2.rst`), whose record holds the
+stage's own lines. `signoff-15` (`runs/signoff-15.rst`) is the build before the ECO's leaf buffers
+became LVT.
 
-| Figure | Release 1.2 | Release 1.3 target | Release 1.3, `eco1-2` |
+| Figure | Release 1.2 | Release 1.3 target | Release 1.3, `signoff-17`, `5db7697` |
 |---|---|---|---|
-| `ksip` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-14` | SIGNOFF PASS in `signoff-16` (29 passed; `lock` not applicable in a clone outside the project checkout); every release 1.2 database equals `signoff-14`'s |
-| `ksip_eco1` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (29 passed, `rebuilt` 4 of 4, `frozen` 7 of 7, `equiv` 6 of 6, `record` written; `lock` not applicable outside the project checkout); `--release` not run |
+| `ksip` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-14` | SIGNOFF PASS (30 passed, `lock` compared); every release 1.2 database equals `signoff-14`'s |
+| `ksip_eco1` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (31 passed, `lock` 3 of 3, `rebuilt` 4 of 4, `frozen` 7 of 7, `equiv` 6 of 6, `record` 17 of 17); `--release` SIGNOFF PASS with nothing open (`release-5`) |
 | Ports, pins, pin order, outline, clock tree | | unchanged (`frozen`) | unchanged, 0 changes |
 | Start cells moved | | 0 | 0 (0 removed, 0 resized) |
 | Cells added | | at most 1.5 x 207 derived | 212 (201 from the patch, 4 leaf buffers, 2 scan hold cells, 5 repair buffers) |
@@ -87,7 +84,7 @@ saved) before gate balancing (trial t11, `5dc9778`) met it by 0.044 mW.
 ## Targets and measured results
 
 This table is release 1.2's. Release 1.3's figures against the same specification are those of the
-table above and of `runs/eco1-2.rst` (`eco1-2`, build inputs of `4b54ff8`): the same clock and function
+table above and of `runs/eco1-2.rst` (`eco1-2`, whose databases `signoff-17` rebuilt): the same clock and function
 figures within 0.1 ps where they are not listed there, setup +30.5 ps at SS (+207.9 TT, +288.5 FF),
 59,224 synthesized and 60,243 placed cells, 68.643 mW and 1.09% of IR drop, and leakage at SS of
 1.785 mW.
@@ -160,27 +157,26 @@ Closed in release 1.3:
   each refused (`doc/verification.rst`, Formal proof of the counter).
 - The ECO's four leaf buffers are LVT `BUFx6f`, as new cells start LVT (`runs/eco1-2.rst`), and the
   ECO's views name `make eco1-views` in their first line.
-- The release 1.2 and ECO databases rebuild byte for byte from a clean checkout (`signoff-16`).
+- The release 1.2 and ECO databases rebuild byte for byte from a clean checkout (`signoff-16`,
+  `signoff-17`).
+- `make signoff` from a clean checkout of `5db7697` passes (`signoff-17`), and so does the ECO's
+  release run (`release-5`, SIGNOFF PASS with nothing open).
 - D7: the integration notes say which arrival each clock figure uses (`doc/integration.rst`, Clock
   insertion delay).
 
 Open (sign-off has none: `signoff/pending` is empty):
-- No clean-checkout `make signoff` of the release 1.3 commit has passed yet, and the ECO's release
-  run has not run. `signoff-16` (`4b54ff8`) failed on the two Makefile faults that `851aef4` fixes
-  (above); a `make signoff` of `851aef4` over `signoff-16`'s build folder was started and had not
-  finished when this was written.
 - Thin margins in release 1.3: the sign-off mean `clk` arrival at SS is 0.14 ps inside its
   window (313.06 against 313.2 ps), the latest `clk` sink 3.3 ps inside 360 ps (release 1.2's
   `w1_data[122]`; the counter flops are earlier), and the clock slew at the event flop's clock pin
   55.1 ps against 60, the load that it adds to the earliest free-running leaf, which it joins to
-  hold the mean. Hold at FF is +5.8 ps.
+  hold the mean. Hold at FF is +5.8 ps. The longest `clk` chain is 1,097 flops against 1,100.
 - The ECO bench never counts past 33,781 stalls, so counter bits 16 to 31 only ever read 0 and the
   wrap at 2^32 is not simulated. The formal proof covers them on the RTL, and sign-off's `equiv`
   carries the RTL to the netlist, but a mutant there would still survive the bench and its gate
   simulation.
 - The ECO stage's rule check needed four rounds in `signoff-15` for a marker at the read leg's
   `core_rdata[5]` input; with the LVT leaf buffers the placement differs and `signoff-16` added no
-  marker in its first round. The repeat-detection of those rounds was not changed, so a marker that
+  marker in its first round, and neither did `signoff-17`. The repeat-detection of those rounds was not changed, so a marker that
   moves between nets can still take several rounds.
 - Repeated code: the ECO's route and rule-check procedures (`flow/scripts/eco_route.tcl`) and its
   recovery repeat parts of release 1.2's `eco.tcl` and `recover.tcl`, which stay unchanged so that
@@ -190,7 +186,8 @@ Open (sign-off has none: `signoff/pending` is empty):
   through the SRAM and register-file macros, power and IR drop are estimates; the Liberty views
   carry no OCV derate; repeated code between release 1.2's flow stages is left as it is.
 - CI aims at 20 minutes: a clean clone of `4b54ff8` with an empty home folder passed in 21.1
-  minutes (1,265 s), beside the routing of `signoff-16` on the same machine.
+  minutes (1,265 s), beside the routing of `signoff-16` on the same machine; the CI run of
+  `5db7697` passed in 890 s.
 
 ## Building
 
