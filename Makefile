@@ -12,6 +12,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 ECO_DIR      := build/eco1
 ECO_SRC      := $(ECO_DIR)/src
 ECO_FLOW     := $(ECO_DIR)/flow
+# Release 1.4's leakage ECO, in a third folder
+ECO2_DIR     := build/eco2
+ECO2_FLOW    := $(ECO2_DIR)/flow
 # The own checks read the final database of this flow folder; the ECO's sign-off points them at its
 # own. Set here, ahead of every rule that names it as a prerequisite, which make expands on reading.
 CHECK_FLOW   ?= $(FLOW_DIR)
@@ -229,6 +232,7 @@ ci-model: eco-sources
 ci-function: eco-sources
 	signoff run signoff/ksip.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(CI_THREADS)
 	signoff run signoff/ksip_eco1.toml --only lock,design,bench --out $(CI_OUT)/function_eco1 -j $(CI_THREADS)
+	signoff run signoff/ksip_eco2.toml --only lock,design --out $(CI_OUT)/function_eco2 -j $(CI_THREADS)
 
 ci-flow: check scan-check reset-check ci-early
 
@@ -278,18 +282,21 @@ FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) 
 
 .PHONY: signoff signoff-record signoff-own $(FINAL_CHECKS)
 
-# Release 1.2's checks run beside the ECO stage, so each takes seven threads to the flow's eight,
-# and the ECO's sign-off then runs alone on fourteen. A failed part leaves a mark in build/signoff,
-# and the target fails on any mark.
+# Release 1.2's checks run beside the functional ECO's stage, and release 1.3's beside the leakage
+# ECO's, so each takes seven threads to the stage's eight; the leakage ECO's sign-off then runs
+# alone on fourteen. A failed check leaves a mark in build/signoff, and a stage that fails stops
+# only what depends on it, since make keeps going, and leaves a mark of its own. The target fails
+# on any mark.
 SIGNOFF_MARKS := build/signoff/failed
 ECO_SIGNOFF_THREADS ?= 14
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
-	$(MAKE) --no-print-directory -j 2 THREADS=7 signoff-eco1-checks
+	$(MAKE) --no-print-directory -k -j 2 THREADS=7 ECO_SIGNOFF_THREADS=7 signoff-eco2-checks \
+	  || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/build; }
 	@if [ -d $(SIGNOFF_MARKS) ]; then echo "sign-off failed: $$(ls $(SIGNOFF_MARKS))"; exit 1; fi
 
-.PHONY: signoff-ksip-checks signoff-eco1-checks
+.PHONY: signoff-ksip-checks signoff-eco1-checks signoff-eco2-checks
 
 signoff-ksip-checks: $(FLOW_DIR)/6_final.gds views
 	@mkdir -p build/signoff
@@ -306,6 +313,28 @@ signoff-eco1-checks: signoff-ksip-checks eco-sources $(ECO_FLOW)/6_final.gds eco
 
 signoff-own-eco1:
 	$(MAKE) --no-print-directory -k signoff-own $(ECO_CHECKS)
+
+# The leakage ECO is built beside release 1.3's sign-off, each taking seven threads to the
+# stage's eight, and its own sign-off then runs alone
+ECO2_SIGNOFF_OUT ?= build/signoff/ksip_eco2
+ECO2_SIGNOFF_THREADS ?= 14
+ECO2_CHECKS = CHECK_FLOW=$(ECO2_FLOW) CHECK_DIR=$(ECO2_DIR)/checks SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+  VT_BEFORE=$(ECO_FLOW)/6_final.odb \
+  TARGETS_CHECK="python3 scripts/release14_targets.py --checks $(ECO2_DIR)/checks \
+  --signoff $(ECO2_SIGNOFF_OUT) --frozen-signoff $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) --flow $(ECO2_FLOW) \
+  --hashes runs/signoff-17/databases.sha256"
+
+.PHONY: signoff-own-eco2 signoff-record-eco2
+
+signoff-eco2-checks: signoff-eco1-checks eco-sources $(ECO2_FLOW)/6_final.gds eco2-views
+	signoff run signoff/ksip_eco2.toml -j $(ECO2_SIGNOFF_THREADS) --out $(ECO2_SIGNOFF_OUT) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco2; }
+	$(MAKE) --no-print-directory signoff-own-eco2 || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco2-own; }
+
+signoff-own-eco2:
+	$(MAKE) --no-print-directory -k signoff-own $(ECO2_CHECKS)
+
+signoff-record-eco2: eco-sources $(ECO2_FLOW)/6_final.gds eco2-views
+	signoff run signoff/ksip_eco2.toml -j $(THREADS) --record --out $(ECO2_SIGNOFF_OUT)
 
 signoff-record: $(FLOW_DIR)/6_final.gds views
 	signoff run signoff/ksip.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)
@@ -343,16 +372,19 @@ tree-report: $(CHECK_FLOW)/6_final.gds
 	  $(OPENROAD) scripts/clock_tree_dump.tcl > $(CHECK_DIR)/tree/dump.log 2>&1
 	python3 scripts/clock_tree_summary.py $(CHECK_DIR)/tree/dump.tsv > $(CHECK_DIR)/tree/summary.txt
 
-# Vt mix by cell count, hold and clock cells, and leakage at SS, before leakage recovery (the ECO
-# database) and after it. A failing Vt check still writes a complete report, which final-targets
-# reads, so the report goes on past it.
+# Vt mix by cell count and class, hold and clock cells, and leakage at SS by class, before leakage
+# recovery (the ECO database; for the leakage ECO, release 1.3's final database) and after it. A
+# failing Vt check still writes a complete report, which final-targets reads, so the report goes on
+# past it.
+VT_BEFORE ?= $(CHECK_FLOW)/5_2_eco.odb
+
 .PHONY: vt-report
 
 vt-report: $(CHECK_FLOW)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/vt
-	-$(OPENROAD) -db $(CHECK_FLOW)/5_2_eco.odb scripts/vt_mix.tcl > $(CHECK_DIR)/vt/before.txt
+	-$(OPENROAD) -db $(VT_BEFORE) scripts/vt_mix.tcl > $(CHECK_DIR)/vt/before.txt
 	-$(OPENROAD) -db $(CHECK_FLOW)/6_final.odb scripts/vt_mix.tcl > $(CHECK_DIR)/vt/after.txt
-	LEAKAGE_DB=$(CHECK_FLOW)/5_2_eco.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_before.txt \
+	LEAKAGE_DB=$(VT_BEFORE) LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_before.txt \
 	  $(OPENROAD) scripts/leakage.tcl
 	LEAKAGE_DB=$(CHECK_FLOW)/6_final.odb LEAKAGE_REPORT=$(CHECK_DIR)/vt/leakage_after.txt \
 	  $(OPENROAD) scripts/leakage.tcl
@@ -433,7 +465,7 @@ define eco_stage
 	  test $${PIPESTATUS[0]} -eq 0
 endef
 
-.PHONY: eco1 eco1-views
+.PHONY: eco1
 
 eco1: $(ECO_FLOW)/6_final.gds
 
@@ -451,26 +483,34 @@ $(ECO_FLOW)/6_final.gds: export QT_QPA_PLATFORM = offscreen
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/5_recover.odb $(call content,flow/scripts/final.tcl)
 	$(call eco_stage,flow/scripts/final.tcl)
 
-ECO_VIEW_FILES := $(subst $(FLOW_DIR)/,$(ECO_FLOW)/,$(VIEW_FILES))
-ECO_VIEW_DEPENDS = $(ECO_FLOW)/6_final.gds $(call content,flow/scripts/views.tcl scripts/corner_liberty.tcl $(wildcard constraints/*))
+# HAND-OFF VIEWS OF AN ECO
+# Each ECO builds the hand-off set with release 1.2's views.tcl in its own flow folder. views.tcl
+# names 'make views' in each view's first line; an ECO's views name their own target there.
+# Arguments: the ECO's name and its flow folder.
+define eco_views
+.PHONY: $(1)-views $(1)-views-commit
 
-eco1-views: $(ECO_VIEW_FILES)
-	cp $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/views/
+$(1)-views: $$(subst $$(FLOW_DIR)/,$(2)/,$$(VIEW_FILES))
+	cp $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/views/
 
-# views.tcl is release 1.2's and names 'make views' in each view's first line; the ECO's views
-# name their own target there
-ECO_VIEW_TAG = sed -i "1s/'make views' from the final database/'make eco1-views' from the ECO's final database/" $@
+$(2)/views/ksip_%.lib: $(2)/6_final.gds $$(call content,flow/scripts/views.tcl scripts/corner_liberty.tcl $$(wildcard constraints/*))
+	FLOW_DIR=$(2) VIEW=$$(shell echo $$* | tr a-z A-Z) $$(OPENROAD) flow/scripts/views.tcl > $(2)/logs/views_$$*.log 2>&1
+	sed -i "1s/'make views' from the final database/'make $(1)-views' from the ECO's final database/" $$@
 
-$(ECO_FLOW)/views/ksip_%.lib: $(ECO_VIEW_DEPENDS)
-	FLOW_DIR=$(ECO_FLOW) VIEW=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1
-	$(ECO_VIEW_TAG)
+$(2)/views/ksip.lef: $(2)/6_final.gds $$(call content,flow/scripts/views.tcl scripts/corner_liberty.tcl $$(wildcard constraints/*))
+	FLOW_DIR=$(2) VIEW=lef $$(OPENROAD) flow/scripts/views.tcl > $(2)/logs/views_lef.log 2>&1
+	sed -i "1s/'make views' from the final database/'make $(1)-views' from the ECO's final database/" $$@
 
-$(ECO_FLOW)/views/ksip.lef: $(ECO_VIEW_DEPENDS)
-	FLOW_DIR=$(ECO_FLOW) VIEW=lef $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_lef.log 2>&1
-	$(ECO_VIEW_TAG)
+$(2)/views/ksip_func.sdc $(2)/views/ksip_shift.sdc: $(2)/views/ksip_%.sdc: $(2)/6_final.gds $$(call content,flow/scripts/views.tcl scripts/corner_liberty.tcl $$(wildcard constraints/*))
+	FLOW_DIR=$(2) VIEW=$$* $$(OPENROAD) flow/scripts/views.tcl > $(2)/logs/views_$$*.log 2>&1
 
-$(ECO_FLOW)/views/ksip_func.sdc $(ECO_FLOW)/views/ksip_shift.sdc: $(ECO_FLOW)/views/ksip_%.sdc: $(ECO_VIEW_DEPENDS)
-	FLOW_DIR=$(ECO_FLOW) VIEW=$* $(OPENROAD) flow/scripts/views.tcl > $(ECO_FLOW)/logs/views_$*.log 2>&1
+# The ECO's committed views live in views/$(1), apart from release 1.2's
+$(1)-views-commit: $$(subst $$(FLOW_DIR)/,$(2)/,$$(COMMITTED_VIEWS))
+	@mkdir -p views/$(1)
+	cp $$^ views/$(1)/
+endef
+
+$(eval $(call eco_views,eco1,$(ECO_FLOW)))
 
 # RESULT_STALL_COUNT by k-induction on the patched ksip_regs, from every count including the wrap
 # at 2^32, which the bench never reaches; three mutants of the counter must each be refused
@@ -479,9 +519,32 @@ $(ECO_FLOW)/views/ksip_func.sdc $(ECO_FLOW)/views/ksip_shift.sdc: $(ECO_FLOW)/vi
 eco1-counter-proof: $(ECO_SRC)/rtl.done
 	tests/eco1_counter/prove.sh $(ECO_SRC)/rtl $(ECO_DIR)/checks/counter_proof
 
-# The ECO's committed views live in views/eco1, apart from release 1.2's
-.PHONY: eco1-views-commit
+# LEAKAGE ECO 2 (RELEASE 1.4)
+# Vt swaps on a copy of release 1.3's final database with its extracted parasitics
+# (flow/scripts/eco2.py): the clock tree's buffers first, each batch judged in fresh sessions of
+# both modes at SS and FF, then flops and logic in a session opened on the final tree. No cell is
+# added or moved and no wire changes, so the finishing stage only writes the GDS, netlist and
+# extraction again; the chain table is release 1.3's.
+ECO2_SOURCES := flow/scripts/eco2.py flow/scripts/eco2_apply.tcl flow/scripts/eco2_judge.tcl \
+  flow/scripts/eco2_recover.tcl flow/scripts/eco2_tree.tcl flow/scripts/vt_costs.py flow/scripts/vt_swap.tcl \
+  flow/scripts/slack_table.tcl scripts/clock_check.tcl scripts/corner_liberty.tcl $(wildcard constraints/*)
 
-eco1-views-commit: $(subst $(FLOW_DIR)/,$(ECO_FLOW)/,$(COMMITTED_VIEWS))
-	@mkdir -p views/eco1
-	cp $^ views/eco1/
+.PHONY: eco2
+
+eco2: $(ECO2_FLOW)/6_final.gds
+
+$(ECO2_FLOW)/5_recover.odb: $(ECO_FLOW)/6_final.gds $(call content,$(ECO2_SOURCES))
+	rm -rf $(ECO2_FLOW)/work
+	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports
+	cp $(ECO_FLOW)/reports/scan_chains.txt $(ECO2_FLOW)/reports/scan_chains.txt
+	python3 flow/scripts/eco2.py --start $(ECO_FLOW)/6_final.odb --spef $(ECO_FLOW)/6_final.spef \
+	  --flow $(ECO2_FLOW) --threads $(FLOW_THREADS) 2>&1 | tee $(ECO2_FLOW)/logs/5_recover.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(ECO2_FLOW)/6_final.gds: export QT_QPA_PLATFORM = offscreen
+$(ECO2_FLOW)/6_final.gds: $(ECO2_FLOW)/5_recover.odb $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl) \
+  $(STAGE_DEPENDS)
+	FLOW_DIR=$(ECO2_FLOW) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(ECO2_FLOW)/logs/6_final.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(eval $(call eco_views,eco2,$(ECO2_FLOW)))

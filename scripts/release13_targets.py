@@ -41,6 +41,59 @@ LONGEST_CHAIN_MAX = 1100
 INTERFACE_SHIFT = Path(__file__).resolve().parent.parent / "signoff/interface_shift_eco1.txt"
 
 
+def differing(hashes):
+    names = []
+    for line in read(hashes).splitlines():
+        digest, name = line.split()
+        path = Path(name)
+        if not path.is_file() or hashlib.sha256(path.read_bytes()).hexdigest() != digest:
+            names.append(name)
+    return names
+
+
+def declared_means(path):
+    declared = {}
+    for line in read(path).splitlines():
+        line = line.split("#")[0].strip()
+        if line:
+            found = re.fullmatch(r"(SS|TT|FF)\s+([\d.]+)", line)
+            if not found:
+                fail(f"{path}: unparsed line {line!r}")
+            declared[found.group(1)] = float(found.group(2))
+    return declared
+
+
+# Skew and latest sink at SS in both modes, and the worst tree slew over every corner and mode, from
+# the own clock checks; before holds the earlier release's skew, latest sink and slew
+def clock_targets(target, checks, before, skew_max, latest_max, slew_max):
+    slews = []
+    for corner in ("SS", "TT", "FF"):
+        for mode in ("func", "shift"):
+            path = checks / f"clock/{corner}-{mode}.txt"
+            text = read(path)
+            if not text.rstrip().endswith("PASS"):
+                fail(f"{path} does not pass")
+            found = find(r"^(clk|cfg_clk)\s+\d+ tree and sink pins, worst slew ([\d.]+) ps", text, path)
+            slews += [float(slew) for clock, slew in found]
+            if corner == "SS":
+                latest, skew = (float(value) for value in find(
+                    r"^clk\s+\d+ sinks, insertion [\d.]+ ps at \S+ to ([\d.]+) ps at \S+, skew ([\d.]+) ps",
+                    text, path)[0])
+                target(f"clk skew SS {mode} (ps)", f"{before[0]:.1f}", f"{skew:.1f}", f"<= {skew_max:.1f}",
+                       skew <= skew_max)
+                target(f"latest clk sink SS {mode} (ps)", f"{before[1]:.1f}", f"{latest:.1f}",
+                       f"<= {latest_max:.1f}", latest <= latest_max)
+    target("clock tree slew, every corner and mode (ps)", f"{before[2]:.1f}", f"{max(slews):.1f}",
+           f"<= {slew_max:.1f}", max(slews) <= slew_max)
+
+
+def chain_target(target, flow, before, longest_max):
+    path = flow / "reports/scan_chains.txt"
+    lengths = [int(length) for length in find(r"^chain\s+\d+\s+clk\s+(\d+) flops", read(path), path)]
+    target("longest clk chain (flops)", f"{before:,}", f"{max(lengths):,}", f"<= {longest_max:,}",
+           max(lengths) <= longest_max)
+
+
 def report_of(path):
     report = json.loads(read(path / "report.json"))
     checks = report.get("checks", {})
@@ -63,12 +116,7 @@ def main():
     # RELEASE 1.2 SIGN-OFF AND DATABASES
     frozen, _, _ = report_of(arguments.frozen_signoff)
     target("ksip sign-off", "PASS", frozen.get("verdict", "none"), "PASS", frozen.get("verdict") == "PASS")
-    differ = []
-    for line in read(arguments.hashes).splitlines():
-        digest, name = line.split()
-        path = Path(name)
-        if not path.is_file() or hashlib.sha256(path.read_bytes()).hexdigest() != digest:
-            differ.append(name)
+    differ = differing(arguments.hashes)
     target("release 1.2 databases equal to signoff-14", "", f"{len(differ)} differ", "0 differ",
            not differ)
 
@@ -111,15 +159,7 @@ def main():
                    slack >= 0)
 
     # CLOCKS
-    declared = {}
-    if INTERFACE_SHIFT.is_file():
-        for line in INTERFACE_SHIFT.read_text().splitlines():
-            line = line.split("#")[0].strip()
-            if line:
-                found = re.fullmatch(r"(SS|TT|FF)\s+([\d.]+)", line)
-                if not found:
-                    fail(f"{INTERFACE_SHIFT}: unparsed line {line!r}")
-                declared[found.group(1)] = float(found.group(2))
+    declared = declared_means(INTERFACE_SHIFT) if INTERFACE_SHIFT.is_file() else {}
     # Sign-off's mean is that of the early and late arrival's midpoint over every clk flop
     for corner, before in PORT_ARRIVAL.items():
         mean = figure(f"clock_arrival_clk_func_{corner}_ns") * 1000
@@ -127,25 +167,8 @@ def main():
         label = "declared" if corner in declared else "release 1.1"
         target(f"sign-off mean clk arrival {corner} (ps)", f"{before:.1f}", f"{mean:.1f}",
                f"{label} {reference:.1f} +- {ARRIVAL_WINDOW:.0f}", abs(mean - reference) <= ARRIVAL_WINDOW)
-    slews = []
-    for corner in ("SS", "TT", "FF"):
-        for mode in ("func", "shift"):
-            path = arguments.checks / f"clock/{corner}-{mode}.txt"
-            text = read(path)
-            if not text.rstrip().endswith("PASS"):
-                fail(f"{path} does not pass")
-            found = find(r"^(clk|cfg_clk)\s+\d+ tree and sink pins, worst slew ([\d.]+) ps", text, path)
-            slews += [float(slew) for clock, slew in found]
-            if corner == "SS":
-                latest, skew = (float(value) for value in find(
-                    r"^clk\s+\d+ sinks, insertion [\d.]+ ps at \S+ to ([\d.]+) ps at \S+, skew ([\d.]+) ps",
-                    text, path)[0])
-                target(f"clk skew SS {mode} (ps)", f"{SKEW:.1f}", f"{skew:.1f}", f"<= {SKEW_MAX:.1f}",
-                       skew <= SKEW_MAX)
-                target(f"latest clk sink SS {mode} (ps)", f"{LATEST_SINK:.1f}", f"{latest:.1f}",
-                       f"<= {LATEST_SINK_MAX:.1f}", latest <= LATEST_SINK_MAX)
-    target("clock tree slew, every corner and mode (ps)", f"{CLOCK_SLEW:.1f}", f"{max(slews):.1f}",
-           f"<= {CLOCK_SLEW_MAX:.1f}", max(slews) <= CLOCK_SLEW_MAX)
+    clock_targets(target, arguments.checks, (SKEW, LATEST_SINK, CLOCK_SLEW), SKEW_MAX, LATEST_SINK_MAX,
+                  CLOCK_SLEW_MAX)
 
     # POWER, VT AND LAYOUT
     power = figure("power_mw")
@@ -166,10 +189,7 @@ def main():
     target("lvs", "pass", lvs, "pass", lvs == "pass")
 
     # SCAN
-    path = arguments.flow / "reports/scan_chains.txt"
-    lengths = [int(length) for length in find(r"^chain\s+\d+\s+clk\s+(\d+) flops", read(path), path)]
-    target("longest clk chain (flops)", f"{LONGEST_CHAIN:,}", f"{max(lengths):,}", f"<= {LONGEST_CHAIN_MAX:,}",
-           max(lengths) <= LONGEST_CHAIN_MAX)
+    chain_target(target, arguments.flow, LONGEST_CHAIN, LONGEST_CHAIN_MAX)
 
     # VERDICT
     print(f"{'target':50} {'release 1.2':>11} {'measured':>10}  {'limit':26} verdict")

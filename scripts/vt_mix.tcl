@@ -1,6 +1,11 @@
+source flow/scripts/vt_swap.tcl
 set counts [dict create LVT 0 SLVT 0 RVT 0]
 set names [dict create L LVT SL SLVT R RVT]
 set hold_cells 0
+set classes [dict create]
+foreach class {flop logic clock} {
+  dict set classes $class [dict create LVT 0 SLVT 0 RVT 0]
+}
 
 # CLOCK CELL ROLES
 # By the instance names that the flow's tree stages give
@@ -29,6 +34,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set flavor [dict get $names $flavor]
   dict incr counts $flavor
+  dict with classes [cell_class $inst] {
+    incr $flavor
+  }
   if {[string match HB* [$master getName]]} {
     incr hold_cells
   }
@@ -71,6 +79,13 @@ dict for {flavor count} $counts {
 }
 puts [format "%-5s %7d" all $total]
 
+# BY CLASS
+# Flops, logic and clock cells as the leakage ECO's stage classes them
+puts [format "%-16s %6s %6s %6s" "class" LVT SLVT RVT]
+dict for {class flavors} $classes {
+  puts [format "class %-10s %6d %6d %6d" $class {*}[dict values $flavors]]
+}
+
 # HOLD AND CLOCK CELLS
 puts [format "hold delay cells %6d" $hold_cells]
 puts [format "%-16s %6s %6s %6s" "clock cells" LVT SLVT RVT]
@@ -93,7 +108,7 @@ if {[info exists ::env(RVT_MIN_PCT)]} {
   }
 }
 
-# Recovery never swaps clock cells, so an SLVT buffer here keeps its leakage for good
+# Release 1.2's recovery never swaps clock cells, so an SLVT buffer of these roles keeps its leakage
 set slvt_buffers 0
 foreach role {balancing split repeater} {
   incr slvt_buffers [dict get $clock_cells $role SLVT]
