@@ -299,3 +299,65 @@ which runs both sign-off configurations. Their results are stated in the README 
        every flop. The clock check gives the derated late arrival. The integration notes now say so
        and give both, and the chip's tree is to be balanced against the mean.
      - the release targets checks, which read sign-off's figure, and the integration notes
+
+The leakage ECO of release 1.4 was reviewed against the whole plan and the kit's Liberty views
+before the stage was written. The fixes are in the plan (KSIP slice design, Leakage ECO 2). The
+covering checks are those of ``make signoff``, which now runs three sign-off configurations, and the
+stage's own log. Their results are stated in the README and in ``runs/eco2-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The sign-off SDC picks its port reference register at the mean ``clk`` arrival when it is
+       read. Read once on the ECO 1 database, it picks a register at about 204 ps at FF. A clock
+       batch that swaps that register's leaf buffer and the one above it adds 7.3 ps to it while the
+       mean moves about 2 ps, so for the rest of the session input hold reads 7.3 ps better than it
+       is, and sign-off, which picks afresh, reads about -5.3 ps on those inputs.
+     - high
+     - The clock swaps run as a pass of their own, and each batch is judged in fresh sessions that
+       read the database and the parasitics before the constraints, so that the reference register
+       is picked on the batch's tree. Flops and logic follow in a session opened on the final tree,
+       and the result is timed again in fresh sessions.
+     - sign-off's port and hold checks of ``ksip_eco2`` at FF in both modes, and the stage's slack
+       table after the clock pass, which comes from fresh sessions
+   * - L2
+     - A path launched under a leaf buffer has +30.5 ps at SS. The buffer goes from SLVT to LVT, 45.0
+       to 54.7 ps, or +10.2 ps with the late derate, so the launched path falls to +20.3 ps. A rule
+       that judged setup only on the paths that the delayed sinks capture would keep the swap.
+     - high
+     - Every batch is judged on the worst setup and hold slack of the whole block at SS and FF in
+       both modes.
+     - the stage's check of each batch, and sign-off's setup and hold at SS and FF
+   * - L3
+     - The six macros' 0.773 mW comes from views characterized only at 0.7 V and 25 C, while the
+       standard cells' leakage rises 6 to 10 times from TT to SS. A slice total at SS that includes
+       it would be half a 25 C figure, and a chip budget of 32 slices would be too low by an unknown
+       factor.
+     - high
+     - The target is on the standard cells at SS, at most 0.727 mW against 1.012 mW. The macros are
+       reported apart as a typical-view estimate, and the documents say that the slice's hot-corner
+       total is not known.
+     - ``scripts/leakage.tcl`` on the ECO 2 final database, by ``report_power``'s groups (sequential,
+       combinational, clock network, macros), and the release 1.4 targets check
+   * - L4
+     - The count of 33,183 LVT cells of release 1.3 includes 8,631 flops, 278 clock buffers and 121
+       clock gates, so it overstates the LVT logic cells.
+     - low
+     - The Vt report gives flops, logic and clock cells apart (``scripts/vt_mix.tcl``).
+     - the Vt report by class before and after the stage
+   * - L5
+     - A flop moved from LVT to RVT saves 21.6 nW for 21 to 24 ps of clock-to-output, while an SLVT
+       ``BUFx2`` moved to LVT saves 69 nW for about 20% of its own delay. An order by class spends
+       slack on flops before the larger savings.
+     - low
+     - The clock tree goes first in its own pass, then flops and logic together, ordered by leakage
+       saved per picosecond of delay added. The delay added stands in for the slack used: it is the
+       kit's SS figure for the cell alone, at a 20 ps input slew and the third load step.
+     - the stage's log of candidates, kept and refused swaps by pass and class

@@ -614,6 +614,83 @@ These are written down from the patch before the ECO's first run. The targets al
 The bounds are therefore 310 cells added and 385 nets of the patch routed again, with at most
 1,000 neighbouring nets beside them.
 
+Leakage ECO 2
+-------------
+
+Release 1.4 recovers leakage on release 1.3's final database by Vt swaps alone. The three flavours
+of a cell share footprint and pins, so a swap changes neither a wire nor a place, and the stage
+needs no router. Release 1.3's function, RTL, bench and scripts stay as they are, and releases 1.2
+and 1.3 still rebuild byte for byte. At SS (0.63 V, 100 C) release 1.3's standard cells leak
+1.012 mW: 0.423 mW in the clock tree, 0.361 mW in logic and 0.228 mW in flops. Release 1.2's
+recovery stopped at 37% RVT and never touched a clock cell or a flop, and the kit's SS views show
+where the rest is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - SLVT (nW)
+     - LVT (nW)
+     - RVT (nW)
+   * - ``BUFx16f``
+     - 615.8
+     - 96.7
+     - 14.1
+   * - ``BUFx4``
+     - 143.7
+     - 22.6
+     - 3.3
+   * - ``SDFHx1``
+     - 161.6
+     - 25.3
+     - 3.7
+   * - ``NAND2x1``
+     - 46.3
+     - 7.2
+     - 1.0
+
+The stage is ``flow/scripts/eco2.py``. It runs OpenROAD sessions on copies of the ECO 1 final
+database with release 1.3's extracted parasitics and the sign-off constraints, and keeps a list of
+swaps that each session applies to the start database:
+
+- The clock tree goes first, on its own. Every session that judges a clock batch is a fresh one
+  (database, parasitics, then constraints), because the port budgets count from the register that
+  the sign-off SDC picks at the mean ``clk`` arrival when it is read. Each batch is judged at SS and
+  FF in both modes, each corner and mode in a session of its own as sign-off times them, and by
+  ``scripts/clock_check.tcl`` at the same corners and modes.
+- The tree builder's loads drive nothing, so they go to RVT in one batch. SLVT tree and latency
+  buffers go to LVT a level at a time, by height above the sinks, so that every sink path takes at
+  most one slower buffer per batch and the sinks stay balanced. A refused level is split into the
+  subtrees below the cell where its members' paths part, and each subtree of 8 cells or more is
+  tried alone; a smaller one is refused whole. The pass stops after 16 trials, so the levels nearest
+  the root may be left untried, and the log lists them.
+- Flops and logic follow in one session opened on the final tree, in the functional mode at SS and
+  FF. Candidates are ordered by leakage saved per picosecond of delay added, both from the kit's SS
+  views at a 20 ps input slew and the third load step (``flow/scripts/vt_costs.py``). Flops and LVT
+  logic go to RVT, SLVT logic to RVT, and an SLVT cell refused RVT tries LVT afterwards. A cell whose
+  present slack, less the added delay with the 5% late derate, is below the guard is refused
+  without a trial.
+- A batch of 500 is swapped and timed. Cells of the batch on a setup path below the guard or a hold
+  path below the floor go back, for up to four rounds, and the slew, capacitance and fanout misses of
+  the whole block are counted once the slack holds. A batch that still fails is split in halves.
+- This session times the functional mode only, with SS and FF loaded together. The result is
+  therefore timed again in fresh sessions of both modes, each corner alone, and any flop or logic
+  swap on a path that fails there goes back before the rest is judged again. The shift mode differs
+  from the functional one in the open clock gates and the scan and reset ports; the scan hops
+  themselves are timed in both.
+
+The guards are those of the release with a little kept back: setup at least 26 ps at SS, hold at
+least 1 ps (or the start's worst, if lower) at SS and FF in both modes, no new slew, capacitance or
+fanout miss, and on ``clk`` at most 60 ps of skew and 400 ps of latest sink at SS, with every tree
+pin within 60 ps of slew at SS and FF. A later clock at a sink costs setup on the paths that it
+launches and hold on those that it captures, so every batch is judged on the worst slack of the
+whole block, never on the paths of the swapped cells alone. No cell is added, and in particular no
+hold cell. TT is not judged by the stage; sign-off and the own clock check time it.
+
+The mean ``clk`` arrival that sign-off takes for the port budgets moves with the tree. The move is
+declared in ``signoff/interface_shift_eco2.txt`` and the integration notes, and ECO 2's Liberty views
+carry it.
+
 Budgets and estimates
 ---------------------
 

@@ -29,3 +29,18 @@ ksip_eco1,setup_slack_ns,0.030453
 ksip_eco1,synth_cells,59224
 ksip_eco1,timed_endpoints,36344
 ksip_eco1,wire_length_um,359839
+ksip_eco2,bench_limb_cycles,1536
+ksip_eco2,bench_result_latency,17
+ksip_eco2,cell_area_um2,8986.44
+ksip_eco2,core_area_um2,26334.5
+ksip_eco2,die_area_um2,27084
+ksip_eco2,excepted_endpoints,1446
+ksip_eco2,exceptions,12
+ksip_eco2,hold_slack_ns,0.00682
+ksip_eco2,max_delays_ns,1
+ksip_eco2,period_ns,1
+ksip_eco2,power_mw,66.3042
+ksip_eco2,setup_slack_ns,0.026013
+ksip_eco2,synth_cells,59224
+ksip_eco2,timed_endpoints,36344
+ksip_eco2,wire_length_um,359839
