@@ -28,6 +28,17 @@ Release 1.3 changes for the chip level:
 - Chains 3 and 4 are 32 and 1 flops longer, and chain 4 no longer inverts (Scan).
 - The hand-off views of release 1.3 are in ``views/eco1/``. Those in ``views/`` stay release 1.2's.
 
+Release 1.4 is a leakage ECO on release 1.3's final database (KSIP slice design, Leakage ECO 2).
+It changes 31,409 cell masters between Vt twins and nothing else: no cell, place, pin, wire, via or
+filler, so the function, ports, pins, budgets, chains and power pins are release 1.3's. Its figures
+are those of the build ``eco2-1`` (``runs/eco2-1.rst``). Release 1.4 changes for the chip level:
+
+- The mean ``clk`` arrival from which the port budgets count moves to 335.41 ps at SS, 255.40 ps at
+  TT and 211.10 ps at FF, declared in ``signoff/interface_shift_eco2.txt`` (Clock insertion delay).
+- The standard cells leak 0.242 mW at SS, against 1.012 mW (Vt mix and leakage).
+- Workload power is 66.304 mW, against 68.643 mW.
+- The hand-off views of release 1.4 are in ``views/eco2/``, built by ``make eco2-views``.
+
 Pins
 ----
 
@@ -141,6 +152,35 @@ without a declared interface change, so ``signoff/interface_shift_eco1.txt`` dec
 Release 1.2's notes called this figure the mean arrival at the 253 port registers, which it is not.
 On release 1.2's database those registers averaged 309.7, 239.9 and 202.3 ps.
 
+Release 1.4's leakage ECO moves the tree's SLVT buffers to LVT (``doc/plan.rst``, Leakage ECO 2),
+so the mean moves and is declared as an interface change. Sign-off's mean ``clk`` arrival is
+335.41 ps at SS, 255.40 ps at TT and 211.10 ps at FF, that is +22.35, +13.20 and +6.89 ps against
+release 1.3, and ``cfg_clk``'s is 136.8, 101.3 and 81.7 ps (+12.3, +7.0 and +3.3 ps), from
+``eco2-1``. ``signoff/interface_shift_eco2.txt`` declares the ``clk`` figures, the release 1.4 targets
+check holds sign-off's mean to them, and ECO 2's Liberty views carry the tree. A chip that takes
+release 1.4 must balance its tree against these figures, not release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 20
+
+   * - Corner
+     - Release 1.3 mean (ps)
+     - Release 1.4 mean (ps)
+     - Move (ps)
+   * - SS
+     - 313.06
+     - 335.41
+     - +22.35
+   * - TT
+     - 242.20
+     - 255.40
+     - +13.20
+   * - FF
+     - 204.21
+     - 211.10
+     - +6.89
+
 The table below is from ``scripts/clock_check.tcl`` on the final database with extracted wires, each
 corner and mode in a session of its own, with the same driver and derates. It gives derated late
 arrivals (``arrival_max_rise``), which serve the insertion and skew budgets and must not be used to
@@ -190,6 +230,10 @@ shift mode the clock passes through the clock gates held open by ``scan_en``.
      - 5.6
      - 83
 
+Release 1.4 reads ``clk`` 339.1 to 380.8 ps at SS (skew 41.7 ps), 256.5 to 293.1 ps at TT (36.6 ps)
+and 208.6 to 246.2 ps at FF (37.6 ps), and ``cfg_clk`` 146.5 to 155.2, 107.9 to 115.0 and 86.6 to
+92.2 ps (``eco2-1``). Its worst tree slew is 59.4 ps at SS, at the event flop's clock pin.
+
 The two modes give the same figures at every corner, because both take the same tree and the shift
 mode holds every clock gate open. Release 1.2 read 319.5 to 356.8 ps at SS (skew 37.3 ps) over 8,521
 sinks. The ECO's 33 new sinks are the 32 counter flops behind the new gate, whose clock pin joins the
@@ -199,7 +243,9 @@ event flop on the free-running leaf of ``credit_return``. The node's added load 
 
 The Liberty views give the trees without derates and with an ideal pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs (rising edge): ``clk`` 273.2 to 323.8 ps at SS, 212.3 to 256.5 ps at TT and 180.1 to 220.8 ps at FF, and ``cfg_clk`` 104.4 to 118.0, 80.4 to 91.1 and 68.1 to 77.0 ps (``views/eco1/``; release 1.2: ``clk`` 273.2 to
-323.9 ps at SS, 212.4 to 256.5 ps at TT and 180.1 to 220.9 ps at FF).
+323.9 ps at SS, 212.4 to 256.5 ps at TT and 180.1 to 220.9 ps at FF). Release 1.4's views
+(``views/eco2/``) give ``clk`` 293.3 to 346.8 ps at SS, 223.8 to 268.7 ps at TT and 185.1 to 227.2 ps
+at FF, and ``cfg_clk`` 115.7 to 131.9, 86.9 to 99.0 and 71.1 to 80.5 ps.
 
 Resets and the register port
 ----------------------------
@@ -397,6 +443,67 @@ hold delay cells number 1,033, release 1.2's 1,031 and the two on the counter's 
 Leakage at SS (0.63 V, 100 C) from ``scripts/leakage.tcl``, on the ECO stage's database and the
 final one: 1.787 and 1.785 mW for the slice (flops 0.228 mW, logic 0.362 and 0.361 mW, clock tree
 0.423 mW, macros 0.773 mW from their typical views, an estimate). Release 1.2 read 1.783 mW.
+
+Release 1.4 changes only cell masters, between Vt twins of one footprint, on release 1.3's final
+database (``eco2-1``, ``make vt-report`` with ECO 2's folders, "before" being release 1.3's final
+database). Classes are those of ``scripts/vt_mix.tcl``: clock cells drive a clock net or are the tree
+builder's loads, flops are the other sequential cells, and the rest is logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Class
+     - Release 1.3, LVT / SLVT / RVT
+     - Release 1.4, LVT / SLVT / RVT
+     - Swaps
+   * - Flops
+     - 8,628 / 3 / 0
+     - 997 / 3 / 7,631
+     - 7,631 LVT to RVT
+   * - Logic
+     - 23,897 / 2,472 / 23,180
+     - 3,843 / 504 / 45,202
+     - 20,185 LVT and 1,837 SLVT to RVT, 131 SLVT to LVT
+   * - Clock
+     - 658 / 1,405 / 0
+     - 1,522 / 16 / 525
+     - 1,100 SLVT buffers to LVT, 525 loads to RVT
+   * - All 60,243
+     - 55.1% / 6.4% / 38.5%
+     - 10.6% / 0.9% / 88.6%
+     - 31,409
+
+Leakage at SS (0.63 V, 100 C), from ``scripts/leakage.tcl`` by ``report_power``'s groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 1.3 (mW)
+     - Release 1.4 (mW)
+   * - Sequential
+     - 0.228
+     - 0.056
+   * - Combinational
+     - 0.361
+     - 0.112
+   * - Clock network
+     - 0.423
+     - 0.074
+   * - Standard cells
+     - 1.012
+     - 0.242
+   * - Macros (typical views, an estimate)
+     - 0.773
+     - 0.773
+
+The six macros have views at 0.7 V and 25 C only, so their 0.773 mW is not a hot-corner figure, and
+the slice's leakage at SS is not known. The standard cells' figure is the one to budget at the hot
+corner, and a chip budget that adds the macros' figure to it is too low by an unknown factor. The
+16 clock buffers left SLVT are those whose swap failed setup at SS (10) or was not tried (6, near the
+root).
 
 Hand-off views
 --------------

@@ -370,6 +370,16 @@ hold figures of placement runs are not judged.
      - n/a
      - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
      - 8,986.4
+   * - ``eco2-1``
+     - ``aa6d589``
+     - leakage ECO stage (31,409 Vt swaps), finishing, views, ``signoff run --record`` for
+       ``ksip_eco2`` (14 threads) and its own checks, on a copy of ``signoff-17``'s build folder
+     - +26.0
+     - 0
+     - +6.8
+     - n/a
+     - 0 (``drc``, ``routing``); SIGNOFF PASS for ``ksip_eco2``; standard-cell leakage at SS 0.242 mW
+     - 8,986.4
 
 Records of the runs that decided something:
 
@@ -414,3 +424,5 @@ Records of the runs that decided something:
   database byte for byte and failed on two faults of the Makefile's rules.
 - ``signoff-17.rst``: ``make signoff`` from a clean checkout of the release 1.3 commit, its release
   run (``release-5``), and its databases against ``signoff-14``'s and ``signoff-16``'s.
+- ``eco2-1.rst``: the release 1.4 leakage ECO stage, its passes and refused swaps by cause, the
+  sign-off of ``ksip_eco2`` and its own checks, whose views and record are committed.

@@ -6,17 +6,60 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM macros.
 
-![Routed layout of release 1.3, the ECO's final database of the clean-checkout build signoff-17](runs/signoff-17/layout.png)
+![Routed layout of release 1.4, the leakage ECO's final database of build eco2-1](runs/eco2-1/layout.png)
 
-**Status: release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is signed off, at commit
-`5db7697`.** `make signoff` from a fresh clone of `5db7697` with an empty build folder
-(`signoff-17`, `runs/signoff-17.rst`) rebuilt release 1.2 and the ECO, gave SIGNOFF PASS for
-`ksip` (30 passed) and for `ksip_eco1` (31 passed, `record` 17 of 17, `lock` compared), and passed
-every own check, all 33 release 1.3 target rows and the counter's formal proof. Every release 1.2
-database equals `signoff-14`'s, and the ECO's database, netlist and views equal `signoff-16`'s and
-`eco1-2`'s. `signoff run signoff/ksip_eco1.toml --release` on that build (`release-5`) gave SIGNOFF
-PASS with nothing open. Release 1.2 is commit `126291a` (`signoff-14`, `release-4`). What is still
-open, thin margins among it, is listed below.
+**Status by release.**
+- **Release 1.4 (leakage ECO 2, Vt swaps only): built and signed off on the trial build `eco2-1`
+  (`ksip_eco2` SIGNOFF PASS, every own check and all 69 release 1.4 target rows), not yet on a
+  clean-checkout `make signoff`, and its release run has not run.** Its stage, configuration and
+  checks are in `aa6d589`, and its views and record in `d0ca615`.
+- Release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is signed off at commit `5db7697`
+  (`signoff-17`, `release-5`). Its databases are unchanged by release 1.4's commits.
+- Release 1.2 is signed off at commit `126291a` (`signoff-14`, `release-4`).
+
+What is still open, thin margins among it, is listed below.
+
+## Release 1.4 against release 1.3
+
+Release 1.4 recovers leakage on release 1.3's final database by changing cell masters between Vt
+twins, which share footprint and pins, so no cell is added, removed or moved, no wire, via or filler
+changes and no router runs (`doc/plan.rst`, Leakage ECO 2). The function, RTL, bench and release 1.3's
+scripts stay as they are. The stage, `flow/scripts/eco2.py`, works on a copy of the ECO 1 final
+database with release 1.3's extracted parasitics and the sign-off constraints. It moves the clock
+tree first, in a pass of its own in which every batch is judged in fresh sessions at SS and FF in
+both modes, then flops and logic in a session opened on the final tree, ordered by leakage saved per
+picosecond of delay added, and finally times the result again in fresh sessions of both modes.
+
+Release 1.3 figures are from `signoff-17` (`5db7697`), release 1.4 figures from the trial build
+`eco2-1` (`runs/eco2-1.rst`) with the stage of `aa6d589`: its sign-off (`ksip_eco2`, 14 threads),
+`make vt-report` and `make signoff-own-eco2`, whose targets check holds each row below.
+
+| Figure | Release 1.3, `signoff-17` | Release 1.4 target | Release 1.4, `eco2-1`, `aa6d589` |
+|---|---|---|---|
+| `ksip`, `ksip_eco1` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-17` | not yet run at the release 1.4 commit (`signoff-17` at `5db7697`) |
+| `ksip_eco2` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (30 passed, `frozen` 24 of 24, `equiv` 6 of 6, `rebuilt` 4 of 4, goals 10 of 10); `--release` not run |
+| Cells added, removed, moved; nets routed again | | 0, 0, 0, 0 | 0, 0, 0, 0; 31,409 resized: 1,625 clock cells, 7,631 flops, 22,153 logic cells |
+| SS leakage of the standard cells | 1.012 mW (flops 0.228, logic 0.361, clock 0.423) | at most 0.727 mW | 0.242 mW (flops 0.056, logic 0.112, clock 0.074) |
+| Macro leakage, typical views (0.7 V, 25 C) | 0.773 mW | reported apart | 0.773 mW, an estimate; the slice's hot-corner total is not known |
+| Vt mix by placed cell count | LVT 55.1%, SLVT 6.4%, RVT 38.5% | SLVT at most 25%, RVT at least 35% | LVT 10.6%, SLVT 0.9%, RVT 88.6% of 60,243 |
+| Setup slack at SS | +30.5 ps | at least +25 ps | +26.0 ps |
+| Hold slack at FF and SS, both modes | +5.8 ps | not negative | +6.8 ps at FF, +25.2 ps at SS |
+| `clk` skew, latest sink, clock slew at SS | 37.3, 356.7, 55.1 ps | at most 60, 400, 60 ps; slew at every corner and mode | 41.7, 380.8, 59.4 ps (slew 48.6 at TT, 46.9 at FF) |
+| Sign-off mean `clk` arrival, SS, TT, FF | 313.06, 242.20, 204.21 ps | declared | 335.41, 255.40, 211.10 ps (+22.35, +13.20, +6.89), declared in `signoff/interface_shift_eco2.txt` |
+| Workload power | 68.643 mW | not higher | 66.304 mW |
+| Static IR drop | 1.09% | at most 2% | 1.09% |
+| Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0, pass |
+| Scan shift through all nine chains, four-state reset | pass | pass on ECO 2's final netlist | pass |
+
+Vt mix and leakage at SS by class (`make vt-report` on `eco2-1`; classes as `scripts/vt_mix.tcl`
+counts them, leakage by `report_power`'s groups):
+
+| Class | Release 1.3 LVT / SLVT / RVT | Release 1.4 LVT / SLVT / RVT | Leakage, release 1.3 | Leakage, release 1.4 |
+|---|---|---|---|---|
+| Flops | 8,628 / 3 / 0 | 997 / 3 / 7,631 | 0.228 mW | 0.056 mW |
+| Logic | 23,897 / 2,472 / 23,180 | 3,843 / 504 / 45,202 | 0.361 mW | 0.112 mW |
+| Clock | 658 / 1,405 / 0 | 1,522 / 16 / 525 | 0.423 mW | 0.074 mW |
+| All | 33,183 / 3,880 / 23,180 | 6,362 / 523 / 53,358 | 1.012 mW | 0.242 mW |
 
 ## Release 1.3 against release 1.2
 
@@ -129,6 +172,38 @@ Vt mix by placed standard cells (`make vt-report`, `signoff-13` databases):
 
 ## What is closed and what is open
 
+Closed in release 1.4:
+- The leakage ECO stage (`flow/scripts/eco2.py`). What its sessions need of the procedures that
+  release 1.2's and 1.3's ECO and recovery scripts repeat (worst slack, swaps, limit counts) is in
+  one file that they source, `flow/scripts/vt_swap.tcl`, with no third copy. Its log of candidates, kept and refused swaps by pass, class and
+  cause, and slack tables from fresh sessions at the start, after the clock pass and at the end.
+- `signoff/ksip_eco2.toml`, which includes its locked limits, with `[frozen]` on release 1.3's final
+  database (ports, pins, pin order, outline, placement and logic kept, M1 to M9 and V1 to V9 held;
+  no exception was needed) and the release 1.4 goals.
+- The declared clock move (`signoff/interface_shift_eco2.txt`), the views in `views/eco2/` and the
+  `ksip_eco2` rows of `runs/signoff.csv`.
+- `make signoff-own-eco2`: the own clock check at SS, TT and FF in both modes, scan shift and reset
+  on ECO 2's netlist, the Vt report and leakage by class, the view review and the release 1.4
+  targets (`scripts/release14_targets.py`), which fail `make signoff` on a miss.
+- `make signoff` builds release 1.2, ECO 1 and ECO 2 and gives each configuration its own verdict;
+  make keeps going past a failed stage, so an ECO 2 failure leaves the other two verdicts standing.
+- CI adds `signoff run signoff/ksip_eco2.toml --only lock,design` (17 s).
+- Review rows L1 to L5 (`doc/design_review.rst`).
+
+Open in release 1.4:
+- No clean-checkout `make signoff` of the release 1.4 commit has passed yet, and the release run of
+  `ksip_eco2` has not run. Every figure above is from the trial build `eco2-1`.
+- Thin margins: setup at SS is +26.0 ps against the +25 ps target, since recovery runs to a 26 ps
+  guard; the clock slew at the event flop's clock pin is 59.4 ps against 60 ps (its leaf buffer
+  was already LVT; the slew rose with the tree above it); hold at FF is +6.8 ps.
+- The clock pass stops after 16 trials, so 6 SLVT buffers nearest the root were never tried, and 10
+  more stay SLVT because their swap failed setup at SS (the 16 clock buffers left SLVT).
+- Flop and logic batches are timed in the functional mode in one session with SS and FF loaded;
+  the shift mode is judged only in the fresh sessions at the end of the pass (no swap went back
+  there in `eco2-1`). TT is not judged by the stage; sign-off and the own clock check time it.
+- The order of recovery uses each cell's added delay from the kit's SS views at one slew and load,
+  not the slack that the swap uses on its paths.
+
 Closed in release 1.3:
 - `RESULT_STALL_COUNT` and `ID` version 0x02 in the interface document, marked as interface version
   0x02, with the RTL, bench and model changes as patches in `eco/` (`rtl.patch`, `tb.patch`,
@@ -164,7 +239,7 @@ Closed in release 1.3:
 - D7: the integration notes say which arrival each clock figure uses (`doc/integration.rst`, Clock
   insertion delay).
 
-Open (sign-off has none: `signoff/pending` is empty):
+Open from release 1.3 (sign-off has none: `signoff/pending` is empty):
 - Thin margins in release 1.3: the sign-off mean `clk` arrival at SS is 0.14 ps inside its
   window (313.06 against 313.2 ps), the latest `clk` sink 3.3 ps inside 360 ps (release 1.2's
   `w1_data[122]`; the counter flops are earlier), and the clock slew at the event flop's clock pin
@@ -210,10 +285,16 @@ make eco1            # the ECO: patch derived (eco1_patch.py), applied to a copy
                      # final database (eco1.tcl), new cells recovered, fill, GDS, SPEF, netlist
 make eco1-views      # the ECO's hand-off set in build/eco1/flow/views
 make eco1-views-commit # copy the ECO's abstract and Liberty views into views/eco1/ (committed)
-make signoff         # everything above; release 1.2's sign-off and own checks beside the ECO stage,
-                     # then the ECO's sign-off and own checks; fails on any miss
+make eco2            # the leakage ECO: Vt swaps on a copy of release 1.3's final database
+                     # (eco2.py), then GDS, netlist and extraction written again
+make eco2-views      # the leakage ECO's hand-off set in build/eco2/flow/views
+make eco2-views-commit # copy its abstract and Liberty views into views/eco2/ (committed)
+make signoff         # everything above; release 1.2's sign-off and own checks beside ECO 1's stage,
+                     # ECO 1's beside ECO 2's stage, then ECO 2's; fails on any miss
 make signoff-record  # signoff run --record for ksip: rewrites its rows of runs/signoff.csv
 make signoff-record-eco1 # the same for ksip_eco1
+make signoff-record-eco2 # the same for ksip_eco2
+make signoff-own-eco2 # the own checks and release 1.4 targets on ECO 2's final database
 make signoff-own-eco1 # the own checks and release 1.3 targets on the ECO's final database
 make eco1-counter-proof # RESULT_STALL_COUNT by k-induction on the patched RTL, and three mutants
 make view-review     # the views read as the chip level reads them, against the final database
@@ -241,7 +322,8 @@ changed.
 The test command is `make ci`. It runs the model's self-test and the patched model's, the
 counter's formal proof, `signoff run
 signoff/ksip.toml --only lock,design,bench,coverage,mutants` and then `signoff run
-signoff/ksip_eco1.toml --only lock,design,bench` on the patched copies, the flow through placement, the floorplan and Vt checks, the
+signoff/ksip_eco1.toml --only lock,design,bench` on the patched copies and `signoff run
+signoff/ksip_eco2.toml --only lock,design`, the flow through placement, the floorplan and Vt checks, the
 scan shift and four-state reset simulations, and `signoff run --early` on the placed database. The
 function checks run beside the flow, and the four checks of the placed design side by side. On a
 clean clone with an empty home folder it passed in 21.1 minutes at `4b54ff8` beside the routing of a clean-checkout `make signoff`, and at `4737484` beside an ECO route and
@@ -259,7 +341,7 @@ from a clean checkout in `signoff-14` on this machine; 3 hours 2 minutes in `sig
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD and OpenSTA
 - Yosys with `read_slang`, Verilator, Icarus Verilog
 - SymbiYosys (`sby`) with Yices (`yices-smt2`), for the counter's formal proof
-- Python 3.11 (standard library only) for the reference model and the clock tree summary
+- Python 3.11 (standard library only) for the reference model, the clock tree summary, the targets checks and the leakage ECO's driver
 - ImageMagick `convert`, only to reduce the committed layout pictures
 
 ## Layout of the repository
@@ -275,8 +357,8 @@ from a clean checkout in `signoff-14` on this machine; 3 hours 2 minutes in `sig
 | `constraints/` | SDC by mode, with shared files by clock and interface |
 | `flow/` | ORFS synthesis settings and the OpenROAD stage scripts |
 | `scripts/` | own checks that sign-off does not make, and the tree, Vt and leakage reports |
-| `signoff/` | sign-off configurations (`ksip` for release 1.2, `ksip_eco1` for the ECO), locked limits and the pending list |
-| `views/` | release 1.2's hand-off abstract and Liberty views, written by `make views` and copied by `make views-commit`; release 1.3's in `views/eco1/` (`make eco1-views-commit`) |
+| `signoff/` | sign-off configurations (`ksip` for release 1.2, `ksip_eco1` for release 1.3, `ksip_eco2` for release 1.4), locked limits, the declared clock move of release 1.4 and the pending list |
+| `views/` | release 1.2's hand-off abstract and Liberty views, written by `make views` and copied by `make views-commit`; release 1.3's in `views/eco1/` (`make eco1-views-commit`) and release 1.4's in `views/eco2/` (`make eco2-views-commit`) |
 | `eco/` | the ECO's RTL, bench and model patches and its design file, which make applies to copies in `build/eco1/src` |
 | `doc/` | specification, interface, review table, integration and verification notes |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
