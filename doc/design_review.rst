@@ -326,7 +326,8 @@ stage's own log. Their results are stated in the README and in ``runs/eco2-1.rst
        is picked on the batch's tree. Flops and logic follow in a session opened on the final tree,
        and the result is timed again in fresh sessions.
      - sign-off's port and hold checks of ``ksip_eco2`` at FF in both modes, and the stage's slack
-       table after the clock pass, which comes from fresh sessions
+       table after the clock pass, which comes from fresh sessions (``eco2-1``: +6.8 ps at FF in
+       both modes at sign-off, 2.7 ps after the clock pass)
    * - L2
      - A path launched under a leaf buffer has +30.5 ps at SS. The buffer goes from SLVT to LVT, 45.0
        to 54.7 ps, or +10.2 ps with the late derate, so the launched path falls to +20.3 ps. A rule
@@ -334,7 +335,8 @@ stage's own log. Their results are stated in the README and in ``runs/eco2-1.rst
      - high
      - Every batch is judged on the worst setup and hold slack of the whole block at SS and FF in
        both modes.
-     - the stage's check of each batch, and sign-off's setup and hold at SS and FF
+     - the stage's check of each batch, and sign-off's setup and hold at SS and FF (``eco2-1``: ten
+       clock buffers refused by setup at SS; +26.0 ps at SS at sign-off)
    * - L3
      - The six macros' 0.773 mW comes from views characterized only at 0.7 V and 25 C, while the
        standard cells' leakage rises 6 to 10 times from TT to SS. A slice total at SS that includes
@@ -345,13 +347,14 @@ stage's own log. Their results are stated in the README and in ``runs/eco2-1.rst
        reported apart as a typical-view estimate, and the documents say that the slice's hot-corner
        total is not known.
      - ``scripts/leakage.tcl`` on the ECO 2 final database, by ``report_power``'s groups (sequential,
-       combinational, clock network, macros), and the release 1.4 targets check
+       combinational, clock network, macros), and the release 1.4 targets check (``eco2-1``: 0.242
+       mW against 1.012, macros 0.773 mW apart)
    * - L4
      - The count of 33,183 LVT cells of release 1.3 includes 8,631 flops, 278 clock buffers and 121
        clock gates, so it overstates the LVT logic cells.
      - low
      - The Vt report gives flops, logic and clock cells apart (``scripts/vt_mix.tcl``).
-     - the Vt report by class before and after the stage
+     - the Vt report by class before and after the stage (``eco2-1``)
    * - L5
      - A flop moved from LVT to RVT saves 21.6 nW for 21 to 24 ps of clock-to-output, while an SLVT
        ``BUFx2`` moved to LVT saves 69 nW for about 20% of its own delay. An order by class spends
@@ -360,4 +363,4 @@ stage's own log. Their results are stated in the README and in ``runs/eco2-1.rst
      - The clock tree goes first in its own pass, then flops and logic together, ordered by leakage
        saved per picosecond of delay added. The delay added stands in for the slack used: it is the
        kit's SS figure for the cell alone, at a 20 ps input slew and the third load step.
-     - the stage's log of candidates, kept and refused swaps by pass and class
+     - the stage's log of candidates, kept and refused swaps by pass and class (``eco2-1``)
