@@ -380,6 +380,27 @@ hold figures of placement runs are not judged.
      - n/a
      - 0 (``drc``, ``routing``); SIGNOFF PASS for ``ksip_eco2``; standard-cell leakage at SS 0.242 mW
      - 8,986.4
+   * - ``signoff-18``
+     - ``412ff2e`` (releases 1.2 and 1.3 built at ``8b0fd7f``)
+     - ``make signoff`` of the release 1.4 commit on a clone whose release 1.2 and 1.3 stages were
+       built before it moved to that commit; databases equal to ``signoff-17``'s and ``eco2-1``'s;
+       SIGNOFF PASS for ``ksip``, ``ksip_eco1`` and ``ksip_eco2``, every own check and all 69
+       release 1.4 target rows
+     - +26.0
+     - 0
+     - +6.8
+     - n/a
+     - 0 (``drc``, ``routing``)
+     - 8,986.4
+   * - ``release-6``
+     - ``412ff2e``
+     - ``signoff run signoff/ksip_eco2.toml --release`` on the ``signoff-18`` build
+     - +26.0
+     - 0
+     - +6.8
+     - n/a
+     - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
+     - 8,986.4
 
 Records of the runs that decided something:
 
@@ -426,3 +447,6 @@ Records of the runs that decided something:
   run (``release-5``), and its databases against ``signoff-14``'s and ``signoff-16``'s.
 - ``eco2-1.rst``: the release 1.4 leakage ECO stage, its passes and refused swaps by cause, the
   sign-off of ``ksip_eco2`` and its own checks, whose views and record are committed.
+- ``signoff-18.rst``: ``make signoff`` of the release 1.4 commit on release 1.2 and 1.3 stages built
+  at ``8b0fd7f``, its release run (``release-6``), and its databases against ``signoff-17``'s and
+  ``eco2-1``'s.

@@ -9,10 +9,13 @@ flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM 
 ![Routed layout of release 1.4, the leakage ECO's final database of build eco2-1](runs/eco2-1/layout.png)
 
 **Status by release.**
-- **Release 1.4 (leakage ECO 2, Vt swaps only): built and signed off on the trial build `eco2-1`
-  (`ksip_eco2` SIGNOFF PASS, every own check and all 69 release 1.4 target rows), not yet on a
-  clean-checkout `make signoff`, and its release run has not run.** Its stage, configuration and
-  checks are in `aa6d589`, and its views and record in `d0ca615`.
+- **Release 1.4 (leakage ECO 2, Vt swaps only): `make signoff` of the release 1.4 commit `412ff2e`
+  passes all three configurations, every own check and all 69 release 1.4 target rows (`signoff-18`),
+  and the release run of `ksip_eco2` passes with nothing open (`release-6`). In that run the
+  release 1.2 and 1.3 stages had been built at `8b0fd7f` (their scripts are unchanged since, and
+  their databases equal `signoff-17`'s); a single clean-checkout run of the release commit has not
+  yet ended.** Its stage, configuration and checks are in `aa6d589`, and its views and record in
+  `d0ca615`.
 - Release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is signed off at commit `5db7697`
   (`signoff-17`, `release-5`). Its databases are unchanged by release 1.4's commits.
 - Release 1.2 is signed off at commit `126291a` (`signoff-14`, `release-4`).
@@ -30,14 +33,17 @@ tree first, in a pass of its own in which every batch is judged in fresh session
 both modes, then flops and logic in a session opened on the final tree, ordered by leakage saved per
 picosecond of delay added, and finally times the result again in fresh sessions of both modes.
 
-Release 1.3 figures are from `signoff-17` (`5db7697`), release 1.4 figures from the trial build
-`eco2-1` (`runs/eco2-1.rst`) with the stage of `aa6d589`: its sign-off (`ksip_eco2`, 14 threads),
-`make vt-report` and `make signoff-own-eco2`, whose targets check holds each row below.
+Release 1.3 figures are from `signoff-17` (`5db7697`). Release 1.4 figures are from `signoff-18`,
+`make signoff` of the release 1.4 commit `412ff2e` (`runs/signoff-18.rst`), and its release run
+`release-6`: sign-off of all three configurations and `make signoff-own-eco2`, whose targets check
+holds each row below. Its ECO 2 database, netlist, views and swap list are byte-equal to those of the
+trial build `eco2-1` (`runs/eco2-1.rst`, with the stage's passes), so `eco2-1`'s figures are the
+same.
 
-| Figure | Release 1.3, `signoff-17` | Release 1.4 target | Release 1.4, `eco2-1`, `aa6d589` |
+| Figure | Release 1.3, `signoff-17` | Release 1.4 target | Release 1.4, `signoff-18`, `412ff2e` |
 |---|---|---|---|
-| `ksip`, `ksip_eco1` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-17` | not yet run at the release 1.4 commit (`signoff-17` at `5db7697`) |
-| `ksip_eco2` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (30 passed, `frozen` 24 of 24, `equiv` 6 of 6, `rebuilt` 4 of 4, goals 10 of 10); `--release` not run |
+| `ksip`, `ksip_eco1` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-17` | SIGNOFF PASS (30 and 31 passed); 25 of 25 databases equal `signoff-17`'s |
+| `ksip_eco2` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (31 passed, `lock` 3 of 3, `frozen` 24 of 24, `equiv` 6 of 6, `rebuilt` 4 of 4, `goals` 10 of 10); `--release` SIGNOFF PASS with nothing open (`release-6`) |
 | Cells added, removed, moved; nets routed again | | 0, 0, 0, 0 | 0, 0, 0, 0; 31,409 resized: 1,625 clock cells, 7,631 flops, 22,153 logic cells |
 | SS leakage of the standard cells | 1.012 mW (flops 0.228, logic 0.361, clock 0.423) | at most 0.727 mW | 0.242 mW (flops 0.056, logic 0.112, clock 0.074) |
 | Macro leakage, typical views (0.7 V, 25 C) | 0.773 mW | reported apart | 0.773 mW, an estimate; the slice's hot-corner total is not known |
@@ -51,7 +57,7 @@ Release 1.3 figures are from `signoff-17` (`5db7697`), release 1.4 figures from 
 | Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0, pass |
 | Scan shift through all nine chains, four-state reset | pass | pass on ECO 2's final netlist | pass |
 
-Vt mix and leakage at SS by class (`make vt-report` on `eco2-1`; classes as `scripts/vt_mix.tcl`
+Vt mix and leakage at SS by class (`make vt-report` on `eco2-1`, whose database `signoff-18` rebuilt; classes as `scripts/vt_mix.tcl`
 counts them, leakage by `report_power`'s groups):
 
 | Class | Release 1.3 LVT / SLVT / RVT | Release 1.4 LVT / SLVT / RVT | Leakage, release 1.3 | Leakage, release 1.4 |
@@ -188,11 +194,14 @@ Closed in release 1.4:
 - `make signoff` builds release 1.2, ECO 1 and ECO 2 and gives each configuration its own verdict;
   make keeps going past a failed stage, so an ECO 2 failure leaves the other two verdicts standing.
 - CI adds `signoff run signoff/ksip_eco2.toml --only lock,design` (17 s).
+- `make signoff` of the release 1.4 commit passes all three configurations, every own check and the
+  69 release 1.4 target rows, and the release run of `ksip_eco2` passes with nothing open
+  (`signoff-18`, `release-6`); ECO 2's outputs repeat byte for byte (`eco2-1`, `signoff-18`).
 - Review rows L1 to L5 (`doc/design_review.rst`).
 
 Open in release 1.4:
-- No clean-checkout `make signoff` of the release 1.4 commit has passed yet, and the release run of
-  `ksip_eco2` has not run. Every figure above is from the trial build `eco2-1`.
+- A single clean-checkout `make signoff` of the release 1.4 commit has not yet ended: `signoff-18`
+  ran it on release 1.2 and 1.3 stages built at `8b0fd7f`.
 - Thin margins: setup at SS is +26.0 ps against the +25 ps target, since recovery runs to a 26 ps
   guard; the clock slew at the event flop's clock pin is 59.4 ps against 60 ps (its leaf buffer
   was already LVT; the slew rose with the tree above it); hold at FF is +6.8 ps.
