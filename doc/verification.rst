@@ -323,3 +323,47 @@ CLEAR needs more than the four steps of the base case to cross the register inte
 edit, a counter that adds 2, was refused in the base case at step 3 when the proof was written,
 which shows that the assertion is reached from reset. The proof and the three mutants take about
 4 s; CI runs them in ``ci-model``, and ``make signoff`` after the ECO's own checks.
+
+Release 1.4 targets check
+-------------------------
+
+``scripts/release14_targets.py`` holds each row of the release 1.4 targets on one build and fails
+``make signoff`` on a miss, a missing report or a figure that it cannot read.
+``tests/release14_targets/faults.sh [BUILD]`` copies the check's inputs from a build folder that
+passes (the three ``report.json`` files, ``build/eco2/checks``, the swap list and the chain report),
+puts one fault into each copy and expects the check to fail on every copy; the hash file is compared
+with the checkout's ``build/``. Run ``targets-faults-1`` on the build folder of ``eco2-1``
+(``runs/eco2-1/targets_faults.txt``): the unchanged copy passed all 69 rows, and each fault below was
+refused with exit status 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault in the copy
+     - Row that missed
+   * - ``setup_slack_func_SS_ns`` of ``ksip_eco2`` set to 0.020
+     - ``setup slack SS func (ps)``: +20.0 against at least +25.0
+   * - ``hold_slack_shift_FF_ns`` set to -0.001
+     - ``hold slack FF shift (ps)``: -1.0 against at least 0
+   * - ``cells_added`` set to 1
+     - ``cells added``: 1 against 0
+   * - the measured mean ``clk`` arrival at TT 1 ps later
+     - ``sign-off mean clk arrival TT (ps)``: 256.40 against the declared 255.40
+   * - the sequential leakage after the stage set to 0.600 mW
+     - ``SS leakage of the standard cells (mW)``: 0.786 against at most 0.727
+   * - one hash of ``runs/signoff-17/databases.sha256`` altered
+     - ``release 1.2 and 1.3 databases equal to signoff-17``: 1 differ
+   * - the worst ``clk`` slew of the TT shift-mode clock check set to 60.6 ps
+     - ``clock tree slew, every corner and mode (ps)``: 60.6 against at most 60.0
+   * - chain 3 given 1,101 flops in the chain report
+     - ``longest clk chain (flops)``: 1,101 against at most 1,100
+   * - the ``placement`` item of sign-off's ``frozen`` check set to fail
+     - ``frozen placement``
+   * - the last line of the swap list removed
+     - ``cells resized, sign-off against the stage's list``: 31,409 against 31,408
+   * - the Vt report after the stage removed
+     - none: the check stops with ``FAIL: missing .../checks/vt/after.txt``
+
+The script is not part of ``make signoff`` or CI; it needs a built ``eco2`` folder and its sign-off
+reports.
