@@ -304,8 +304,9 @@ The leakage ECO of release 1.4 was reviewed against the whole plan and the kit's
 before the stage was written. The fixes are in the plan (KSIP slice design, Leakage ECO 2). The
 covering checks are those of ``make signoff``, which now runs three sign-off configurations, and the
 stage's own log. Their results are stated in the README and in ``runs/eco2-1.rst``; ``make signoff``
-of the release 1.4 commit (``signoff-18``, ``runs/signoff-18.rst``) rebuilt ``eco2-1``'s database,
-views and swap list byte for byte and passed the same checks.
+of the release 1.4 commit (``signoff-18``, and from a clean checkout ``signoff-19``,
+``runs/signoff-19.rst``) rebuilt ``eco2-1``'s database, views and swap list byte for byte and passed
+the same checks.
 
 .. list-table::
    :header-rows: 1

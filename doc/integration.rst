@@ -32,8 +32,8 @@ Release 1.4 is a leakage ECO on release 1.3's final database (KSIP slice design,
 It changes 31,409 cell masters between Vt twins and nothing else: no cell, place, pin, wire, via or
 filler, so the function, ports, pins, budgets, chains and power pins are release 1.3's. Its figures
 are those of the build ``eco2-1`` (``runs/eco2-1.rst``), whose database, views and swap list
-``make signoff`` of the release 1.4 commit rebuilt byte for byte (``signoff-18``,
-``runs/signoff-18.rst``). Release 1.4 changes for the chip level:
+``make signoff`` from a clean checkout of the release 1.4 commit rebuilt byte for byte
+(``signoff-19``, ``runs/signoff-19.rst``). Release 1.4 changes for the chip level:
 
 - The mean ``clk`` arrival from which the port budgets count moves to 335.41 ps at SS, 255.40 ps at
   TT and 211.10 ps at FF, declared in ``signoff/interface_shift_eco2.txt`` (Clock insertion delay).

@@ -401,6 +401,36 @@ hold figures of placement runs are not judged.
      - n/a
      - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
      - 8,986.4
+   * - ``signoff-19``
+     - ``412ff2e``
+     - ``make signoff`` from a clean checkout of the release 1.4 commit; databases equal to
+       ``signoff-17``'s and ``signoff-18``'s; SIGNOFF PASS for ``ksip``, ``ksip_eco1`` and
+       ``ksip_eco2``, every own check, the counter proof and all 69 release 1.4 target rows
+     - +26.0
+     - 0
+     - +6.8
+     - n/a
+     - 0 (``drc``, ``routing``)
+     - 8,986.4
+   * - ``release-7``
+     - ``412ff2e``
+     - ``signoff run signoff/ksip_eco2.toml --release`` on the ``signoff-19`` build
+     - +26.0
+     - 0
+     - +6.8
+     - n/a
+     - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
+     - 8,986.4
+   * - ``targets-faults-1``
+     - ``516098e``
+     - ``tests/release14_targets/faults.sh`` on the ``eco2-1`` build folder: eleven faulty copies
+       of the release 1.4 targets check's inputs refused, the unchanged copy passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records of the runs that decided something:
 
@@ -450,3 +480,5 @@ Records of the runs that decided something:
 - ``signoff-18.rst``: ``make signoff`` of the release 1.4 commit on release 1.2 and 1.3 stages built
   at ``8b0fd7f``, its release run (``release-6``), and its databases against ``signoff-17``'s and
   ``eco2-1``'s.
+- ``signoff-19.rst``: ``make signoff`` from a clean checkout of the release 1.4 commit, its release
+  run (``release-7``), and its databases against ``signoff-17``'s and ``signoff-18``'s.

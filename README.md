@@ -9,13 +9,11 @@ flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM 
 ![Routed layout of release 1.4, the leakage ECO's final database of build eco2-1](runs/eco2-1/layout.png)
 
 **Status by release.**
-- **Release 1.4 (leakage ECO 2, Vt swaps only): `make signoff` of the release 1.4 commit `412ff2e`
-  passes all three configurations, every own check and all 69 release 1.4 target rows (`signoff-18`),
-  and the release run of `ksip_eco2` passes with nothing open (`release-6`). In that run the
-  release 1.2 and 1.3 stages had been built at `8b0fd7f` (their scripts are unchanged since, and
-  their databases equal `signoff-17`'s); a single clean-checkout run of the release commit has not
-  yet ended.** Its stage, configuration and checks are in `aa6d589`, and its views and record in
-  `d0ca615`.
+- **Release 1.4 (leakage ECO 2, Vt swaps only) is signed off at commit `412ff2e`: `make signoff`
+  from a clean checkout passes all three configurations, every own check and all 69 release 1.4
+  target rows (`signoff-19`), and the release run of `ksip_eco2` passes with nothing open
+  (`release-7`).** Its stage, configuration and checks are in `aa6d589`, and its views and record
+  in `d0ca615`.
 - Release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is signed off at commit `5db7697`
   (`signoff-17`, `release-5`). Its databases are unchanged by release 1.4's commits.
 - Release 1.2 is signed off at commit `126291a` (`signoff-14`, `release-4`).
@@ -33,17 +31,17 @@ tree first, in a pass of its own in which every batch is judged in fresh session
 both modes, then flops and logic in a session opened on the final tree, ordered by leakage saved per
 picosecond of delay added, and finally times the result again in fresh sessions of both modes.
 
-Release 1.3 figures are from `signoff-17` (`5db7697`). Release 1.4 figures are from `signoff-18`,
-`make signoff` of the release 1.4 commit `412ff2e` (`runs/signoff-18.rst`), and its release run
-`release-6`: sign-off of all three configurations and `make signoff-own-eco2`, whose targets check
-holds each row below. Its ECO 2 database, netlist, views and swap list are byte-equal to those of the
-trial build `eco2-1` (`runs/eco2-1.rst`, with the stage's passes), so `eco2-1`'s figures are the
-same.
+Release 1.3 figures are from `signoff-17` (`5db7697`). Release 1.4 figures are from `signoff-19`,
+the clean-checkout `make signoff` of the release 1.4 commit `412ff2e` (`runs/signoff-19.rst`), and
+its release run `release-7`: sign-off of all three configurations and `make signoff-own-eco2`, whose
+targets check holds each row below. Its ECO 2 database, netlist, views and swap list are byte-equal
+to those of `signoff-18` and of the trial build `eco2-1` (`runs/eco2-1.rst`, with the stage's
+passes), so their figures are the same.
 
-| Figure | Release 1.3, `signoff-17` | Release 1.4 target | Release 1.4, `signoff-18`, `412ff2e` |
+| Figure | Release 1.3, `signoff-17` | Release 1.4 target | Release 1.4, `signoff-19`, `412ff2e` |
 |---|---|---|---|
 | `ksip`, `ksip_eco1` sign-off | SIGNOFF PASS | SIGNOFF PASS, databases byte-equal to `signoff-17` | SIGNOFF PASS (30 and 31 passed); 25 of 25 databases equal `signoff-17`'s |
-| `ksip_eco2` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (31 passed, `lock` 3 of 3, `frozen` 24 of 24, `equiv` 6 of 6, `rebuilt` 4 of 4, `goals` 10 of 10); `--release` SIGNOFF PASS with nothing open (`release-6`) |
+| `ksip_eco2` sign-off | none | SIGNOFF PASS, and `--release` with nothing open | SIGNOFF PASS (31 passed, `lock` 3 of 3, `frozen` 24 of 24, `equiv` 6 of 6, `rebuilt` 4 of 4, `goals` 10 of 10); `--release` SIGNOFF PASS with nothing open (`release-7`) |
 | Cells added, removed, moved; nets routed again | | 0, 0, 0, 0 | 0, 0, 0, 0; 31,409 resized: 1,625 clock cells, 7,631 flops, 22,153 logic cells |
 | SS leakage of the standard cells | 1.012 mW (flops 0.228, logic 0.361, clock 0.423) | at most 0.727 mW | 0.242 mW (flops 0.056, logic 0.112, clock 0.074) |
 | Macro leakage, typical views (0.7 V, 25 C) | 0.773 mW | reported apart | 0.773 mW, an estimate; the slice's hot-corner total is not known |
@@ -57,7 +55,7 @@ same.
 | Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0, pass |
 | Scan shift through all nine chains, four-state reset | pass | pass on ECO 2's final netlist | pass |
 
-Vt mix and leakage at SS by class (`make vt-report` on `eco2-1`, whose database `signoff-18` rebuilt; classes as `scripts/vt_mix.tcl`
+Vt mix and leakage at SS by class (`make vt-report` on `eco2-1`, whose database `signoff-19` rebuilt; classes as `scripts/vt_mix.tcl`
 counts them, leakage by `report_power`'s groups):
 
 | Class | Release 1.3 LVT / SLVT / RVT | Release 1.4 LVT / SLVT / RVT | Leakage, release 1.3 | Leakage, release 1.4 |
@@ -132,7 +130,11 @@ saved) before gate balancing (trial t11, `5dc9778`) met it by 0.044 mW.
 
 ## Targets and measured results
 
-This table is release 1.2's. Release 1.3's figures against the same specification are those of the
+This table is release 1.2's. Release 1.4's figures against the same specification are those of the
+first table above (`signoff-19`, `412ff2e`): the function, cell count, outline, coverage and mutant
+figures are release 1.3's, since only cell masters change; setup +26.0 ps at SS, hold +6.8 ps at FF,
+`clk` insertion 339.1 to 380.8 ps with 41.7 ps of skew, clock slew 59.4 ps, SLVT 0.9% and RVT 88.6%,
+66.304 mW and 1.09% of IR drop. Release 1.3's figures against the same specification are those of the
 table above and of `runs/eco1-2.rst` (`eco1-2`, whose databases `signoff-17` rebuilt): the same clock and function
 figures within 0.1 ps where they are not listed there, setup +30.5 ps at SS (+207.9 TT, +288.5 FF),
 59,224 synthesized and 60,243 placed cells, 68.643 mW and 1.09% of IR drop, and leakage at SS of
@@ -194,16 +196,16 @@ Closed in release 1.4:
 - `make signoff` builds release 1.2, ECO 1 and ECO 2 and gives each configuration its own verdict;
   make keeps going past a failed stage, so an ECO 2 failure leaves the other two verdicts standing.
 - CI adds `signoff run signoff/ksip_eco2.toml --only lock,design` (17 s).
-- `make signoff` of the release 1.4 commit passes all three configurations, every own check and the
-  69 release 1.4 target rows, and the release run of `ksip_eco2` passes with nothing open
-  (`signoff-18`, `release-6`); ECO 2's outputs repeat byte for byte (`eco2-1`, `signoff-18`).
+- `make signoff` from a clean checkout of the release 1.4 commit `412ff2e` passes all three
+  configurations, every own check and the 69 release 1.4 target rows in 3 hours 10 minutes, and the
+  release run of `ksip_eco2` passes with nothing open (`signoff-19`, `release-7`). Every release 1.2
+  and 1.3 database equals `signoff-17`'s, and ECO 2's outputs repeat byte for byte (`eco2-1`,
+  `signoff-18`, `signoff-19`).
 - Review rows L1 to L5 (`doc/design_review.rst`).
 - The release 1.4 targets check was seen to refuse eleven faulty copies of its inputs, one row of each
   kind, and to pass the unchanged copy (`tests/release14_targets/faults.sh`, run `targets-faults-1`).
 
-Open in release 1.4:
-- A single clean-checkout `make signoff` of the release 1.4 commit has not yet ended: `signoff-18`
-  ran it on release 1.2 and 1.3 stages built at `8b0fd7f`.
+Open in release 1.4 (sign-off has none: `signoff/pending` is empty):
 - Thin margins: setup at SS is +26.0 ps against the +25 ps target, since recovery runs to a 26 ps
   guard; the clock slew at the event flop's clock pin is 59.4 ps against 60 ps (its leaf buffer
   was already LVT; the slew rose with the tree above it); hold at FF is +6.8 ps.
@@ -344,7 +346,8 @@ passed in 26.9 minutes alone on the machine (commit
 run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
 flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
 not run the routing stages or the whole sign-off, which `make signoff` does (1 hour 58 minutes
-from a clean checkout in `signoff-14` on this machine; 3 hours 2 minutes in `signoff-9`).
+from a clean checkout in `signoff-14` on this machine for release 1.2 alone, 2 hours 13 minutes in
+`signoff-17` for releases 1.2 and 1.3, 3 hours 10 minutes in `signoff-19` for all three releases).
 
 ## Tools
 
