@@ -367,3 +367,74 @@ refused with exit status 1.
 
 The script is not part of ``make signoff`` or CI; it needs a built ``eco2`` folder and its sign-off
 reports.
+
+Repair ECO bench (release 1.5)
+------------------------------
+
+Release 1.5's bench is the release 1.3 bench with ``eco/eco3/tb.patch``, which ``make eco3-sources``
+applies after ``eco/tb.patch`` to copies in ``build/eco3/src``. The reference model does not change,
+because it has no clocks, reset synchronizer, register crossing or sweep. The reset figures of the
+bench follow from one parameter, ``RESET_SYNC_STAGES`` (9; 2 gives release 1.4's figures exactly):
+
+- In the functional mode the stream outputs are checked low from the eleventh ``clk`` edge after
+  ``rst_n`` falls, ``key_ready`` is expected at ``r+9`` (``r+10`` is left open), no beat before
+  ``r+265`` and ``digit_ready`` by ``r+271``. In test mode ``key_ready`` rises at ``r``, no beat is
+  taken before ``r+256`` and ``digit_ready`` rises by ``r+262``.
+- The monitor fails any rise of ``reg_ack`` from the eleventh ``clk`` edge after the fall of ``rst_n``
+  (the first in test mode) until the core has left reset. An acknowledge that was already high is not
+  a rise. The release 1.2 bench started this check at the sixth ``cfg_clk`` edge after the fall, when
+  the front end had already seen the reset, so it passed every acknowledge that raced the reset.
+- ``reset_crossing`` sorts each access by the time at which ``reg_ack`` rose against the in-reset
+  edge. An access acknowledged before it keeps the outcome from before the reset. Every other access
+  must be replayed with the state after the reset: a write of ``PRIME[4]`` reads back, a read returns
+  the value after the reset, and a ``GEOMETRY`` write is refused, because its replay falls in the sweep
+  that follows the reset.
+
+Two tests are new. The bench holds twelve runs, the most that sign-off takes, so each runs after an
+existing test in the same run (``+next_test`` and ``+next_seed``), and each can be run alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Test, run
+     - What it checks
+     - On release 1.4's RTL
+   * - ``reset_ack_race``, after ``resets``
+     - In both modes, at four phases of ``cfg_clk`` against ``clk``, a write of 0x8FFF0001 to
+       ``PRIME[3]`` whose acknowledge delay is first measured without a reset, then ``rst_n`` falls at
+       29 times from 13 ns before to 1 ns after the acknowledge, in 0.5 ns steps. Any race lies within
+       11 ns after the fall, so these times cover it. ``PRIME[3]`` must read 0x8FFF0001 after the
+       sweep unless ``reg_ack`` rose before the in-reset edge. Reads of ``PRIME[3]`` and ``GEOMETRY``
+       writes are raced the same way at one phase each, 174 accesses a mode.
+     - fails: ``PRIME[3] reads 0x00000000, expected 0x8fff0001``, with ``reg_ack`` 3.5 to 10.5 ns
+       after the fall in the functional mode (14 of 29 times at each phase) and 0.5 to 8.5 ns in test
+       mode (16 of 29)
+   * - ``clear_last_edge``, after ``config``
+     - A CLEAR is timed from the ports first (it executes 13 edges after the last ``clk`` edge before
+       ``reg_req``). With ``P`` = 30, ``T`` = 2, ``D`` = 6 in limb-major order at full rate, a second
+       CLEAR 260 or 264 cycles after the first, with the digit stream stopped 0 to 3 edges early,
+       executes from 4 edges before to 3 after the sweep's last edge. After a core reset, CLEAR
+       executes at ``r+261`` to ``r+267``. Each case must read ``sweep_active`` 0 within 300 cycles,
+       take a ``GEOMETRY`` write at a tile start and abandon a tile on a later CLEAR.
+     - fails: ``CLEAR 264 edges after a CLEAR: STATUS 0x00000200, sweep_active should be 0``, then
+       ``GEOMETRY write 0x00140413 should be taken``; after the reset, ``CLEAR at r+257``
+   * - Monitor, ``reg_ack`` in the core reset
+     - as above
+     - fails in ``resets`` and ``reset_crossing``: ``reg_ack rose while the core was in reset``
+   * - ``reset_crossing`` outcomes
+     - as above
+     - with the monitor check off in a scratch copy, 20 failures, for example ``write replayed after
+       the core reset left PRIME[4] 0x00000000``
+
+The release 1.4 column was run with the patched bench built with ``RESET_SYNC_STAGES`` = 2, on the
+release 1.3 RTL, in a scratch folder outside the repository; the other nine runs passed there. On
+release 1.5's RTL all twelve runs pass (``signoff run signoff/ksip_eco3.toml --only design,bench``),
+and eight more seeds of ``clear_last_edge`` and three of ``reset_ack_race`` passed in the scratch
+folder. The margin of the repair when the first synchronizer flop goes metastable (about 1 ns) cannot
+be shown by a simulation without delays; it is derived in the plan (KSIP slice design, Repair ECO 3).
+
+The four-state reset check (``tests/reset_tb.sv``) takes the same figures from its parameter
+``CORE_DELAY`` (the synchronizer's flops beyond two), which ``make`` sets to 7 for release 1.5's
+netlist. With 0 it fails on release 1.5's synthesized netlist (``key_ready does not rise at r+2 or
+r+3``, ``digit_ready does not rise between r+257 and r+264``), and with 7 it passes.

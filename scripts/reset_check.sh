@@ -1,7 +1,7 @@
 #!/bin/bash
 set -uo pipefail
 
-work=build/checks/reset
+work=${RESET_WORK:-build/checks/reset}
 mkdir -p "$work"
 scripts/cell_models.sh "$work/cells.v"
 
@@ -9,7 +9,7 @@ failed=0
 for netlist in "$@"; do
   name=$(basename "$netlist" .v)
   rm -f "$work/$name.vvp" "$work/$name.log"
-  iverilog -g2012 -o "$work/$name.vvp" -s reset_tb \
+  iverilog -g2012 -o "$work/$name.vvp" -s reset_tb -P reset_tb.CORE_DELAY="${RESET_CORE_DELAY:-0}" \
     tests/reset_tb.sv "$netlist" models/fakeram_256x128.v models/fakeregfile_128x64.v "$work/cells.v" \
     && vvp -n "$work/$name.vvp" > "$work/$name.log"
   grep -v '\$finish' "$work/$name.log"

@@ -1,10 +1,12 @@
 // Reset of a gate-level netlist from unknown flop state.
 `timescale 1ns / 1ps
 
-module reset_tb;
+module reset_tb #(
+  parameter int CORE_DELAY = 0          // core synchronizer flops beyond two
+);
 
   localparam real RESET_LENGTH = 32.0;
-  localparam int CORE_EFFECT = 4;       // clk edges until the stream outputs are low
+  localparam int CORE_EFFECT = 4 + CORE_DELAY;  // clk edges until the stream outputs are low
   localparam real CONFIG_EFFECT = 16.0;  // four cfg_clk edges until reg_ack is low
   localparam int READ_EDGE = 300;       // register reads start once digit_ready has had its window
 
@@ -159,10 +161,10 @@ module reset_tb;
     @(negedge clk);
     $display("release at edge r = %0d, key_ready rises at r+%0d, digit_ready rises at r+%0d",
              release_edge, key_rise - release_edge, digit_rise - release_edge);
-    if (key_rise < release_edge + 2 || key_rise > release_edge + 3)
-      fail("key_ready does not rise at r+2 or r+3");
-    if (digit_rise < release_edge + 257 || digit_rise > release_edge + 264)
-      fail("digit_ready does not rise between r+257 and r+264");
+    if (key_rise < release_edge + 2 + CORE_DELAY || key_rise > release_edge + 3 + CORE_DELAY)
+      fail($sformatf("key_ready does not rise at r+%0d or r+%0d", 2 + CORE_DELAY, 3 + CORE_DELAY));
+    if (digit_rise < release_edge + 257 + CORE_DELAY || digit_rise > release_edge + 264 + CORE_DELAY)
+      fail($sformatf("digit_ready does not rise between r+%0d and r+%0d", 257 + CORE_DELAY, 264 + CORE_DELAY));
     $display("reset %s, %0d errors", errors > 0 ? "FAIL" : "PASS", errors);
     $finish;
   end
