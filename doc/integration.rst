@@ -115,8 +115,11 @@ delays are 0 ps. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 
    * - ``reg_*`` in and out, on ``cfg_clk``
      - 1.6 ns
      - 1.6 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``scan_en`` held at 0, chain ports not timed
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+   * - ``scan_in``, ``scan_out``
+     - not timed
      - 3.0 ns, chains 0 to 7 on ``clk``, chain 8 on ``cfg_clk``
    * - ``scan_mode``
      - held at 0
@@ -255,15 +258,18 @@ Resets and the register port
 - ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released at any time, in any
   order. Each must stay low for at least 32 ns with both clocks running (32 ``clk`` and 8 ``cfg_clk``
   cycles). The interface document derives the figure from the register crossing.
-- After ``rst_n`` rises, ``key_ready`` rises two or three cycles after the first ``clk`` edge that
-  samples it high, and the slice clears its accumulators for 256 cycles before it takes digit beats.
+- After ``rst_n`` falls, the core is in reset from the eleventh ``clk`` edge. After it rises,
+  ``key_ready`` rises nine or ten cycles after the first ``clk`` edge that samples it high, and the
+  slice clears its accumulators for 256 cycles before it takes digit beats.
 - A configuration reset alone leaves the core and the streams running. A core reset alone holds any
   register access and serves it afterwards.
 - The register port is served in the ``cfg_clk`` domain. Each access crosses to ``clk`` as a request
   level through a two-flop synchronizer, with the write flag, address and data held stable in flops,
   and returns as an acknowledge level through a second two-flop synchronizer, with the read data held
-  in core flops. The core reset reaches the ``cfg_clk`` domain through its own synchronizer. The
-  chip's master must follow the four-phase handshake and raise ``reg_req`` again only after it has
+  in core flops. The front end sees ``rst_n`` through a two-flop synchronizer of its own, before the
+  core's nine-flop synchronizer lets the reset act, and holds any access not yet acknowledged until
+  the synchronized core reset has fallen again. This ordering rests on ``cfg_clk`` running at 4.0 ns.
+  The chip's master must follow the four-phase handshake and raise ``reg_req`` again only after it has
   seen ``reg_ack`` low.
 
 Programming sequence
@@ -358,8 +364,12 @@ shifted pattern as it went in, where in release 1.2 it returned it inverted.
 
 In test, ``scan_mode`` is held high, which takes both resets straight from their pins instead of
 through the synchronizers. ``scan_en`` high selects shift and opens every clock gate. Both clocks
-shift at 10 ns, and the scan ports have a 3.0 ns budget in the shift mode. In the functional mode
-``scan_en`` and ``scan_mode`` must be tied low.
+shift at 10 ns, and ``scan_in`` and ``scan_out`` have a 3.0 ns budget in the shift mode. ``scan_en``
+is held constant in both modes, so no sign-off run times its change between shift and capture, and
+the Liberty views, which are written in the functional mode only, carry no timing for ``scan_en`` or
+``scan_in``. The chip's test controller must therefore change ``scan_en`` with both clocks stopped,
+or time that change at the chip level. In the functional mode ``scan_en`` and ``scan_mode`` must be
+tied low.
 
 Release 1.2 stitched the chains again on the built clock tree, grouped by clock gate and leaf. The
 ECO keeps that order. The counter flops form one serpentine behind their own gate, entered and left

@@ -9,10 +9,12 @@ clock domain reaches the prime table, the tile geometry, status and counters.
 Widths are given for ``LANES`` = 2, the configuration that is built. Lane ``l`` of a bus whose lanes
 are ``W`` bits wide occupies bits ``[W*l+W-1 : W*l]``. ``ID`` reports the lane count.
 
-This document describes interface version 0x02, which release 1.3 implements. Against interface
-version 0x01 (releases 1.0 to 1.2) it adds one register, ``RESULT_STALL_COUNT`` at 0x1C, and ``ID``
-reports version 0x02. Both are marked *(interface version 0x02)* where they are defined. Ports, pins,
-budgets, throughput, latency and every other register are those of version 0x01.
+This document describes release 1.5, which implements interface version 0x02 like releases 1.3 and
+1.4. Against interface version 0x01 (releases 1.0 to 1.2) the version adds one register,
+``RESULT_STALL_COUNT`` at 0x1C, and ``ID`` reports version 0x02. Both are marked *(interface version
+0x02)* where they are defined. Ports, pins, budgets, throughput, latency and every other register are
+those of version 0x01, except that in release 1.5 the core reset reaches the core seven ``clk`` edges
+later (Resets) and ``scan_en`` has no budget (Ports).
 
 Conventions
 -----------
@@ -56,7 +58,7 @@ Ports
      - 1
      -
      - 4.0 ns period
-     - register port clock, asynchronous to ``clk``
+     - register port clock, asynchronous to ``clk``, no slower (see Resets)
    * - ``cfg_rst_n``
      - in
      - 1
@@ -152,7 +154,7 @@ Ports
      - 8
      - cfg_clk
      - in 1.6 ns
-     - byte address, ``reg_addr[1:0]`` = 0
+     - byte address
    * - ``reg_wdata``
      - in
      - 32
@@ -168,8 +170,8 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - shift
-     - in 3.0 ns
+     - static
+     -
      - shift enable, opens every clock gate
    * - ``scan_mode``
      - in
@@ -190,8 +192,11 @@ Ports
      - out 3.0 ns
      - chain outputs, same order
 
-``scan_en`` and ``scan_mode`` are held low in the functional mode. The scan budgets apply in the shift
-mode only, where both clocks run at 10 ns.
+``scan_mode`` is held low in the functional mode. ``scan_en`` is held constant in both sign-off modes
+by case analysis in the constraints, high in the shift mode and low in the functional mode, so its
+change between shift and capture is not timed. The Liberty views of the hand-off are written in the
+functional mode only and carry no timing for ``scan_en`` or ``scan_in``. The budgets of ``scan_in``
+and ``scan_out`` apply in the shift mode only, where both clocks run at 10 ns.
 
 Key stream
 ----------
@@ -285,10 +290,11 @@ ends at edge ``e`` exactly when all of these hold for the next beat, accepted at
 7. For a final beat: no prime commit is waiting.
 
 Every condition is exact except the second. A key pair transferred at edge ``k`` counts as held
-from an edge between ``k+1`` and ``k+6`` that the implementation sets. When the slice has held no key
-pair for the eight edges before ``k``, the pair transferred at ``k`` is held from exactly ``k+2``. In addition ``digit_ready`` is
-low for up to two cycles while a ``GEOMETRY`` write executes, so that the write and the first beat of
-a tile do not take effect on the same edge.
+from an edge between ``k+1`` and ``k+6`` that the implementation sets. When every key pair transferred
+before edge ``k`` was used by a beat accepted at edge ``k-9`` or earlier, the pair transferred at ``k``
+is held from exactly ``k+2``. In addition ``digit_ready`` is low for up to two cycles in all, between
+the rise of ``reg_req`` and the rise of ``reg_ack``, while a ``GEOMETRY`` write executes, so that the
+write and the first beat of a tile do not take effect on the same edge.
 
 Conflict rule. Every beat reads its accumulator bank at edge ``t+3`` and writes it at edge ``t+6``,
 where ``t`` is its acceptance edge. A beat conflicts at edge ``e`` when a beat was accepted at edge
@@ -311,8 +317,8 @@ Non-final beats need no credit and are accepted while results are back-pressured
 
 Prime commit hold-off. An accepted ``PRIME`` write computes its shift and ``mu`` first. Once they are
 ready, final beats are not accepted until the entry has been committed, which happens when no final
-beat lies between acceptance and its last reducer stage. The hold-off lasts at most 20 cycles for each
-``PRIME`` write. Non-final beats keep flowing.
+beat lies between acceptance and its last reducer stage. ``digit_ready`` stays low for final beats for
+at most 20 cycles for each ``PRIME`` write. Non-final beats keep flowing.
 
 Result stream
 -------------
@@ -432,15 +438,17 @@ The port is a four-phase handshake in the ``cfg_clk`` domain:
    stable until ``reg_ack`` is high.
 2. The slice raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The master drops ``reg_req``.
-4. The slice drops ``reg_ack``. The master raises ``reg_req`` again only after it has seen ``reg_ack``
-   low.
+4. The slice drops ``reg_ack`` within two ``cfg_clk`` cycles of the fall of ``reg_req``. The master
+   raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
 ``reg_rdata`` is not specified while ``reg_ack`` is low or after a write. Each access is executed by
 the core at one ``clk`` edge, its execution edge, which falls between the rise of ``reg_req`` and the
 rise of ``reg_ack``. With both clocks running and no reset, ``reg_ack`` rises within 16 ``cfg_clk``
-cycles of ``reg_req``, and within 40 for a ``PRIME`` write that is accepted (shift and ``mu`` in at
-most 48 ``clk`` cycles, the hold-off, and the crossing). Accesses are served one at a time, so two
-register accesses do not overlap.
+cycles, counted in ``cfg_clk`` edges from the rise of ``reg_req`` to the rise of ``reg_ack``, and
+within 40 for a ``PRIME`` write that is accepted (shift and ``mu`` in at most 48 ``clk`` cycles, the
+hold-off, and the crossing). Accesses are served one at a time, so two register accesses do not
+overlap. ``cfg_clk`` may stop while no register access or reset is under way. The streams do not use
+it.
 
 Register map
 ------------
@@ -448,7 +456,9 @@ Register map
 Registers are 32 bits at byte addresses. Addresses not listed, including those with
 ``reg_addr[1:0]`` other than 0, read 0 and ignore writes. Every access is acknowledged. Bits not listed
 read 0 and ignore writes. All reset values are those after the core reset, which also resets every
-register. The configuration reset resets no register.
+register. The configuration reset resets no register. A read returns the state of one ``clk`` edge
+between the rise of ``reg_req`` and the rise of ``reg_ack``, every bit from the same edge, and
+counters may lag the port by up to two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +598,9 @@ accepted. Beats accepted before it finish, and the results of their final beats 
 last of them has written its bank back, the sweep writes zero to all 256 words of the four banks (256
 cycles). The walk then stands at the start of a tile and ``digit_ready`` can rise. With key pairs held,
 ``digit_ready`` rises within 320 ``clk`` cycles of the rise of ``reg_req``. The key FIFOs, the prime
-table, ``GEOMETRY``, the flags and the counters keep their contents. A CLEAR while the sweep runs or
-waits has no further effect. The write is acknowledged as an ordinary write and does not wait for the
+table, ``GEOMETRY``, the flags and the counters keep their contents. A CLEAR whose execution edge falls
+while the sweep runs or waits, up to and including the edge at which the sweep writes its last word,
+has no further effect. The write is acknowledged as an ordinary write and does not wait for the
 sweep.
 
 STATUS (0x0C)
@@ -636,10 +647,12 @@ STATUS (0x0C)
      - a sweep runs or waits for beats in flight
 
 Bits 3:0 are sticky. Writing 1 to a bit clears it, and writing 0 leaves it. When a flag is set and
-cleared at the same edge, setting wins and the flag stays 1. ``tile_open`` is 1 from the acceptance of
-a tile's first beat until the acceptance of its last beat, so a tile of one beat does not show it. CLEAR
-returns it to 0. ``sweep_active`` is 1 from the core reset, or from the execution edge of CLEAR, until
-the last word of the sweep is written.
+cleared at the same edge, setting wins and the flag stays 1. ``last_mismatch`` and ``invalid_prime``
+are set within six edges of the acceptance edge of the beat that sets them. ``tile_open`` is 1 from the
+acceptance of a tile's first beat until the acceptance of its last beat, so a tile of one beat does not
+show it. CLEAR returns it to 0. ``sweep_active`` is 1 after the core reset, and is otherwise set only at
+the execution edge of a CLEAR that starts a sweep. It falls at the edge at which the sweep writes its
+last word, two edges before ``digit_ready`` can rise.
 
 Counters (0x10, 0x14, 0x18, 0x1C)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -674,9 +687,9 @@ Counters (0x10, 0x14, 0x18, 0x1C)
      - 0
      - cycles with ``result_valid`` high and ``result_ready`` low *(interface version 0x02)*
 
-The counters wrap at 2^32 and are not changed by CLEAR. A read returns the count at an edge between
-the rise of ``reg_req`` and the rise of ``reg_ack``, and may lag the port by up to two cycles. Writes
-are ignored. ``RESULT_STALL_COUNT`` counts every ``clk`` cycle in which ``result_valid`` is high and
+The counters wrap at 2^32 and are not changed by CLEAR. Writes are ignored. After the core reset,
+``STALL_COUNT`` counts from the cycle that ends at the edge at which ``key_ready`` rises.
+``RESULT_STALL_COUNT`` counts every ``clk`` cycle in which ``result_valid`` is high and
 ``result_ready`` is low, so a result beat held for ``n`` cycles before its transfer adds ``n``. In
 interface version 0x01, address 0x1C read 0.
 
@@ -757,10 +770,12 @@ Where requests meet
    * - Register access and the core reset
      - The access is held at the port and replayed once the core reset has ended. It is served with the
        state after the reset, so a write made before the reset is made again. No ``reg_ack`` rises while
-       the core is in reset, except for an access that was already acknowledged.
+       the core is in reset (from the ``clk`` edge given under Resets), except for an access that was
+       already acknowledged.
    * - Register access and the configuration reset
-     - ``reg_ack`` falls and the access completes nothing at the port. A write that the core has started
-       still takes effect, a read has no effect.
+     - ``reg_ack`` falls and the access completes nothing at the port. Whether the core has started a
+       write that the reset cuts is free. Such a write takes effect within 100 ``clk`` cycles of the
+       fall of ``cfg_rst_n``, or not at all. A read has no effect.
    * - Stream transfers and the core reset
      - Key and digit transfers made before the reset reaches the core are discarded with the rest of
        the core state. A result transfer made before it is complete. ``key_ready``, ``digit_ready`` and
@@ -770,18 +785,27 @@ Resets
 ------
 
 Both resets are asynchronous at their pins and are synchronized into each clock domain that they act
-on, assertion and release alike, by two-flop synchronizers. No port accepts a transfer while the logic
-behind it is in reset.
+on, assertion and release alike. ``rst_n`` passes nine ``clk`` flops on its way to the core and two
+``cfg_clk`` flops to the register front end, and ``cfg_rst_n`` passes two ``cfg_clk`` flops. No port
+accepts a transfer while the logic behind it is in reset.
 
 Core reset alone (``rst_n``). Every core state is cleared. The walk returns to a tile start, the
 pipelines and the result queue are emptied (beats and results in flight are discarded), the key FIFOs
 are emptied, every prime entry becomes invalid, ``GEOMETRY`` takes its reset value, and flags and
-counters become zero. ``key_ready``, ``digit_ready`` and ``result_valid`` fall within 4 edges of the
-fall of ``rst_n`` and stay low during the reset. Let ``r`` be the first ``clk`` edge at which ``rst_n``
-is sampled high. ``key_ready`` rises at edge ``r+2`` or ``r+3``. The sweep then writes zero to every
-word of the four banks. No digit beat is accepted before edge ``r+258``, and ``digit_ready`` rises by
-edge ``r+264`` when key pairs are held. The register port holds any access during the core reset
-and serves it afterwards.
+counters become zero. The core counts as in reset from the 11th ``clk`` edge after the fall of
+``rst_n``, by which ``key_ready``, ``digit_ready`` and ``result_valid`` are low (they fall at edge 10
+or 11), and they stay low during the reset. Let ``r`` be the first ``clk`` edge at which ``rst_n`` is
+sampled high. ``key_ready`` rises at edge ``r+9`` or ``r+10``. The sweep then writes zero to every
+word of the four banks. No digit beat is accepted before edge ``r+265``, and ``digit_ready`` rises by
+edge ``r+271`` when key pairs are held.
+
+The register front end sees ``rst_n`` through its own synchronizer and holds any access that it has
+not acknowledged by then. It serves the access once it has seen the core out of reset, and ``reg_ack``
+rises within 22 ``cfg_clk`` cycles of edge ``r``, or 46 for an accepted ``PRIME`` write. An
+acknowledge that races the fall of ``rst_n`` rises at most two ``cfg_clk`` cycles (8 ns plus a setup
+time) after it. The core state is cleared at the 10th ``clk`` edge after the fall at the earliest,
+more than 9 ns after it, and no ``reg_ack`` rises once the core reset has acted. This margin rests on
+the 4.0 ns period of ``cfg_clk``, which must not run slower.
 
 Configuration reset alone (``cfg_rst_n``). The register port front end returns to idle and
 ``reg_ack`` falls. The core, its registers and the streams are not affected. A write that the core has
@@ -790,8 +814,8 @@ started completes without an acknowledge.
 Both resets together. Both effects apply. The release order is free. Register accesses are served once
 both resets have ended and the front end has seen the core out of reset.
 
-Minimum length. Each reset must be low for at least 32 ns with both clocks running, which is 8
-``cfg_clk`` cycles and 32 ``clk`` cycles. The figure is set by the register crossing, whose request and
+Minimum length. Each reset must be low for at least 32 ns, 8 ``cfg_clk`` cycles and 32 ``clk``
+cycles, with both clocks running. The figure is set by the register crossing, whose request and
 acknowledge must be low and seen low on both sides before a reset ends. The longest chain follows a
 configuration reset during an acknowledged access:
 
@@ -810,15 +834,21 @@ configuration reset during an acknowledged access:
    * - total
      - 32 ns
 
-A core reset takes the same path from the other side (the front end sees it after 16 ns and drops the
-request, the core sees that after 4 ns) and needs 20 ns, so the same 32 ns covers it. The core
-pipelines, the credit count and the clock gates need a single ``clk`` edge with the synchronized reset
-high, because every gate's enable includes it.
+A core reset takes the same path from the other side. The front end sees ``rst_n`` through its own
+synchronizer after 16 ns at worst and drops a request that is not yet acknowledged, and the core sees
+that after 4 ns. This needs 20 ns, so the same 32 ns covers it, and the core itself leaves reset only
+9 or 10 ``clk`` edges after the rise. The front end takes the start of the core reset from its pin
+synchronizer and the end from the synchronized core reset. The second rises at most 17 ns plus
+setup times after the fall, and the first stays high until at least 4 ns after the rise, so the two
+overlap for any reset of at least 32 ns. The core pipelines, the credit count and the clock gates need
+a single ``clk`` edge with the synchronized reset high, because every gate's enable includes it.
 
-In test mode (``scan_mode`` high) both synchronizers are bypassed and the resets act straight from the
-pins. With ``scan_en`` low the slice then works as in the functional mode, except that a domain is in
-reset in exactly the cycles in which its reset pin is low. After ``rst_n`` is sampled high at edge
-``r``, ``key_ready`` is high by ``r+2``.
+In test mode (``scan_mode`` high) the reset synchronizers are bypassed and the resets act straight
+from the pins. With ``scan_en`` low the slice then works as in the functional mode, except that a
+domain is in reset in exactly the cycles in which its reset pin is low, so the core counts as in reset
+from the first ``clk`` edge after the fall of ``rst_n``. After ``rst_n`` is sampled high at edge ``r``,
+``key_ready`` rises at edge ``r``, no digit beat is accepted before edge ``r+256``, and ``digit_ready``
+rises by edge ``r+262`` when key pairs are held.
 
 Scan
 ----
