@@ -70,7 +70,9 @@ name that run.
      - medium
      - Held data flops have no reset. The front end sees the core reset, holds the access without
        ``reg_ack`` and replays it after the reset.
-     - bench runs ``reset_crossing`` and ``resets`` (access in the first cycle after each reset)
+     - bench runs ``reset_crossing`` and ``resets`` of ``ksip_eco3`` (access in the first cycle after
+       each reset), whose monitor fails a ``reg_ack`` that rises with the core in reset. The bench of
+       releases 1.2 to 1.4 did not check this (F8), and releases 1.2 to 1.4 do not meet it (F1).
    * - R7
      - Entry 5 is rewritten from 268,369,921 to 268,435,399 while a final beat that uses it is in the
        reducer. One stage takes the old ``mu`` and a later one the new ``q``, and lane 1 may use the
@@ -367,3 +369,95 @@ the same checks.
        saved per picosecond of delay added. The delay added stands in for the slack used: it is the
        kit's SS figure for the cell alone, at a 20 ps input slew and the third load step.
      - the stage's log of candidates, kept and refused swaps by pass and class (``eco2-1``)
+
+The rows below were found while the repair of release 1.5 was worked out against the interface
+specification and the plan (KSIP slice design, Repair ECO 3), before its stage was written. The fixes are in the RTL and bench patches in ``eco/eco3``, the plan and the
+interface specification. The covering checks are the bench runs of ``ksip_eco3``, which fail on
+release 1.4's RTL (``doc/verification.rst``, Repair ECO bench), and those of ``make signoff``, which
+now runs four sign-off configurations. Their results are stated in the README and in
+``runs/eco3-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A ``PRIME[3]`` write whose acknowledge the core raises in its last cycles before a core reset.
+       The front end sees the acknowledge through one synchronizer and the core reset through two in
+       series, and tests the acknowledge first, so ``reg_ack`` rises 3.5 to 10.5 ns after ``rst_n``
+       falls, with the core already in reset, and the write is lost. Reads and ``GEOMETRY`` writes
+       race the same way, in both modes.
+     - high
+     - The front end sees ``rst_n`` through a two-flop synchronizer of its own and holds an access
+       not yet acknowledged. The core's synchronizer has nine flops, so the core's state is first
+       cleared after the front end holds. WAIT tests the reset ahead of the acknowledge.
+     - bench run ``reset_ack_race`` (after ``resets``), and the monitor check in every run
+   * - F2
+     - Only WAIT's two tests swapped: the core reset still reaches the front end through two
+       synchronizers in series, after the acknowledge.
+     - high
+     - As F1: the order of the two events is set by the synchronizer lengths, not by WAIT alone.
+     - the same runs on release 1.5's RTL with the two synchronizer changes undone, which fail
+       (``doc/verification.rst``)
+   * - F3
+     - A CLEAR whose execution edge is the one at which the sweep writes its last word sets
+       ``sweep_active`` again while the state machine moves on to LOAD and RUN. ``sweep_active``
+       stays 1, ``GEOMETRY`` writes are refused and later CLEARs are ignored until a core reset.
+     - high
+     - ``sweep_active`` is set only by a CLEAR that starts a sweep. The state machine's CLEAR
+       decision, the acceptance term and ``geometry_done`` were read for the same pattern and have
+       none.
+     - bench run ``clear_last_edge`` (after ``config``)
+   * - F4
+     - A ``cfg_clk`` slower than 4.0 ns: the front end then holds later than the core acts, and F1
+       returns.
+     - medium
+     - The interface specification forbids a slower ``cfg_clk`` and the integration notes say why.
+     - not covered by a test; the bench runs ``cfg_clk`` within 0.3% of 4.0 ns
+   * - F5
+     - The nine new flops go into the chains, and a chain that holds 1,100 flops or close to it
+       exceeds the limit.
+     - medium
+     - The stage takes a hop only in a chain with room for the new flops.
+     - the release 1.5 targets check on the stage's chain table, and the scan shift check through
+       every chain on the final netlist
+   * - F6
+     - The front end takes the start of the core reset from its pin synchronizer and the end from
+       the synchronized core reset. If the first fell before the second rose, a held access could be
+       served while the core is in reset.
+     - medium
+     - The two overlap for any reset of at least 32 ns (the interface specification, Resets, gives
+       the derivation), so the minimum length stays.
+     - bench runs ``resets`` and ``reset_crossing``, whose core resets include 32 ns ones
+   * - F7
+     - The start flop ``u_reset_sync.stages[1]`` drives the core reset tree. Seven new flops placed
+       ahead of a new last stage would leave the tree on a new, unplaced driver.
+     - medium
+     - The start flop is renamed ``stages[8]`` with its output net and keeps its place, leaf and
+       reset tree; the new flops go in ahead of it.
+     - sign-off's ``frozen`` check of ``ksip_eco3`` (no start cell moved), and the four-state reset
+       check on the final netlist with ``CORE_DELAY`` = 7
+   * - F8
+     - The bench's check that no ``reg_ack`` rises during the core reset started at the sixth
+       ``cfg_clk`` edge after the fall, when the front end had already seen the reset, and
+       ``reset_crossing`` expected the outcome from before the reset for every acknowledge that rose
+       during it. Neither could see F1.
+     - high
+     - The monitor's window starts at the clk edge from which the interface specification has the
+       core in reset, and ``reset_crossing`` sorts outcomes by that edge.
+     - the ``ksip_eco3`` bench, which fails on release 1.4's RTL and passes on release 1.5's
+   * - F9
+     - ``scan_en`` is held constant by case analysis in both sign-off modes, so its change between
+       shift and capture is not timed, and the functional-mode views carry no timing for it, while
+       the documents gave it a 3.0 ns budget.
+     - medium
+     - The interface specification and the integration notes state that ``scan_en`` is held
+       constant in both sign-off modes, that its change is not timed and that the views carry no
+       timing for ``scan_en`` or ``scan_in``.
+     - not covered by a check; the chip's test controller must change ``scan_en`` with the clocks
+       stopped or time it at the chip level

@@ -428,7 +428,11 @@ existing test in the same run (``+next_test`` and ``+next_seed``), and each can 
        the core reset left PRIME[4] 0x00000000``
 
 The release 1.4 column was run with the patched bench built with ``RESET_SYNC_STAGES`` = 2, on the
-release 1.3 RTL, in a scratch folder outside the repository; the other nine runs passed there. On
+release 1.3 RTL, in a scratch folder outside the repository; the other nine runs passed there. The
+front end's reordered WAIT alone is not a repair: with release 1.5's RTL changed back to a two-flop
+core synchronizer and no pin synchronizer for the front end, and the bench built with
+``RESET_SYNC_STAGES`` = 2, ``reset_ack_race`` (seed 16), ``resets`` (seed 10) and ``reset_crossing``
+(seed 11) each fail with ``reg_ack rose while the core was in reset``. On
 release 1.5's RTL all twelve runs pass (``signoff run signoff/ksip_eco3.toml --only design,bench``),
 and eight more seeds of ``clear_last_edge`` and three of ``reset_ack_race`` passed in the scratch
 folder. The margin of the repair when the first synchronizer flop goes metastable (about 1 ns) cannot
