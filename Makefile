@@ -223,16 +223,16 @@ CI_THREADS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-model ci-function ci-flow
 
-ci-model: eco-sources
+ci-model: eco-sources eco3-sources
 	python3 model/ksip_model.py selftest
-	python3 build/eco1/src/model/ksip_model.py selftest
+	python3 build/eco3/src/model/ksip_model.py selftest
 	$(MAKE) --no-print-directory eco1-counter-proof
 
-# The ECO's function checks follow release 1.2's, so that CI stays within 15 cores
-ci-function: eco-sources
+# Release 1.5's function checks follow release 1.2's, so that CI stays within 15 cores. Releases
+# 1.3 and 1.4 are checked by make signoff only.
+ci-function: eco3-sources
 	signoff run signoff/ksip.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(CI_THREADS)
-	signoff run signoff/ksip_eco1.toml --only lock,design,bench --out $(CI_OUT)/function_eco1 -j $(CI_THREADS)
-	signoff run signoff/ksip_eco2.toml --only lock,design --out $(CI_OUT)/function_eco2 -j $(CI_THREADS)
+	signoff run signoff/ksip_eco3.toml --only lock,design,bench --out $(CI_OUT)/function_eco3 -j $(CI_THREADS)
 
 ci-flow: check scan-check reset-check ci-early
 
@@ -282,9 +282,9 @@ FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) 
 
 .PHONY: signoff signoff-record signoff-own $(FINAL_CHECKS)
 
-# Release 1.2's checks run beside the functional ECO's stage, and release 1.3's beside the leakage
-# ECO's, so each takes seven threads to the stage's eight; the leakage ECO's sign-off then runs
-# alone on fourteen. A failed check leaves a mark in build/signoff, and a stage that fails stops
+# Release 1.2's checks run beside the functional ECO's stage, release 1.3's beside the leakage
+# ECO's and release 1.4's beside the repair ECO's, so each takes seven threads to the stage's eight;
+# the repair ECO's sign-off then runs alone on fourteen. A failed check leaves a mark in build/signoff, and a stage that fails stops
 # only what depends on it, since make keeps going, and leaves a mark of its own. The target fails
 # on any mark.
 SIGNOFF_MARKS := build/signoff/failed
@@ -292,7 +292,7 @@ ECO_SIGNOFF_THREADS ?= 14
 
 signoff:
 	rm -rf $(SIGNOFF_MARKS)
-	$(MAKE) --no-print-directory -k -j 2 THREADS=7 ECO_SIGNOFF_THREADS=7 signoff-eco2-checks \
+	$(MAKE) --no-print-directory -k -j 2 THREADS=7 ECO_SIGNOFF_THREADS=7 ECO2_SIGNOFF_THREADS=7 signoff-eco3-checks \
 	  || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/build; }
 	@if [ -d $(SIGNOFF_MARKS) ]; then echo "sign-off failed: $$(ls $(SIGNOFF_MARKS))"; exit 1; fi
 
@@ -347,8 +347,11 @@ signoff-own: $(FINAL_CHECKS)
 final-scan: $(CHECK_FLOW)/6_final.gds
 	scripts/scan_check.sh $(CHECK_FLOW)/6_final.v $(CHECK_FLOW)/reports/scan_chains.txt $(CHECK_DIR)/scan_final
 
+# Release 1.5's core synchronizer has seven flops more than the earlier releases
+RESET_CORE_DELAY ?= 0
+
 final-reset: $(CHECK_FLOW)/6_final.gds
-	scripts/reset_check.sh $(CHECK_FLOW)/6_final.v
+	RESET_CORE_DELAY=$(RESET_CORE_DELAY) RESET_WORK=$(CHECK_DIR)/reset scripts/reset_check.sh $(CHECK_FLOW)/6_final.v
 
 final-vt: $(CHECK_FLOW)/6_final.gds
 	RVT_MIN_PCT=35 $(OPENROAD) -db $(CHECK_FLOW)/6_final.odb scripts/vt_mix.tcl
@@ -548,3 +551,102 @@ $(ECO2_FLOW)/6_final.gds: $(ECO2_FLOW)/5_recover.odb $(call content,flow/scripts
 	  test $${PIPESTATUS[0]} -eq 0
 
 $(eval $(call eco_views,eco2,$(ECO2_FLOW)))
+
+# REPAIR ECO 3 (RELEASE 1.5)
+# Release 1.3's patches, then the repair's own from eco/eco3, applied to fresh copies in
+# build/eco3/src. The patched RTL is synthesized with release 1.2's settings, and the stage edits a
+# copy of release 1.4's final database.
+ECO3_DIR   := build/eco3
+ECO3_SRC   := $(ECO3_DIR)/src
+ECO3_FLOW  := $(ECO3_DIR)/flow
+ECO3_SYNTH_HOME := $(CURDIR)/$(ECO3_DIR)/synth
+ECO3_SYNTH_RESULTS := $(ECO3_SYNTH_HOME)/results/asap7/ksip/$(FLOW_VARIANT)
+ECO3_SYNTH_REPORTS := $(ECO3_SYNTH_HOME)/reports/asap7/ksip/$(FLOW_VARIANT)
+
+.PHONY: eco3-sources eco3-synth
+
+eco3-sources: $(ECO3_SRC)/rtl.done $(ECO3_SRC)/tb.done $(ECO3_SRC)/model.done
+
+define eco3_copy
+	rm -rf $(ECO3_SRC)/$(1)
+	@mkdir -p $(ECO3_SRC)
+	cp -r $(1) $(ECO3_SRC)/$(1)
+	patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch --quiet < eco/$(1).patch
+	if [ -f eco/eco3/$(1).patch ]; then patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch --quiet < eco/eco3/$(1).patch; fi
+	touch $@
+endef
+
+$(ECO3_SRC)/rtl.done: $(call content,$(wildcard rtl/*.sv) eco/rtl.patch eco/eco3/rtl.patch flow/config.mk $(wildcard constraints/*))
+	$(call eco3_copy,rtl)
+	rm -rf $(ECO3_SRC)/constraints $(ECO3_SRC)/flow
+	cp -r constraints $(ECO3_SRC)/constraints
+	mkdir -p $(ECO3_SRC)/flow
+	cp flow/config.mk $(ECO3_SRC)/flow/config.mk
+
+$(ECO3_SRC)/tb.done: $(call content,$(wildcard tb/*) eco/tb.patch $(wildcard eco/eco3/tb.patch))
+	$(call eco3_copy,tb)
+
+$(ECO3_SRC)/model.done: $(call content,$(wildcard model/*.py) eco/model.patch $(wildcard eco/eco3/model.patch))
+	$(call eco3_copy,model)
+
+eco3-synth: $(ECO3_FLOW)/1_synth.v
+
+$(ECO3_FLOW)/1_synth.v: $(ECO3_SRC)/rtl.done
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO3_SRC)/flow/config.mk \
+	  WORK_HOME=$(ECO3_SYNTH_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' $(ECO3_SYNTH_RESULTS)/1_2_yosys.v
+	@mkdir -p $(ECO3_FLOW)/reports
+	cp $(ECO3_SYNTH_RESULTS)/1_2_yosys.v $@
+	cp $(ECO3_SYNTH_REPORTS)/synth_stat.txt $(ECO3_FLOW)/reports/synth_stat.txt
+
+# ECO 3 STAGE
+# The patch is derived from the resynthesized netlist against release 1.4's final netlist. The last
+# flop of the core's reset synchronizer keeps its place under its new name, and the registers whose
+# next state the repair changed are named here; any other register whose cone reaches a new flop is
+# found by the derivation.
+ECO3_RENAMES := --rename 'u_reset_sync.stages[1]$$_DFF_P_' 'u_reset_sync.stages[8]$$_DFF_P_'
+ECO3_CHANGED := $(foreach register,state core_req reg_ack u_gate_access,--changed 'u_reg_frontend.$(register)*') \
+  --changed 'u_sequencer.sweep_active*'
+
+.PHONY: eco3
+
+eco3: $(ECO3_FLOW)/6_final.gds
+
+$(ECO3_FLOW)/patch.tcl: $(ECO3_FLOW)/1_synth.v $(ECO2_FLOW)/6_final.gds \
+  $(call content,flow/scripts/eco3_patch.py flow/scripts/eco1_patch.py)
+	python3 flow/scripts/eco3_patch.py --new $(ECO3_FLOW)/1_synth.v --old $(ECO2_FLOW)/6_final.v \
+	  $(ECO3_RENAMES) $(ECO3_CHANGED) --out $@
+
+$(ECO3_FLOW)/5_recover.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl \
+  $(call content,flow/scripts/eco3.tcl flow/scripts/eco_route.tcl) $(STAGE_DEPENDS)
+	@mkdir -p $(ECO3_FLOW)/logs
+	FLOW_DIR=$(ECO3_FLOW) ECO_START=$(ECO2_FLOW)/6_final.odb ECO_PATCH=$(ECO3_FLOW)/patch.tcl \
+	  $(OPENROAD) flow/scripts/eco3.tcl 2>&1 | tee $(ECO3_FLOW)/logs/5_2_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO3_FLOW)/6_final.gds: export QT_QPA_PLATFORM = offscreen
+$(ECO3_FLOW)/6_final.gds: $(ECO3_FLOW)/5_recover.odb $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl)
+	FLOW_DIR=$(ECO3_FLOW) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(ECO3_FLOW)/logs/6_final.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(eval $(call eco_views,eco3,$(ECO3_FLOW)))
+
+# SIGN-OFF OF ECO 3
+ECO3_SIGNOFF_OUT ?= build/signoff/ksip_eco3
+ECO3_SIGNOFF_THREADS ?= 14
+ECO3_CHECKS = CHECK_FLOW=$(ECO3_FLOW) CHECK_DIR=$(ECO3_DIR)/checks SIGNOFF_OUT=$(ECO3_SIGNOFF_OUT) \
+  VT_BEFORE=$(ECO2_FLOW)/6_final.odb RESET_CORE_DELAY=7 \
+  TARGETS_CHECK="python3 scripts/release15_targets.py --checks $(ECO3_DIR)/checks \
+  --signoff $(ECO3_SIGNOFF_OUT) --frozen-signoff $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT) $(ECO2_SIGNOFF_OUT) \
+  --flow $(ECO3_FLOW) --hashes runs/signoff-17/databases.sha256 runs/signoff-19/eco2_databases.sha256"
+
+.PHONY: signoff-eco3-checks signoff-own-eco3 signoff-record-eco3
+
+signoff-eco3-checks: signoff-eco2-checks eco3-sources $(ECO3_FLOW)/6_final.gds eco3-views
+	signoff run signoff/ksip_eco3.toml -j $(ECO3_SIGNOFF_THREADS) --out $(ECO3_SIGNOFF_OUT) || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco3; }
+	$(MAKE) --no-print-directory signoff-own-eco3 || { mkdir -p $(SIGNOFF_MARKS); touch $(SIGNOFF_MARKS)/ksip_eco3-own; }
+
+signoff-own-eco3:
+	$(MAKE) --no-print-directory -k signoff-own $(ECO3_CHECKS)
+
+signoff-record-eco3: eco3-sources $(ECO3_FLOW)/6_final.gds eco3-views
+	signoff run signoff/ksip_eco3.toml -j $(THREADS) --record --out $(ECO3_SIGNOFF_OUT)

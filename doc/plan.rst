@@ -691,6 +691,128 @@ The mean ``clk`` arrival that sign-off takes for the port budgets moves with the
 declared in ``signoff/interface_shift_eco2.txt`` and the integration notes, and ECO 2's Liberty views
 carry it.
 
+Repair ECO 3
+------------
+
+Release 1.5 mends two faults that releases 1.2 to 1.4 carry, as a functional ECO on release 1.4's
+final database. The RTL, bench and model of release 1.3 and the scripts of releases 1.2 to 1.4 stay
+as they are, so ``make`` still rebuilds those releases. The repair's RTL and bench changes are the
+patches in ``eco/eco3``, which make applies after release 1.3's to copies in ``build/eco3/src``.
+
+Register access and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end learned of a core reset only through ``u_reset_sync`` on ``clk`` and then
+``u_sync_core_reset`` on ``cfg_clk``, while the acknowledge crossed through one synchronizer. An
+acknowledge that the core raised in its last cycles before the reset therefore always reached the
+front end first, and WAIT tested it before the reset. ``reg_ack`` rose up to 10.5 ns after ``rst_n``
+fell, with the core already in reset, and the write that it acknowledged had been cleared.
+
+The front end now takes the start of a core reset from the pin, through its own two-flop
+``ksip_reset_sync`` on ``cfg_clk`` (``u_pin_reset_sync``), and its end from the synchronized core
+reset as before. WAIT tests the reset ahead of the acknowledge. The core's synchronizer is made long
+enough that the front end always knows first:
+
+- The front end holds the access at the latest two ``cfg_clk`` cycles after ``rst_n`` falls, so the
+  last ``reg_ack`` that can still rise does so within 8 ns and a setup time of the fall.
+- With ``STAGES`` = 9 the core's reset is high after the ninth ``clk`` edge at which its synchronizer
+  has seen the pin low, and the core's state is first cleared at the tenth. That edge comes more
+  than 9 ns after the fall, which leaves about 0.8 ns of margin once the setup time, the clock-to-Q
+  delay and the 100 ps of ``cfg_clk`` uncertainty are taken off.
+- One more edge is allowed for the synchronizer's first flop, so the interface specification has the
+  core in reset from the eleventh ``clk`` edge after the fall. The stream readies fall at edge 10 or
+  11, and every figure counted from the release of ``rst_n`` moves by seven edges.
+
+The argument rests on ``cfg_clk`` running at 4.0 ns, so a slower ``cfg_clk`` is not allowed. Replaying
+an access whose acknowledge the reset overtook would not meet the rule, because the front end learns
+of the core's reset only through a synchronizer, after the core has acted. The 32 ns minimum length
+is unchanged: the front end now sees a core reset as it sees a configuration reset, within 16 ns.
+Test mode takes both resets straight from the pin, and the front end then holds an access from the
+first ``cfg_clk`` edge at which ``rst_n`` is low.
+
+CLEAR at the sweep's last edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sweep_active`` was set by every CLEAR request, so one that arrived at the edge at which the sweep
+wrote its last word set it again while the state machine, which ignores a CLEAR during a sweep, moved
+on to LOAD and RUN. Nothing cleared it after that. It is now set only by a CLEAR that starts a sweep.
+The other places where ``clear_request`` and ``sweep_active`` meet were read: the state machine's
+CLEAR decision already tests ``sweep_active``, the acceptance term excludes a CLEAR only in RUN, and
+``geometry_done`` reads ``sweep_active`` alone.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+``flow/scripts/eco3_patch.py`` compares the resynthesized netlist with release 1.4's final netlist,
+matched by structure from registers and ports with buffers and hold cells left out:
+
+- The registers that the layout lacks (``u_reset_sync.stages[1]`` to ``[7]`` and both flops of
+  ``u_pin_reset_sync``) are added with copies of their input cones, up to nets whose structure the
+  layout already has.
+- The registers whose next state the repair changes are named in the Makefile (the front end's state,
+  ``core_req`` and ``reg_ack`` flops, the enable of ``u_gate_access`` and ``sweep_active``). Each of
+  their inputs that differs is moved to a copy of its new cone. Any other register whose new cone
+  reaches an added flop is found by the derivation and treated alike. The other inputs that differ
+  in structure only (about 2,000, because synthesis maps the whole design anew) stay as they are, and
+  the ``equiv`` check of ``ksip_eco3`` proves the result against the resynthesized netlist.
+- The start flop ``u_reset_sync.stages[1]`` becomes ``stages[8]``, with its output net, so that it
+  keeps its place and its reset tree, and the seven new flops go in ahead of it.
+
+``flow/scripts/eco3.tcl`` applies the patch as ``eco1.tcl`` did. The start cells that the rewiring
+leaves without a load are removed, and in turn those that fed only them. New flops join the leaf of
+the nearest start flop of their clock that no clock gate lies above, and take its scan enable. The
+new flops of each clock form one serpentine, entered and left at the nearest hop of a chain of that
+clock with room for them under 1,100 flops. Repair may size new cells and buffer only nets between
+them, and setup is repaired to 80 ps on the new paths and the rewired pins. The new cells start RVT,
+as most of release 1.4 is, so no recovery stage follows. Nets with a pin on a new cell, and nets that
+gained or lost a pin, are routed again.
+
+Derived counts
+~~~~~~~~~~~~~~
+
+These are written down from a derivation against release 1.3's synthesized netlist, before the
+ECO's first run. The targets allow 1.5 times each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Nets
+   * - New flops (nine) and their output inverters (eight)
+     - 17
+     - 17 outputs
+   * - Copied cones of the ten rewired inputs
+     - 29
+     - 29 outputs
+   * - Hold cells at the two hops that the serpentines enter, and two in each serpentine
+     - 6
+     - 6 outputs
+   * - Start nets that gain or lose a pin (the ten rewired inputs and their old nets, the nets that
+       the cones read, two leaves and two scan enables)
+     - 0
+     - 40
+   * - Scan stitching (the two hops that the new flops enter)
+     - 0
+     - 2
+   * - Total
+     - 52
+     - 94
+
+The bounds are therefore 78 cells added and 141 nets of the patch routed again, with at most 1,000
+neighbouring nets beside them. The removed cells are not bounded, since they follow from the cones,
+and the stage lists them (``build/eco3/flow/reports/eco3_removed.txt``).
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's limits hold: setup at least 25 ps at SS, hold not negative at SS and FF in both modes,
+at most 60 ps of ``clk`` skew, 400 ps of latest sink and 60 ps of tree slew, 0.727 mW of standard-cell
+leakage at SS, at least 35% RVT and at most 25% SLVT, chains of at most 1,100 flops, and a clean
+route, DRC and LVS. No start cell moves. The new flops add clock pins and little else, so the
+workload power may rise by 0.05 mW over release 1.4's 66.304 mW. The mean ``clk`` arrival must stay
+within 2 ps of release 1.4's declared mean, so that the declared budgets still hold.
+
 Budgets and estimates
 ---------------------
 
