@@ -8,6 +8,49 @@ set design_input $::env(ECO_START)
 source flow/scripts/setup.tcl
 source flow/scripts/slack_table.tcl
 source flow/scripts/eco_route.tcl
+
+# OPEN NETS
+# The router can also end with a net left open (DRT-0206, checkConnectivity), as it did on the
+# core reset synchronizer's first net in the stage's first trial on release 1.2's database. The open
+# nets then lose their wires, and so do the nets of every cell within 1 um of their pins, and the
+# route runs again, at most three times. eco_route.tcl stays as release 1.3 ran it, so the wrapper
+# takes the name of its route_again, which route_until_clean calls too.
+rename route_again route_again_once
+proc route_again {stage} {
+  upvar #0 block block flow_dir flow_dir rerouted_neighbours rerouted_neighbours
+  set log $flow_dir/logs/$stage.log
+  for {set attempt 1} {1} {incr attempt} {
+    set log_start [expr {[file exists $log] ? [file size $log] : 0}]
+    if {![catch {route_again_once $stage} message]} {
+      return
+    }
+    set opens {}
+    if {[file exists $log]} {
+      set channel [open $log]
+      seek $channel $log_start
+      set opens [lsort -unique [lmap {match net} [regexp -all -inline {checkConnectivity break, net (\S+)} \
+        [read $channel]] {set net}]]
+      close $channel
+    }
+    if {[llength $opens] == 0 || $attempt == 4} {
+      error $message
+    }
+    set boxes {}
+    foreach name $opens {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "open net $name not found" }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted_neighbours $name 1
+      foreach iterm [$net getITerms] {
+        lappend boxes [box_of [$iterm getBBox]]
+      }
+    }
+    set near [remove_wires_near $block $boxes 1000]
+    puts "detailed route left [llength $opens] nets open ([join $opens {, }]): $near nets near their pins to route again"
+  }
+}
 source $::env(ECO_PATCH)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -79,7 +122,11 @@ proc resolve {reference} {
   lassign $reference kind name pin
   switch $kind {
     old {
+      # A port bit's net is named without the escapes of a Verilog escaped name
       set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\\[ \[ \\\] \]} $name]]
+      }
       if {$net eq "NULL"} { error "ECO: start net $name not found" }
       return $net
     }

@@ -37,19 +37,31 @@ class LayoutNetlist(Netlist):
         self.signatures = {}
 
 
-# New nets get a prefix of their own, apart from the cells' and from release 1.3's
-def new_net_name(net):
-    return "eco3_net" + net if re.match(r"^_\d+_$", net) else net
+# New nets get a prefix of their own, apart from the cells' and from release 1.3's, and so does a
+# named net whose name the start netlist already uses for its old function
+def wires_of(netlist):
+    wires = {wire for cell_type, connections in netlist.cells.values()
+             for nets in connections.values() for wire in nets}
+    return wires | set(netlist.aliases) | set(netlist.aliases.values())
 
 
-# A renamed register's output net takes the new register's net name too
+def new_net_name(net, old_wires):
+    if re.match(r"^_\d+_$", net):
+        return "eco3_net" + net
+    return "eco3_" + net if net in old_wires else net
+
+
+# A renamed register's output net takes the new register's net name too, where the start netlist
+# has a net of the register's name (layout may have left only the flop's QN net)
 def rename_registers(netlist, renames):
+    wires = wires_of(netlist)
     nets = {}
     for old, new in renames.items():
         if old not in netlist.cells:
             sys.exit(f"eco3_patch: register {old} is not in the start netlist")
         netlist.cells[new] = netlist.cells.pop(old)
-        nets[old.split("$")[0]] = new.split("$")[0]
+        if old.split("$")[0] in wires:
+            nets[old.split("$")[0]] = new.split("$")[0]
     for name, (cell_type, connections) in netlist.cells.items():
         for pin, wires in connections.items():
             connections[pin] = [nets.get(wire, wire) for wire in wires]
@@ -69,6 +81,7 @@ def derive(new, old, changed_patterns):
         signature = old.signature(net)
         if signature not in known or not re.match(r"^_\d+_$", net):
             known[signature] = net
+    old_wires = wires_of(old)
     registers = sorted(name for name in new.cells if new.sequential(name) and name not in old.cells)
     new_registers = set(registers)
     copied = {}
@@ -80,7 +93,7 @@ def derive(new, old, changed_patterns):
             return references[net]
         driver = new.driver.get(net)
         if driver and driver[0] in new_registers:
-            result = ("new", new_net_name(net))
+            result = ("new", new_net_name(net, old_wires))
         elif driver and new.sequential(driver[0]):
             result = ("pin", driver[0], driver[1])
         elif new.signature(net) in known:
@@ -92,7 +105,7 @@ def derive(new, old, changed_patterns):
                 cell_type, connections = new.cells[name]
                 copied[name] = (cell_type, {pin: reference(nets[0]) for pin, nets in connections.items()
                                             if pin not in OUTPUTS})
-            result = ("new", new_net_name(net))
+            result = ("new", new_net_name(net, old_wires))
         else:
             sys.exit(f"eco3_patch: net {net} of the new netlist has no driver and no match")
         references[net] = result
@@ -120,7 +133,7 @@ def derive(new, old, changed_patterns):
             if pin == "CLK":
                 pins[pin] = ("clock", new.resolve(nets[0]))
             elif pin in OUTPUTS:
-                pins[pin] = ("new", new_net_name(new.resolve(nets[0])))
+                pins[pin] = ("new", new_net_name(new.resolve(nets[0]), old_wires))
             else:
                 pins[pin] = reference(nets[0])
         patch.append(("register", name, cell_type, pins))
@@ -149,7 +162,7 @@ def derive(new, old, changed_patterns):
     for name, (cell_type, pins) in sorted(copied.items()):
         for pin, nets in new.cells[name][1].items():
             if pin in OUTPUTS:
-                pins[pin] = ("new", new_net_name(new.resolve(nets[0])))
+                pins[pin] = ("new", new_net_name(new.resolve(nets[0]), old_wires))
         patch.append(("logic", "eco3" + name, cell_type, pins))
     return patch
 
