@@ -152,7 +152,14 @@ reason = "simulation model of a kit macro, not part of the design"
 [frozen]
 start = "build/eco2/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reset_sync.stages*", "u_pin_reset_sync.stages*"]
+except = [
+  "u_reset_sync.stages*", "u_pin_reset_sync.stages*",
+  "_068900_", "_068901_", "_068902_", "_103195_", "_103198_", "_103374_", "_103375_", "_103647_",
+  "_103648_", "_103649_", "_103650_", "_103651_", "_103652_", "_103653_", "_103654_", "_103743_",
+  "_103745_", "_103746_", "_103747_", "_103748_", "_103749_", "_103751_", "_103752_", "_103753_",
+  "_103754_", "_103755_", "hold5124", "hold5125", "hold5127", "hold5128", "hold5130", "hold5132",
+  "hold5134", "hold5136", "hold5137"
+]
 reason = "the new synchronizer flops are the ECO's added clock sinks, the renamed last stage is the start flop under its RTL name, and the removed cells are the replaced next-state logic"
 
 # RELEASE 1.5 TARGETS

@@ -10,108 +10,84 @@ source flow/scripts/slack_table.tcl
 source flow/scripts/eco_route.tcl
 
 # OPEN NETS
-# The router can also end with a net left open (DRT-0206, checkConnectivity), as it did on the
-# core reset synchronizer's first net in the stage's first trial on release 1.2's database. The open
-# nets then lose their wires, and so do the nets of every cell within 1 um of their pins, and the
-# route runs again, at most three times. eco_route.tcl stays as release 1.3 ran it, so the wrapper
-# takes the name of its route_again, which route_until_clean calls too.
+# The router can also end with a net left open (DRT-0206, checkConnectivity). In the stage's first
+# runs, on release 1.2's and release 1.4's databases alike, it left the core reset synchronizer's
+# first net open between a start inverter and the new flop beside it, again after that net and its
+# neighbours lost their wires. Each new cell on an open net then moves ten sites, within an
+# incremental global route, and the nets of the moved cells and of every cell within 1 um of the open
+# nets' pins lose their wires before the route runs again, at most three times. eco_route.tcl stays
+# as release 1.3 ran it, so the wrapper takes the name of its route_again, which route_until_clean
+# calls too. The log that reports the open net can lag the router, so a net found open stays on the
+# list.
 rename route_again route_again_once
+set open_nets {}
 proc route_again {stage} {
-  upvar #0 block block flow_dir flow_dir rerouted_neighbours rerouted_neighbours
+  upvar #0 block block flow_dir flow_dir rerouted_neighbours rerouted_neighbours \
+    start_cells start_cells open_nets open_nets
   set log $flow_dir/logs/$stage.log
   for {set attempt 1} {1} {incr attempt} {
     set log_start [expr {[file exists $log] ? [file size $log] : 0}]
     if {![catch {route_again_once $stage} message]} {
       return
     }
-    set opens {}
+    after 2000
     if {[file exists $log]} {
       set channel [open $log]
       seek $channel $log_start
-      set opens [lsort -unique [lmap {match net} [regexp -all -inline {checkConnectivity break, net (\S+)} \
-        [read $channel]] {set net}]]
+      foreach {match net} [regexp -all -inline {checkConnectivity break, net (\S+)} [read $channel]] {
+        lappend open_nets $net
+      }
       close $channel
     }
-    if {[llength $opens] == 0 || $attempt == 4} {
+    set open_nets [lsort -unique $open_nets]
+    if {![string match *DRT-0206* $message] || [llength $open_nets] == 0 || $attempt == 4} {
       error $message
     }
+    global_route -start_incremental
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set moved {}
     set boxes {}
-    foreach name $opens {
+    foreach name $open_nets {
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "open net $name not found" }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend boxes [box_of [$iterm getBBox]]
+        if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $moved $inst] < 0} {
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x + 10 * $site}] $y
+          lappend moved $inst
+        }
+      }
+    }
+    if {[llength $moved] == 0} {
+      error "$message: no new cell on the open nets [join $open_nets {, }]"
+    }
+    legalize
+    global_route -end_incremental
+    set nets [dict create]
+    foreach inst $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      lappend boxes [box_of [$inst getBBox]]
+    }
+    foreach name $open_nets {
+      dict set nets $name [$block findNet $name]
+    }
+    dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       dict set rerouted_neighbours $name 1
-      foreach iterm [$net getITerms] {
-        lappend boxes [box_of [$iterm getBBox]]
-      }
     }
     set near [remove_wires_near $block $boxes 1000]
-    puts "detailed route left [llength $opens] nets open ([join $opens {, }]): $near nets near their pins to route again"
+    puts "detailed route left [llength $open_nets] nets open ([join $open_nets {, }]):\
+      [llength $moved] new cells moved, [dict size $nets] of their nets and $near nets near them to route again"
   }
-}
-source $::env(ECO_PATCH)
-set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.35
-set db [ord::get_db]
-set block [ord::get_db_block]
-set stage 5_2_eco
-
-foreach corner {ss ff} {
-  read_spef -corner $corner [file rootname $::env(ECO_START)].spef
-}
-write_slack_table $reports_dir/${stage}_start.txt
-
-# START CELLS
-# Fill goes, so that the new cells find free sites; the finishing stage fills again
-remove_fillers
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getPlacementStatus]]
-}
-set start_nets [dict create]
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] 1
-}
-set cfg_flops [dict create]
-foreach cell [all_registers -clock cfg_clk -cells] {
-  dict set cfg_flops [[sta::sta_to_db_inst $cell] getName] 1
-}
-lassign [rule_check $stage before] before_counts before_markers
-global_route -start_incremental
-
-# RENAMED REGISTERS
-# The last flop of the core's reset synchronizer keeps its place and its reset tree under the name
-# that the longer synchronizer gives it
-proc start_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "ECO: start cell $name not found"
-  }
-  return $inst
-}
-foreach {start name} $eco_renames {
-  set inst [start_inst $start]
-  $inst rename $name
-  dict set start_cells $name [dict get $start_cells $start]
-  dict unset start_cells $start
-  puts "ECO: $start renamed $name"
-}
-foreach {start name} $eco_net_renames {
-  set net [$block findNet $start]
-  if {$net eq "NULL"} {
-    error "ECO: start net $start not found"
-  }
-  if {[$block findNet $name] ne "NULL"} {
-    error "ECO: net $name exists already"
-  }
-  $net rename $name
-  dict set start_nets $name 1
-  puts "ECO: net $start renamed $name"
 }
 
 # PATCH
@@ -460,13 +436,29 @@ proc nearest_hop {x y flops count} {
   }
   return [lrange $best 1 2]
 }
-proc insert_chain {to chain} {
+# A serpentine is entered through one hold delay cell and left through two, so that each hop
+# between it and the start flops has a net between new cells, which hold repair may buffer. Repair
+# may not buffer a net with a pin on a start cell, and in the stage's first trial a hold miss of
+# 58 ps stayed on the hop from the cfg_clk serpentine into its start flop.
+proc hold_cell {name net near} {
+  upvar #0 added added block block
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block eco3_net_$name]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $cell setLocation {*}[$near getLocation]
+  $cell setPlacementStatus PLACED
+  lappend added $cell
+  return $output
+}
+proc insert_chain {to chain name} {
   set into [$to findITerm SI]
-  set from_net [$into getNet]
+  set from_net [hold_cell ${name}_in [$into getNet] [lindex $chain 0]]
   foreach inst $chain {
     [$inst findITerm SI] connect $from_net
     set from_net [[$inst findITerm QN] getNet]
   }
+  set from_net [hold_cell ${name}_out [hold_cell ${name}_last $from_net [lindex $chain end]] $to]
   $into disconnect
   $into connect $from_net
 }
@@ -487,7 +479,7 @@ dict for {clock flops} $groups {
   if {[distance [lindex $order end] {*}[$hop_from getLocation]] < [distance [lindex $order 0] {*}[$hop_from getLocation]]} {
     set order [lreverse $order]
   }
-  insert_chain $hop_to $order
+  insert_chain $hop_to $order eco3_scan_hold_$clock
   puts "ECO scan: [llength $order] $clock flops between [$hop_from getName] and [$hop_to getName]"
 }
 global_connect
