@@ -90,6 +90,69 @@ proc route_again {stage} {
   }
 }
 
+source $::env(ECO_PATCH)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.35
+set db [ord::get_db]
+set block [ord::get_db_block]
+set stage 5_2_eco
+
+foreach corner {ss ff} {
+  read_spef -corner $corner [file rootname $::env(ECO_START)].spef
+}
+write_slack_table $reports_dir/${stage}_start.txt
+
+# START CELLS
+# Fill goes, so that the new cells find free sites; the finishing stage fills again
+remove_fillers
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+set cfg_flops [dict create]
+foreach cell [all_registers -clock cfg_clk -cells] {
+  dict set cfg_flops [[sta::sta_to_db_inst $cell] getName] 1
+}
+lassign [rule_check $stage before] before_counts before_markers
+global_route -start_incremental
+
+# RENAMED REGISTERS
+# The last flop of the core's reset synchronizer keeps its place and its reset tree under the name
+# that the longer synchronizer gives it
+proc start_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: start cell $name not found"
+  }
+  return $inst
+}
+foreach {start name} $eco_renames {
+  set inst [start_inst $start]
+  $inst rename $name
+  dict set start_cells $name [dict get $start_cells $start]
+  dict unset start_cells $start
+  puts "ECO: $start renamed $name"
+}
+foreach {start name} $eco_net_renames {
+  set net [$block findNet $start]
+  if {$net eq "NULL"} {
+    error "ECO: start net $start not found"
+  }
+  if {[$block findNet $name] ne "NULL"} {
+    error "ECO: net $name exists already"
+  }
+  $net rename $name
+  dict set start_nets $name 1
+  puts "ECO: net $start renamed $name"
+}
+
 # PATCH
 # References to the start database are resolved before anything changes: an old net by name, or
 # the net on a start cell's pin
