@@ -622,10 +622,31 @@ set_false_path -setup -to [all_outputs]
 repair_timing -setup -setup_margin 80 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 unset_path_exceptions -setup -to $start_endpoints
 unset_path_exceptions -setup -to [all_outputs]
+# The rewired pins' paths lost the start database's hold buffers with the logic that they replace,
+# so for hold repair the net into each rewired pin is free when a new cell drives it, and so is the
+# register that the pin belongs to. Hold repair only inserts buffers, and the stage stops below if a
+# start cell was resized or moved.
+set released {}
+foreach iterm $rewired {
+  set net [$iterm getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [dict exists $new_set [[$pin getInst] getName]]} {
+      foreach object [list $net [$iterm getInst]] {
+        if {[$object isDoNotTouch]} {
+          $object setDoNotTouch 0
+          lappend released $object
+        }
+      }
+    }
+  }
+}
 set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
+foreach object $released {
+  $object setDoNotTouch 1
+}
 foreach object $held {
   $object setDoNotTouch 0
 }
