@@ -603,11 +603,8 @@ $(ECO3_FLOW)/1_synth.v: $(ECO3_SRC)/rtl.done
 # The patch is derived from the resynthesized netlist against release 1.4's final netlist. The last
 # flop of the core's reset synchronizer keeps its place under its new name, and the registers whose
 # next state the repair changed are named here; any other register whose cone reaches a new flop is
-# found by the derivation. The new second flop of the core's reset synchronizer takes a new inverter
-# from the first: the router left the start inverter's output open towards it in every trial, on
-# release 1.2's and release 1.4's databases, and the start inverter, left without a load, goes.
-ECO3_RENAMES := --rename 'u_reset_sync.stages[1]$$_DFF_P_' 'u_reset_sync.stages[8]$$_DFF_P_' \
-  --copy-net 'u_reset_sync.stages[0]'
+# found by the derivation.
+ECO3_RENAMES := --rename 'u_reset_sync.stages[1]$$_DFF_P_' 'u_reset_sync.stages[8]$$_DFF_P_'
 ECO3_CHANGED := $(foreach register,state core_req reg_ack u_gate_access,--changed 'u_reg_frontend.$(register)*') \
   --changed 'u_sequencer.sweep_active*'
 

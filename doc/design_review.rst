@@ -374,8 +374,8 @@ The rows below were found while the repair of release 1.5 was worked out against
 specification and the plan (KSIP slice design, Repair ECO 3), before its stage was written. The fixes are in the RTL and bench patches in ``eco/eco3``, the plan and the
 interface specification. The covering checks are the bench runs of ``ksip_eco3``, which fail on
 release 1.4's RTL (``doc/verification.rst``, Repair ECO bench), and those of ``make signoff``, which
-now runs four sign-off configurations. Their results are stated in the README and in
-``runs/eco3-1.rst``.
+now runs four sign-off configurations. The ECO's layout stage does not yet complete, so the checks
+on its layout have not run. Their state is in the README and in ``runs/eco3-1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +403,7 @@ now runs four sign-off configurations. Their results are stated in the README an
      - high
      - As F1: the order of the two events is set by the synchronizer lengths, not by WAIT alone.
      - the same runs on release 1.5's RTL with the two synchronizer changes undone, which fail
-       (``doc/verification.rst``)
+       (``doc/verification.rst``, ``runs/eco3-1.rst``)
    * - F3
      - A CLEAR whose execution edge is the one at which the sweep writes its last word sets
        ``sweep_active`` again while the state machine moves on to LOAD and RUN. ``sweep_active``
@@ -424,8 +424,9 @@ now runs four sign-off configurations. Their results are stated in the README an
        exceeds the limit.
      - medium
      - The stage takes a hop only in a chain with room for the new flops.
-     - the release 1.5 targets check on the stage's chain table, and the scan shift check through
-       every chain on the final netlist
+     - the stage's chain table (``eco3-1``: chain 4 at 1,073 flops and chain 8 at 85); the release
+       1.5 targets check and the scan shift check on the final netlist have not run, since the stage
+       does not yet complete
    * - F6
      - The front end takes the start of the core reset from its pin synchronizer and the end from
        the synchronized core reset. If the first fell before the second rose, a held access could be
@@ -440,8 +441,9 @@ now runs four sign-off configurations. Their results are stated in the README an
      - medium
      - The start flop is renamed ``stages[8]`` with its output net and keeps its place, leaf and
        reset tree; the new flops go in ahead of it.
-     - sign-off's ``frozen`` check of ``ksip_eco3`` (no start cell moved), and the four-state reset
-       check on the final netlist with ``CORE_DELAY`` = 7
+     - the stage's own check that no start cell moved or changed master, which passed in ``eco3-1``
+       to ``eco3-3``; sign-off's ``frozen`` check and the four-state reset check on the final
+       netlist have not run, since the stage does not yet complete
    * - F8
      - The bench's check that no ``reg_ack`` rises during the core reset started at the sixth
        ``cfg_clk`` edge after the fall, when the front end had already seen the reset, and

@@ -258,19 +258,37 @@ Resets and the register port
 - ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released at any time, in any
   order. Each must stay low for at least 32 ns with both clocks running (32 ``clk`` and 8 ``cfg_clk``
   cycles). The interface document derives the figure from the register crossing.
-- After ``rst_n`` falls, the core is in reset from the eleventh ``clk`` edge. After it rises,
-  ``key_ready`` rises nine or ten cycles after the first ``clk`` edge that samples it high, and the
-  slice clears its accumulators for 256 cycles before it takes digit beats.
+- In release 1.5, after ``rst_n`` falls, the core is in reset from the eleventh ``clk`` edge. After
+  it rises, ``key_ready`` rises nine or ten cycles after the first ``clk`` edge that samples it high,
+  and the slice clears its accumulators for 256 cycles before it takes digit beats. In releases 1.2
+  to 1.4 the core's reset synchronizer has two flops, not nine, so each of these figures is seven
+  edges earlier.
 - A configuration reset alone leaves the core and the streams running. A core reset alone holds any
   register access and serves it afterwards.
 - The register port is served in the ``cfg_clk`` domain. Each access crosses to ``clk`` as a request
   level through a two-flop synchronizer, with the write flag, address and data held stable in flops,
   and returns as an acknowledge level through a second two-flop synchronizer, with the read data held
-  in core flops. The front end sees ``rst_n`` through a two-flop synchronizer of its own, before the
-  core's nine-flop synchronizer lets the reset act, and holds any access not yet acknowledged until
-  the synchronized core reset has fallen again. This ordering rests on ``cfg_clk`` running at 4.0 ns.
-  The chip's master must follow the four-phase handshake and raise ``reg_req`` again only after it has
-  seen ``reg_ack`` low.
+  in core flops. In release 1.5 the front end sees ``rst_n`` through a two-flop synchronizer of its
+  own, before the core's nine-flop synchronizer lets the reset act, and holds any access not yet
+  acknowledged until the synchronized core reset has fallen again. This ordering rests on
+  ``cfg_clk`` running at 4.0 ns. The chip's master must follow the four-phase handshake and raise
+  ``reg_req`` again only after it has seen ``reg_ack`` low.
+
+Known faults of releases 1.2 to 1.4
+-----------------------------------
+
+Releases 1.2, 1.3 and 1.4 break two rules of the interface specification, which release 1.5
+repairs (KSIP slice design, Repair ECO 3). Release 1.5 has no layout yet, so a chip that takes
+release 1.4 keeps its master clear of both faults with these two rules:
+
+- A core reset that falls while a register access waits for ``reg_ack`` can let ``reg_ack`` rise
+  3.5 to 10.5 ns after the fall of ``rst_n``, after the core reset has cleared the state, so that an
+  acknowledged write is lost and a read returns the value from before the reset. Assert ``rst_n``
+  only while no register access is under way (``reg_req`` and ``reg_ack`` both low).
+- A CLEAR whose execution edge is the edge at which the sweep writes its last word leaves
+  ``STATUS.sweep_active`` at 1 until the next core reset, and ``GEOMETRY`` writes and later CLEARs
+  are then refused or ignored. Write ``CONTROL`` with CLEAR only after a read of ``STATUS`` has
+  returned ``sweep_active`` 0, with no core reset since that read.
 
 Programming sequence
 --------------------

@@ -14,7 +14,9 @@ This document describes release 1.5, which implements interface version 0x02 lik
 ``RESULT_STALL_COUNT`` at 0x1C, and ``ID`` reports version 0x02. Both are marked *(interface version
 0x02)* where they are defined. Ports, pins, budgets, throughput, latency and every other register are
 those of version 0x01, except that in release 1.5 the core reset reaches the core seven ``clk`` edges
-later (Resets) and ``scan_en`` has no budget (Ports).
+later (Resets) and ``scan_en`` has no budget (Ports). Releases 1.2 to 1.4 break two rules of this
+document, on register access during a core reset and on CLEAR at the sweep's last edge (Integrating
+the KSIP slice, Known faults of releases 1.2 to 1.4).
 
 Conventions
 -----------

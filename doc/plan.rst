@@ -755,15 +755,17 @@ matched by structure from registers and ports with buffers and hold cells left o
   reaches an added flop is found by the derivation and treated alike. The other inputs that differ
   in structure only (about 2,000, because synthesis maps the whole design anew) stay as they are, and
   the ``equiv`` check of ``ksip_eco3`` proves the result against the resynthesized netlist.
-- The start flop ``u_reset_sync.stages[1]`` becomes ``stages[8]``, with its output net, so that it
-  keeps its place and its reset tree, and the seven new flops go in ahead of it.
+- The start flop ``u_reset_sync.stages[1]`` becomes ``stages[8]`` and keeps its place and its reset
+  tree, and the seven new flops go in ahead of it.
 
 ``flow/scripts/eco3.tcl`` applies the patch as ``eco1.tcl`` did. The start cells that the rewiring
 leaves without a load are removed, and in turn those that fed only them. New flops join the leaf of
 the nearest start flop of their clock that no clock gate lies above, and take its scan enable. The
 new flops of each clock form one serpentine, entered and left at the nearest hop of a chain of that
-clock with room for them under 1,100 flops. Repair may size new cells and buffer only nets between
-them, and setup is repaired to 80 ps on the new paths and the rewired pins. The new cells start RVT,
+clock with room for them under 1,100 flops, through one hold delay cell on the way in and two on
+the way out. Repair may size new cells and buffer only nets between them, and setup is repaired to
+80 ps on the new paths and the rewired pins. For hold repair the nets into the rewired pins are free
+too, since the start database's hold buffers on those paths go with the logic that they served. The new cells start RVT,
 as most of release 1.4 is, so no recovery stage follows. Nets with a pin on a new cell, and nets that
 gained or lost a pin, are routed again.
 

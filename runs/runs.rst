@@ -482,3 +482,7 @@ Records of the runs that decided something:
   ``eco2-1``'s.
 - ``signoff-19.rst``: ``make signoff`` from a clean checkout of the release 1.4 commit, its release
   run (``release-7``), and its databases against ``signoff-17``'s and ``signoff-18``'s.
+- ``eco3-1.rst``: the first runs of the release 1.5 repair ECO stage on a clean clone's rebuild of
+  release 1.4 (whose databases equal ``signoff-19``'s), and a trial on release 1.2's database; the
+  stage does not complete, since the router leaves the net into the new second flop of the core
+  reset synchronizer open (DRT-0206).

@@ -10,12 +10,12 @@ source flow/scripts/slack_table.tcl
 source flow/scripts/eco_route.tcl
 
 # OPEN NETS
-# The router can also end with a net left open (DRT-0206, checkConnectivity). In the stage's first
-# runs, on release 1.2's and release 1.4's databases alike, it left the core reset synchronizer's
-# first net open between a start inverter and the new flop beside it, again after that net and its
-# neighbours lost their wires. Each new cell on an open net then moves ten sites, within an
-# incremental global route, and the nets of the moved cells and of every cell within 1 um of the open
-# nets' pins lose their wires before the route runs again, at most three times. eco_route.tcl stays
+# The router can also end with a net left open (DRT-0206, checkConnectivity). Each new cell on an
+# open net then moves ten sites, within an incremental global route, and the nets of the moved cells
+# and of every cell within 1 um of the open nets' pins lose their wires before the route runs again,
+# at most three times. This does not yet close the net into the new u_reset_sync.stages[1], which
+# the router has left open in every run of the stage, on release 1.2's and release 1.4's databases
+# alike, so the stage does not complete (runs/eco3-1.rst). eco_route.tcl stays
 # as release 1.3 ran it, so the wrapper takes the name of its route_again, which route_until_clean
 # calls too. The log that reports the open net can lag the router, so a net found open stays on the
 # list.

@@ -9,6 +9,14 @@ flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM 
 ![Routed layout of release 1.4, the leakage ECO's final database of build eco2-1](runs/eco2-1/layout.png)
 
 **Status by release.**
+- **Release 1.5 (repair ECO 3) is open: its RTL and bench repair two faults at the ports, but its
+  layout stage does not yet complete, so it has no database, views or sign-off** (Release 1.5,
+  below). Releases 1.2, 1.3 and 1.4 all carry both faults: a register access that races a core
+  reset can be acknowledged after the core reset has acted, with its write lost, and a CLEAR that
+  executes at the sweep's last edge leaves `STATUS.sweep_active` at 1 until the next core reset.
+- **Which release to take:** release 1.4 is the latest signed-off release and the one a chip can take
+  today, with the two rules of the integration notes (Known faults of releases 1.2 to 1.4) that keep
+  its master clear of both faults. Release 1.5 replaces it once it is signed off.
 - **Release 1.4 (leakage ECO 2, Vt swaps only) is signed off at commit `412ff2e`: `make signoff`
   from a clean checkout passes all three configurations, every own check and all 69 release 1.4
   target rows (`signoff-19`), and the release run of `ksip_eco2` passes with nothing open
@@ -19,6 +27,50 @@ flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM 
 - Release 1.2 is signed off at commit `126291a` (`signoff-14`, `release-4`).
 
 What is still open, thin margins among it, is listed below.
+
+## Release 1.5 (open)
+
+Release 1.5 is a functional ECO on release 1.4's final database that mends two faults which
+releases 1.2 to 1.4 carry (`doc/plan.rst`, Repair ECO 3; review rows F1 to F9 in
+`doc/design_review.rst`):
+
+- **Register access and the core reset.** The front end saw the core reset through two
+  synchronizers in series and the core's acknowledge through one, and tested the acknowledge first,
+  so `reg_ack` could rise 3.5 to 10.5 ns after `rst_n` fell, with the core already in reset, and the
+  acknowledged write was lost. Release 1.5 gives the front end its own two-flop synchronizer of
+  `rst_n`, lengthens the core's to nine flops and tests the reset first. The interface specification
+  now says from which `clk` edge the core counts as in reset (the 11th after the fall of `rst_n` in
+  the functional mode, the first in test mode), and every figure counted from the release of `rst_n`
+  moves by seven edges.
+- **CLEAR at the sweep's last edge.** `sweep_active` is set only by a CLEAR that starts a sweep.
+
+Done: the RTL, bench and model patches in `eco/eco3/` (the model needs none); the bench patch
+restores the monitor's check that no `reg_ack` rises with the core in reset, from the in-reset edge,
+sorts `reset_crossing`'s outcomes by that edge and adds `reset_ack_race` and `clear_last_edge`.
+Each of these fails on release 1.4's RTL and passes on release 1.5's (`doc/verification.rst`, Repair
+ECO bench); `signoff run signoff/ksip_eco3.toml --only lock,design,bench` passes and runs in CI. The
+reordered WAIT alone was seen to fail the same runs (`runs/eco3-1.rst`). The interface
+specification closes its open rules, and states that `scan_en` is held constant in both sign-off
+modes, its change between shift and capture untimed and absent from the views. The ECO's netlist
+patch (`flow/scripts/eco3_patch.py`), stage (`flow/scripts/eco3.tcl`), sign-off configuration
+`signoff/ksip_eco3.toml` with its `[frozen]` table and goals, the release 1.5 targets check
+(`scripts/release15_targets.py`) with its fault cases (`tests/release15_targets/`), and the make
+targets are in tree.
+
+Open: the ECO stage stops in detailed routing. In every run, on release 1.2's and on release 1.4's
+database, the router leaves the net into the new second flop of the core reset synchronizer open
+(DRT-0206, `runs/eco3-1.rst`); rerouting it with its neighbours, moving its new cells and giving the
+flop its own inverter did not end it, and the cause is not known. So release 1.5 has no final
+database, views, `ksip_eco3` sign-off, own checks or targets check yet, the fault cases of the
+targets check have not been run, and `make signoff` (which now includes ECO 3) fails at that stage.
+Up to routing, the runs stayed within the derived bounds (71 cells added against 78, 122 nets of
+the patch against 141, `eco3-3`). No figure of release 1.5's layout exists, so the table of targets
+below has none.
+
+Every script and patch of releases 1.2 to 1.4 is still part of the build, since ECO 3 starts from
+release 1.4's final database, which make rebuilds; none has left it. CI no longer runs
+`ksip_eco1`'s bench or `ksip_eco2`'s lock and design checks; `make signoff` runs both
+configurations in full, and they last ran from CI at `a213c2d`.
 
 ## Release 1.4 against release 1.3
 
@@ -204,6 +256,16 @@ Closed in release 1.4:
 - Review rows L1 to L5 (`doc/design_review.rst`).
 - The release 1.4 targets check was seen to refuse eleven faulty copies of its inputs, one row of each
   kind, and to pass the unchanged copy (`tests/release14_targets/faults.sh`, run `targets-faults-1`).
+
+Open in release 1.5 (see Release 1.5 above; `signoff/pending` is empty, since no sign-off of
+`ksip_eco3` has run):
+- The ECO stage does not complete (DRT-0206 on the net into the new `u_reset_sync.stages[1]`), so
+  there is no release 1.5 layout, views, sign-off, own checks or targets result, and `make signoff`
+  fails at that stage. Releases 1.2 to 1.4 stay signed off as recorded and carry both faults.
+- The repair's margin when the front end's first synchronizer flop goes metastable (about 1 ns) is
+  derived in the plan and not simulated; it rests on `cfg_clk` at 4.0 ns (review row F4).
+- `scan_en` is held constant in both sign-off modes: its change between shift and capture is not
+  timed and the views carry no timing for it or for `scan_in` (review row F9).
 
 Open in release 1.4 (sign-off has none: `signoff/pending` is empty):
 - Thin margins: setup at SS is +26.0 ps against the +25 ps target, since recovery runs to a 26 ps
