@@ -266,6 +266,11 @@ Open in release 1.5 (see Release 1.5 above; `signoff/pending` is empty, since no
   derived in the plan and not simulated; it rests on `cfg_clk` at 4.0 ns (review row F4).
 - `scan_en` is held constant in both sign-off modes: its change between shift and capture is not
   timed and the views carry no timing for it or for `scan_in` (review row F9).
+- Repeated code (`duplicates --change --base a213c2d`): `flow/scripts/eco3.tcl` repeats the patch,
+  placement and scan procedures of `eco1.tcl`, which stays as release 1.3 ran it, since an edit
+  would rebuild release 1.3 and everything after it; `scripts/release15_targets.py` and
+  `tests/release15_targets/faults.sh` repeat parts of their release 1.4 counterparts, which could
+  move into `scripts/release_targets.py`.
 
 Open in release 1.4 (sign-off has none: `signoff/pending` is empty):
 - Thin margins: setup at SS is +26.0 ps against the +25 ps target, since recovery runs to a 26 ps
