@@ -60,6 +60,10 @@ Runs
        ``eco3_u_reset_sync.stages[0]`` in every retry, after both new cells moved. Stopped in the
        third retry; the inverter copy did not help and was taken out again.
 
+Beside the runs, ``make signoff-eco2-checks`` on the same build folder gave ``SIGNOFF PASS ksip``
+(30 passed) and ``SIGNOFF PASS ksip_eco1`` (31 passed); its ``ksip_eco2`` run had not ended when this
+record was written.
+
 What the runs show
 ------------------
 
