@@ -64,6 +64,18 @@ Beside the runs, ``make signoff-eco2-checks`` on the same build folder gave ``SI
 (30 passed) and ``SIGNOFF PASS ksip_eco1`` (31 passed); its ``ksip_eco2`` run had not ended when this
 record was written.
 
+A last run, ``eco3-diag``, repeated the stage of ``3e6478c`` in a scratch folder on the clone's
+release 1.4 database with a dump of the open net at each failure (``runs/eco3-1/open_net_diag.txt``):
+70 cells added, 35 removed, 116 nets of the patch, and the same open net. The net has two pins, the
+start inverter's ``Y`` (``INVx1_ASAP7_75t_R``, orientation MX) and the new flop's ``D``
+(``SDFHx1_ASAP7_75t_R``, R0), one row apart inside the same column of global-route cells. The
+router's wire for it is whole: a VIA23 lands on the ``D`` pin's M2 shape, an M3 segment runs up to
+a VIA12 on the edge of the inverter's ``Y`` shape. Its connectivity check nevertheless finds every
+wire of the net and the inverter's pin cut off from the ``D`` pin, so it does not take the VIA23 on
+the M2 shape of ``D`` as a connection. After the flop moved six sites the router made the same kind
+of connection to the moved pin, with the same result. The dump also shows that the net's route
+guides were not recomputed after the move.
+
 What the runs show
 ------------------
 
@@ -72,8 +84,10 @@ What the runs show
 - The open net is the one into the new second flop of the core reset synchronizer, whichever
   inverter drives it. The router reports it at the end of its first iteration, with the driver's
   pin and the wires beside it cut off from the rest of the net. Neither rerouting the net with its
-  neighbours nor moving the new cells ended it. Its cause is not known; the stage does not complete,
-  so release 1.5 has no layout, views or sign-off yet.
+  neighbours nor moving the new cells ended it. In ``eco3-diag`` the router connects the flop's
+  ``D`` pin through its M2 shape, which its own connectivity check does not accept; why the router
+  takes that access for this pin alone is not known. The stage does not complete, so release 1.5 has
+  no layout, views or sign-off yet.
 - Hold repair needs a net between new cells at every hop into a start flop, and the rewired pins'
   paths need hold buffers again, since the start database's went with the replaced logic.
 
