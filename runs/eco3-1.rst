@@ -73,8 +73,8 @@ router's wire for it is whole: a VIA23 lands on the ``D`` pin's M2 shape, an M3 
 a VIA12 on the edge of the inverter's ``Y`` shape. Its connectivity check nevertheless finds every
 wire of the net and the inverter's pin cut off from the ``D`` pin, so it does not take the VIA23 on
 the M2 shape of ``D`` as a connection. After the flop moved six sites the router made the same kind
-of connection to the moved pin, with the same result. The dump also shows that the net's route
-guides were not recomputed after the move.
+of connection to the moved pin, with the same result. The guides stored in the database for the
+net were the same four after the move, though the router then counted eight.
 
 What the runs show
 ------------------

@@ -60,7 +60,9 @@ targets are in tree.
 Open: the ECO stage stops in detailed routing. In every run, on release 1.2's and on release 1.4's
 database, the router leaves the net into the new second flop of the core reset synchronizer open
 (DRT-0206, `runs/eco3-1.rst`); rerouting it with its neighbours, moving its new cells and giving the
-flop its own inverter did not end it, and the cause is not known. So release 1.5 has no final
+flop its own inverter did not end it. A dump of the net at the failure shows the router joining the
+new flop's `D` pin through the pin's M2 shape, which its own connectivity check does not accept;
+why it takes that access for this pin alone is not known. So release 1.5 has no final
 database, views, `ksip_eco3` sign-off, own checks or targets check yet, the fault cases of the
 targets check have not been run, and `make signoff` (which now includes ECO 3) fails at that stage.
 Up to routing, the runs stayed within the derived bounds (71 cells added against 78, 122 nets of
