@@ -617,7 +617,14 @@ $(ECO3_FLOW)/patch.tcl: $(ECO3_FLOW)/1_synth.v $(ECO2_FLOW)/6_final.gds \
 	python3 flow/scripts/eco3_patch.py --new $(ECO3_FLOW)/1_synth.v --old $(ECO2_FLOW)/6_final.v \
 	  $(ECO3_RENAMES) $(ECO3_CHANGED) --out $@
 
-$(ECO3_FLOW)/5_recover.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl \
+# The rule check of the start database runs in a session of its own (flow/scripts/eco3_rules.tcl)
+$(ECO3_FLOW)/reports/5_2_eco_rules_before.tcl: $(ECO2_FLOW)/6_final.gds \
+  $(call content,flow/scripts/eco3_rules.tcl flow/scripts/eco_route.tcl) $(STAGE_DEPENDS)
+	@mkdir -p $(ECO3_FLOW)/logs
+	FLOW_DIR=$(ECO3_FLOW) ECO_START=$(ECO2_FLOW)/6_final.odb \
+	  $(OPENROAD) flow/scripts/eco3_rules.tcl 2>&1 | tee $(ECO3_FLOW)/logs/5_1_eco_rules.log; test $${PIPESTATUS[0]} -eq 0
+
+$(ECO3_FLOW)/5_recover.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl $(ECO3_FLOW)/reports/5_2_eco_rules_before.tcl \
   $(call content,flow/scripts/eco3.tcl flow/scripts/eco_route.tcl) $(STAGE_DEPENDS)
 	@mkdir -p $(ECO3_FLOW)/logs
 	FLOW_DIR=$(ECO3_FLOW) ECO_START=$(ECO2_FLOW)/6_final.odb ECO_PATCH=$(ECO3_FLOW)/patch.tcl \

@@ -9,87 +9,6 @@ source flow/scripts/setup.tcl
 source flow/scripts/slack_table.tcl
 source flow/scripts/eco_route.tcl
 
-# OPEN NETS
-# The router can also end with a net left open (DRT-0206, checkConnectivity). Each new cell on an
-# open net then moves ten sites, within an incremental global route, and the nets of the moved cells
-# and of every cell within 1 um of the open nets' pins lose their wires before the route runs again,
-# at most three times. This does not yet close the net into the new u_reset_sync.stages[1], which
-# the router has left open in every run of the stage, on release 1.2's and release 1.4's databases
-# alike, so the stage does not complete (runs/eco3-1.rst). eco_route.tcl stays
-# as release 1.3 ran it, so the wrapper takes the name of its route_again, which route_until_clean
-# calls too. The log that reports the open net can lag the router, so a net found open stays on the
-# list.
-rename route_again route_again_once
-set open_nets {}
-proc route_again {stage} {
-  upvar #0 block block flow_dir flow_dir rerouted_neighbours rerouted_neighbours \
-    start_cells start_cells open_nets open_nets
-  set log $flow_dir/logs/$stage.log
-  for {set attempt 1} {1} {incr attempt} {
-    set log_start [expr {[file exists $log] ? [file size $log] : 0}]
-    if {![catch {route_again_once $stage} message]} {
-      return
-    }
-    after 2000
-    if {[file exists $log]} {
-      set channel [open $log]
-      seek $channel $log_start
-      foreach {match net} [regexp -all -inline {checkConnectivity break, net (\S+)} [read $channel]] {
-        lappend open_nets $net
-      }
-      close $channel
-    }
-    set open_nets [lsort -unique $open_nets]
-    if {![string match *DRT-0206* $message] || [llength $open_nets] == 0 || $attempt == 4} {
-      error $message
-    }
-    global_route -start_incremental
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    set moved {}
-    set boxes {}
-    foreach name $open_nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "open net $name not found" }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend boxes [box_of [$iterm getBBox]]
-        if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $moved $inst] < 0} {
-          lassign [$inst getLocation] x y
-          $inst setLocation [expr {$x + 10 * $site}] $y
-          lappend moved $inst
-        }
-      }
-    }
-    if {[llength $moved] == 0} {
-      error "$message: no new cell on the open nets [join $open_nets {, }]"
-    }
-    legalize
-    global_route -end_incremental
-    set nets [dict create]
-    foreach inst $moved {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-      lappend boxes [box_of [$inst getBBox]]
-    }
-    foreach name $open_nets {
-      dict set nets $name [$block findNet $name]
-    }
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set rerouted_neighbours $name 1
-    }
-    set near [remove_wires_near $block $boxes 1000]
-    puts "detailed route left [llength $open_nets] nets open ([join $open_nets {, }]):\
-      [llength $moved] new cells moved, [dict size $nets] of their nets and $near nets near them to route again"
-  }
-}
-
 source $::env(ECO_PATCH)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -120,7 +39,8 @@ set cfg_flops [dict create]
 foreach cell [all_registers -clock cfg_clk -cells] {
   dict set cfg_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
-lassign [rule_check $stage before] before_counts before_markers
+# The rule check of the start database ran in a session of its own (eco3_rules.tcl)
+source $reports_dir/${stage}_rules_before.tcl
 global_route -start_incremental
 
 # RENAMED REGISTERS
