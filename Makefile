@@ -617,22 +617,26 @@ $(ECO3_FLOW)/patch.tcl: $(ECO3_FLOW)/1_synth.v $(ECO2_FLOW)/6_final.gds \
 	python3 flow/scripts/eco3_patch.py --new $(ECO3_FLOW)/1_synth.v --old $(ECO2_FLOW)/6_final.v \
 	  $(ECO3_RENAMES) $(ECO3_CHANGED) --out $@
 
-# The rule check of the start database runs in a session of its own (flow/scripts/eco3_rules.tcl)
-$(ECO3_FLOW)/reports/5_2_eco_rules_before.tcl: $(ECO2_FLOW)/6_final.gds \
-  $(call content,flow/scripts/eco3_rules.tcl flow/scripts/eco_route.tcl) $(STAGE_DEPENDS)
-	@mkdir -p $(ECO3_FLOW)/logs
-	FLOW_DIR=$(ECO3_FLOW) ECO_START=$(ECO2_FLOW)/6_final.odb \
-	  $(OPENROAD) flow/scripts/eco3_rules.tcl 2>&1 | tee $(ECO3_FLOW)/logs/5_1_eco_rules.log; test $${PIPESTATUS[0]} -eq 0
-
-$(ECO3_FLOW)/5_recover.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl $(ECO3_FLOW)/reports/5_2_eco_rules_before.tcl \
+$(ECO3_FLOW)/5_recover.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl \
   $(call content,flow/scripts/eco3.tcl flow/scripts/eco_route.tcl) $(STAGE_DEPENDS)
 	@mkdir -p $(ECO3_FLOW)/logs
 	FLOW_DIR=$(ECO3_FLOW) ECO_START=$(ECO2_FLOW)/6_final.odb ECO_PATCH=$(ECO3_FLOW)/patch.tcl \
 	  $(OPENROAD) flow/scripts/eco3.tcl 2>&1 | tee $(ECO3_FLOW)/logs/5_2_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ECO3_FLOW)/6_final.gds: export QT_QPA_PLATFORM = offscreen
-$(ECO3_FLOW)/6_final.gds: $(ECO3_FLOW)/5_recover.odb $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl)
+# The router's repair writes paths whose short last segment KLayout's DEF reader joins into the
+# one before, dropping that segment's own wire extension, so the GDS is written again from a copy
+# of the DEF with one path per segment and via (flow/scripts/def_segments.py), by the same
+# reader, layer map and cell layouts as in final.tcl.
+$(ECO3_FLOW)/6_final.gds: $(ECO3_FLOW)/5_recover.odb \
+  $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl flow/scripts/def_segments.py)
 	FLOW_DIR=$(ECO3_FLOW) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(ECO3_FLOW)/logs/6_final.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	python3 flow/scripts/def_segments.py $(ECO3_FLOW)/6_final.def $(ECO3_FLOW)/6_final_segments.def
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ksip -rd in_def=$(ECO3_FLOW)/6_final_segments.def \
+	  -rd in_files="$(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO3_FLOW)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO3_FLOW)/logs/6_final_segments.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 $(eval $(call eco_views,eco3,$(ECO3_FLOW)))

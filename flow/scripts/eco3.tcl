@@ -39,9 +39,6 @@ set cfg_flops [dict create]
 foreach cell [all_registers -clock cfg_clk -cells] {
   dict set cfg_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
-# The rule check of the start database ran in a session of its own (eco3_rules.tcl)
-source $reports_dir/${stage}_rules_before.tcl
-global_route -start_incremental
 
 # RENAMED REGISTERS
 # The last flop of the core's reset synchronizer keeps its place and its reset tree under the name
@@ -72,6 +69,14 @@ foreach {start name} $eco_net_renames {
   dict set start_nets $name 1
   puts "ECO: net $start renamed $name"
 }
+
+# RULE CHECK OF THE START DATABASE
+# The router keeps the design that it reads at its first command and follows later edits by cell
+# and net name, so the start flop takes its new name before that: the new flop that takes its old
+# name is then a cell that the router has not seen. Read fresh after the edits, the router wrote
+# every net back without its patch shapes (runs/eco3-1.rst).
+lassign [rule_check $stage before] before_counts before_markers
+global_route -start_incremental
 
 # PATCH
 # References to the start database are resolved before anything changes: an old net by name, or
