@@ -73,8 +73,7 @@ foreach {start name} $eco_net_renames {
 # RULE CHECK OF THE START DATABASE
 # The router keeps the design that it reads at its first command and follows later edits by cell
 # and net name, so the start flop takes its new name before that: the new flop that takes its old
-# name is then a cell that the router has not seen. Read fresh after the edits, the router wrote
-# every net back without its patch shapes (runs/eco3-1.rst).
+# name is then a cell that the router has not seen.
 lassign [rule_check $stage before] before_counts before_markers
 global_route -start_incremental
 
@@ -628,9 +627,12 @@ puts $channel [join [lsort [lmap name [dict keys $rerouted_neighbours] {
 }]] \n]
 close $channel
 
-# EXTRACTED TIMING
 # The patch's cells start RVT, so no recovery follows, and the stage writes the database that the
-# finishing stage reads
+# finishing stage reads. It is written before extraction, which rewrites every net's wire without
+# the router's patch shapes, and is renamed once the timing report is written.
+write_db $flow_dir/${stage}_unchecked.odb
+
+# EXTRACTED TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/${stage}.spef
@@ -643,4 +645,4 @@ report_checks -scenes ss -path_delay max -group_path_count 5 -sort_by_slack -dig
 report_checks -scenes ff -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area
-write_db $flow_dir/5_recover.odb
+file rename -force $flow_dir/${stage}_unchecked.odb $flow_dir/5_recover.odb
