@@ -624,19 +624,8 @@ $(ECO3_FLOW)/5_recover.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl \
 	  $(OPENROAD) flow/scripts/eco3.tcl 2>&1 | tee $(ECO3_FLOW)/logs/5_2_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ECO3_FLOW)/6_final.gds: export QT_QPA_PLATFORM = offscreen
-# The router's repair writes paths whose short last segment KLayout's DEF reader joins into the
-# one before, dropping that segment's own wire extension, so the GDS is written again from a copy
-# of the DEF with one path per segment and via (flow/scripts/def_segments.py), by the same
-# reader, layer map and cell layouts as in final.tcl.
-$(ECO3_FLOW)/6_final.gds: $(ECO3_FLOW)/5_recover.odb \
-  $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl flow/scripts/def_segments.py)
+$(ECO3_FLOW)/6_final.gds: $(ECO3_FLOW)/5_recover.odb $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl)
 	FLOW_DIR=$(ECO3_FLOW) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(ECO3_FLOW)/logs/6_final.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	python3 flow/scripts/def_segments.py $(ECO3_FLOW)/6_final.def $(ECO3_FLOW)/6_final_segments.def
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ksip -rd in_def=$(ECO3_FLOW)/6_final_segments.def \
-	  -rd in_files="$(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO3_FLOW)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO3_FLOW)/logs/6_final_segments.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 $(eval $(call eco_views,eco3,$(ECO3_FLOW)))
