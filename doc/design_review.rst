@@ -374,8 +374,8 @@ The rows below were found while the repair of release 1.5 was worked out against
 specification and the plan (KSIP slice design, Repair ECO 3), before its stage was written. The fixes are in the RTL and bench patches in ``eco/eco3``, the plan and the
 interface specification. The covering checks are the bench runs of ``ksip_eco3``, which fail on
 release 1.4's RTL (``doc/verification.rst``, Repair ECO bench), and those of ``make signoff``, which
-now runs four sign-off configurations. The ECO's layout stage does not yet complete, so the checks
-on its layout have not run. Their state is in the README and in ``runs/eco3-1.rst``.
+now runs four sign-off configurations. The checks on the ECO's layout ran on build ``eco3-2``
+(``runs/eco3-2.rst``), whose ``ksip_eco3`` sign-off is open on one goal (README, Release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +424,9 @@ on its layout have not run. Their state is in the README and in ``runs/eco3-1.rs
        exceeds the limit.
      - medium
      - The stage takes a hop only in a chain with room for the new flops.
-     - the stage's chain table (``eco3-1``: chain 4 at 1,073 flops and chain 8 at 85); the release
-       1.5 targets check and the scan shift check on the final netlist have not run, since the stage
-       does not yet complete
+     - the stage's chain table and the scan shift check through all nine chains on the final
+       netlist of ``eco3-2`` (chain 4 at 1,073 flops, chain 8 at 85, the longest chain 3 at 1,097),
+       and the release 1.5 targets check's longest-chain row
    * - F6
      - The front end takes the start of the core reset from its pin synchronizer and the end from
        the synchronized core reset. If the first fell before the second rose, a held access could be
@@ -441,9 +441,11 @@ on its layout have not run. Their state is in the README and in ``runs/eco3-1.rs
      - medium
      - The start flop is renamed ``stages[8]`` with its output net and keeps its place, leaf and
        reset tree; the new flops go in ahead of it.
-     - the stage's own check that no start cell moved or changed master, which passed in ``eco3-1``
-       to ``eco3-3``; sign-off's ``frozen`` check and the four-state reset check on the final
-       netlist have not run, since the stage does not yet complete
+     - the stage's own check that no start cell moved or changed master (``eco3-1`` to ``eco3-2``),
+       sign-off's ``frozen`` check (placement and clock tree: 0 changes outside the listed
+       exceptions, ``eco3-2``) and the four-state reset check on the final netlist. Sign-off's goal
+       ``cells_moved`` matches cells by name and reads the new flop under the old name as one move;
+       that item is open (README, Release 1.5)
    * - F8
      - The bench's check that no ``reg_ack`` rises during the core reset started at the sixth
        ``cfg_clk`` edge after the fall, when the front end had already seen the reset, and

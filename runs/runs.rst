@@ -421,6 +421,17 @@ hold figures of placement runs are not judged.
      - n/a
      - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
      - 8,986.4
+   * - ``eco3-2``
+     - ``8d791fa``, views ``8528c5d``
+     - release 1.5: the repair ECO stage on a clean clone's build of releases 1.2 to 1.4, and
+       ``signoff run signoff/ksip_eco3.toml --record``: 29 checks pass, ``goals`` fails on
+       ``cells_moved`` = 1 (pending, SIGNOFF OPEN)
+     - +25.8
+     - 0
+     - +6.8
+     - n/a
+     - 0 (``drc``, ``routing``)
+     - 8,991.7
    * - ``targets-faults-1``
      - ``516098e``
      - ``tests/release14_targets/faults.sh`` on the ``eco2-1`` build folder: eleven faulty copies
@@ -486,3 +497,6 @@ Records of the runs that decided something:
   release 1.4 (whose databases equal ``signoff-19``'s), and a trial on release 1.2's database; the
   stage does not complete, since the router leaves the net into the new second flop of the core
   reset synchronizer open (DRT-0206).
+- ``eco3-2.rst``: the release 1.5 stage completed, with the causes of the open net and of the lost
+  patch shapes, and the ``ksip_eco3`` sign-off of that build (``runs/eco3-2/``: layout picture,
+  stage and sign-off excerpts, database hashes).
