@@ -460,7 +460,7 @@ then `signoff run signoff/ksip_eco3.toml --only lock,design,bench` on release 1.
 the flow through placement, the floorplan and Vt checks, the scan shift and four-state reset
 simulations, and `signoff run --early` on the placed database. Releases 1.3 and 1.4 are checked by
 `make signoff` only. The function checks run beside the flow, and the four checks of the placed
-design side by side. On a clean clone with an empty home folder it passed in 17.7 minutes at `c29d594` beside
+design side by side. On a clean clone with an empty home folder it passed in 13.1 minutes at `15cadd0` with nothing else running, in 17.7 minutes at `c29d594` beside
 sign-off runs of releases 1.2 to 1.4, in 15.0 minutes at `0731409` beside the release 1.2 flow of a
 clean-checkout build, and earlier in 21.1 minutes at `4b54ff8` beside the routing of a clean-checkout `make signoff`, and at `4737484` beside an ECO route and
 a sign-off run, and in 16.1 minutes at `9470b04` with nothing else running and in 12.7 minutes beside a flow run (`5dc9778`); on earlier machines it
