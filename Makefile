@@ -600,11 +600,10 @@ $(ECO3_FLOW)/1_synth.v: $(ECO3_SRC)/rtl.done
 	cp $(ECO3_SYNTH_REPORTS)/synth_stat.txt $(ECO3_FLOW)/reports/synth_stat.txt
 
 # ECO 3 STAGE
-# The patch is derived from the resynthesized netlist against release 1.4's final netlist. The last
-# flop of the core's reset synchronizer keeps its place under its new name, and the registers whose
-# next state the repair changed are named here; any other register whose cone reaches a new flop is
-# found by the derivation.
-ECO3_RENAMES := --rename 'u_reset_sync.stages[1]$$_DFF_P_' 'u_reset_sync.stages[8]$$_DFF_P_'
+# The patch is derived from the resynthesized netlist against release 1.4's final netlist. The
+# registers whose next state the repair changed are named here; any other register whose cone
+# reaches a new flop, such as the last flop of the core's reset synchronizer, is found by the
+# derivation.
 ECO3_CHANGED := $(foreach register,state core_req reg_ack u_gate_access,--changed 'u_reg_frontend.$(register)*') \
   --changed 'u_sequencer.sweep_active*'
 
@@ -615,7 +614,7 @@ eco3: $(ECO3_FLOW)/6_final.gds
 $(ECO3_FLOW)/patch.tcl: $(ECO3_FLOW)/1_synth.v $(ECO2_FLOW)/6_final.gds \
   $(call content,flow/scripts/eco3_patch.py flow/scripts/eco1_patch.py)
 	python3 flow/scripts/eco3_patch.py --new $(ECO3_FLOW)/1_synth.v --old $(ECO2_FLOW)/6_final.v \
-	  $(ECO3_RENAMES) $(ECO3_CHANGED) --out $@
+	  $(ECO3_CHANGED) --out $@
 
 $(ECO3_FLOW)/5_recover.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl \
   $(call content,flow/scripts/eco3.tcl flow/scripts/eco_route.tcl) $(STAGE_DEPENDS)

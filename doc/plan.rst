@@ -746,8 +746,8 @@ Netlist patch
 ``flow/scripts/eco3_patch.py`` compares the resynthesized netlist with release 1.4's final netlist,
 matched by structure from registers and ports with buffers and hold cells left out:
 
-- The registers that the layout lacks (``u_reset_sync.stages[1]`` to ``[7]`` and both flops of
-  ``u_pin_reset_sync``) are added with copies of their input cones, up to nets whose structure the
+- The registers that the layout lacks (``u_reset_sync.gen_delay.delay[0]`` to ``[6]`` and both flops
+  of ``u_pin_reset_sync``) are added with copies of their input cones, up to nets whose structure the
   layout already has.
 - The registers whose next state the repair changes are named in the Makefile (the front end's state,
   ``core_req`` and ``reg_ack`` flops, the enable of ``u_gate_access`` and ``sweep_active``). Each of
@@ -755,8 +755,10 @@ matched by structure from registers and ports with buffers and hold cells left o
   reaches an added flop is found by the derivation and treated alike. The other inputs that differ
   in structure only (about 2,000, because synthesis maps the whole design anew) stay as they are, and
   the ``equiv`` check of ``ksip_eco3`` proves the result against the resynthesized netlist.
-- The start flop ``u_reset_sync.stages[1]`` becomes ``stages[8]`` and keeps its place and its reset
-  tree, and the seven new flops go in ahead of it.
+- The seven new flops of the core's synchronizer lie between its two start flops, which keep their
+  names: ``stages[0]`` still takes the pin, and ``stages[1]`` still drives the core reset tree from
+  its place. The derivation finds that the new cone of ``stages[1]`` reaches an added flop and
+  rewires its D pin alone.
 
 ``flow/scripts/eco3.tcl`` applies the patch as ``eco1.tcl`` did. The start cells that the rewiring
 leaves without a load are removed, and in turn those that fed only them. New flops join the leaf of

@@ -90,7 +90,7 @@ Applied by make (patch -p1) after eco/rtl.patch, to a copy of rtl/ in build/eco3
          STATE_ACKED: begin
 --- a/rtl/ksip_reset_sync.sv
 +++ b/rtl/ksip_reset_sync.sv
-@@ -1,19 +1,21 @@
+@@ -1,16 +1,36 @@
  // Reset synchronizer: active-low pin reset to an active-high synchronous reset.
 -module ksip_reset_sync (
 +module ksip_reset_sync #(
@@ -102,20 +102,33 @@ Applied by make (patch -p1) after eco/rtl.patch, to a copy of rtl/ in build/eco3
    output logic reset
  );
  
--  logic [1:0] stages;
-+  logic [STAGES-1:0] stages;
++  // stages[0] takes the pin and stages[1] drives the reset; a synchronizer of
++  // more than two stages puts its other flops between them
+   logic [1:0] stages;
++  logic       last_d;
++
++  if (STAGES > 2) begin : gen_delay
++    logic [STAGES-3:0] delay;
++
++    always_ff @(posedge clk) begin
++      delay[0] <= stages[0];
++      for (int i = 1; i < STAGES - 2; i++) begin
++        delay[i] <= delay[i-1];
++      end
++    end
++
++    assign last_d = delay[STAGES-3];
++  end else begin : gen_direct
++    assign last_d = stages[0];
++  end
  
    // Assertion is synchronized too, because scan flops have no asynchronous reset
    always_ff @(posedge clk) begin
 -    stages <= {stages[0], ~reset_n_pin};
-+    stages <= {stages[STAGES-2:0], ~reset_n_pin};
++    stages <= {last_d, ~reset_n_pin};
    end
  
    // Test mode takes the reset straight from the pin
--  assign reset = scan_mode ? ~reset_n_pin : stages[1];
-+  assign reset = scan_mode ? ~reset_n_pin : stages[STAGES-1];
- 
- endmodule
 --- a/rtl/ksip_sequencer.sv
 +++ b/rtl/ksip_sequencer.sv
 @@ -372,7 +372,7 @@

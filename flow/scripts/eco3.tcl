@@ -40,9 +40,7 @@ foreach cell [all_registers -clock cfg_clk -cells] {
   dict set cfg_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 
-# RENAMED REGISTERS
-# The last flop of the core's reset synchronizer keeps its place and its reset tree under the name
-# that the longer synchronizer gives it
+# A start cell by name
 proc start_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -50,30 +48,10 @@ proc start_inst {name} {
   }
   return $inst
 }
-foreach {start name} $eco_renames {
-  set inst [start_inst $start]
-  $inst rename $name
-  dict set start_cells $name [dict get $start_cells $start]
-  dict unset start_cells $start
-  puts "ECO: $start renamed $name"
-}
-foreach {start name} $eco_net_renames {
-  set net [$block findNet $start]
-  if {$net eq "NULL"} {
-    error "ECO: start net $start not found"
-  }
-  if {[$block findNet $name] ne "NULL"} {
-    error "ECO: net $name exists already"
-  }
-  $net rename $name
-  dict set start_nets $name 1
-  puts "ECO: net $start renamed $name"
-}
 
 # RULE CHECK OF THE START DATABASE
 # The router keeps the design that it reads at its first command and follows later edits by cell
-# and net name, so the start flop takes its new name before that: the new flop that takes its old
-# name is then a cell that the router has not seen.
+# and net name.
 lassign [rule_check $stage before] before_counts before_markers
 global_route -start_incremental
 
