@@ -439,13 +439,13 @@ now runs four sign-off configurations. The checks on the ECO's layout ran on bui
      - The start flop ``u_reset_sync.stages[1]`` drives the core reset tree. Seven new flops placed
        ahead of a new last stage would leave the tree on a new, unplaced driver.
      - medium
-     - The start flop is renamed ``stages[8]`` with its output net and keeps its place, leaf and
-       reset tree; the new flops go in ahead of it.
-     - the stage's own check that no start cell moved or changed master (``eco3-1`` to ``eco3-2``),
-       sign-off's ``frozen`` check (placement and clock tree: 0 changes outside the listed
-       exceptions, ``eco3-2``) and the four-state reset check on the final netlist. Sign-off's goal
-       ``cells_moved`` matches cells by name and reads the new flop under the old name as one move;
-       that item is open (README, Release 1.5)
+     - The RTL patch puts the seven new flops (``gen_delay.delay[0]`` to ``[6]``) between the two
+       start flops, so both keep their names, places and leaf, ``stages[1]`` keeps its reset tree,
+       and only its D pin is rewired.
+     - the stage's own check that no start cell moved or changed master, sign-off's ``frozen``
+       check (placement and clock tree: 0 changes outside the listed exceptions) and goal
+       ``cells_moved`` = 0, which matches cells by name (``eco3-3``), and the four-state reset check
+       on the final netlist
    * - F8
      - The bench's check that no ``reg_ack`` rises during the core reset started at the sixth
        ``cfg_clk`` edge after the fall, when the front end had already seen the reset, and

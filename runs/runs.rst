@@ -442,6 +442,28 @@ hold figures of placement runs are not judged.
      - n/a
      - n/a
      - n/a
+   * - ``eco3-3``
+     - ``db6d68e``, views ``cc5dade``
+     - release 1.5: the repair ECO stage with both start flops of the core reset synchronizer
+       keeping their names, on the ``eco3-2`` build of releases 1.2 to 1.4; ``signoff run
+       signoff/ksip_eco3.toml --record``: SIGNOFF PASS (30 passed, ``cells_moved`` 0), and every
+       own check and release 1.5 target row
+     - +25.7
+     - 0
+     - +6.8
+     - n/a
+     - 0 (``drc``, ``routing``)
+     - 8,991.8
+   * - ``targets-faults-2``
+     - ``cc5dade``
+     - ``tests/release15_targets/faults.sh`` on the ``eco3-3`` build folder: fourteen faulty copies
+       of the release 1.5 targets check's inputs refused, the unchanged copy passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records of the runs that decided something:
 
@@ -500,3 +522,7 @@ Records of the runs that decided something:
 - ``eco3-2.rst``: the release 1.5 stage completed, with the causes of the open net and of the lost
   patch shapes, and the ``ksip_eco3`` sign-off of that build (``runs/eco3-2/``: layout picture,
   stage and sign-off excerpts, database hashes).
+- ``eco3-3.rst``: the release 1.5 stage with the core synchronizer's new flops named apart, its
+  ``ksip_eco3`` sign-off (SIGNOFF PASS), own checks, the cause of ``eco3-2``'s clock slew miss, and
+  the release 1.5 targets check's fault cases (``runs/eco3-3/``: layout picture, stage, sign-off and
+  own-check excerpts, database hashes).

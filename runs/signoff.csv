@@ -46,7 +46,7 @@ ksip_eco2,timed_endpoints,36344
 ksip_eco2,wire_length_um,359839
 ksip_eco3,bench_limb_cycles,1536
 ksip_eco3,bench_result_latency,17
-ksip_eco3,cell_area_um2,8991.69
+ksip_eco3,cell_area_um2,8991.81
 ksip_eco3,core_area_um2,26334.5
 ksip_eco3,die_area_um2,27084
 ksip_eco3,excepted_endpoints,1452
@@ -54,8 +54,8 @@ ksip_eco3,exceptions,12
 ksip_eco3,hold_slack_ns,0.00682
 ksip_eco3,max_delays_ns,1
 ksip_eco3,period_ns,1
-ksip_eco3,power_mw,66.3157
-ksip_eco3,setup_slack_ns,0.025773
-ksip_eco3,synth_cells,59434
+ksip_eco3,power_mw,66.3156
+ksip_eco3,setup_slack_ns,0.025707
+ksip_eco3,synth_cells,59267
 ksip_eco3,timed_endpoints,36380
-ksip_eco3,wire_length_um,360221
+ksip_eco3,wire_length_um,360195

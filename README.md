@@ -6,18 +6,20 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM macros.
 
-![Routed layout of release 1.5, the repair ECO's final database of build eco3-2](runs/eco3-2/layout.png)
+![Routed layout of release 1.5, the repair ECO's final database of build eco3-3](runs/eco3-3/layout.png)
 
 **Status by release.**
-- **Release 1.5 (repair ECO 3) is built and its sign-off is OPEN, not PASS: every check of
-  `ksip_eco3` passes except one goal, `cells_moved`, which reads 1 against 0** (`eco3-2`, Release 1.5
-  below). It repairs two faults at the ports that releases 1.2, 1.3 and 1.4 all carry: a register
-  access that races a core reset can be acknowledged after the core reset has acted, with its write
-  lost, and a CLEAR that executes at the sweep's last edge leaves `STATUS.sweep_active` at 1 until
-  the next core reset.
-- **Which release to take:** release 1.4 is the latest signed-off release, and a chip takes it with
-  the two rules of the integration notes (Known faults of releases 1.2 to 1.4) that keep its master
-  clear of both faults. Release 1.5 replaces it once `ksip_eco3` passes.
+- **Release 1.5 (repair ECO 3) passes sign-off on its build `eco3-3`: `ksip_eco3` gives SIGNOFF
+  PASS with `signoff/pending` empty, and every own check and release 1.5 target row passes**
+  (Release 1.5 below). It repairs two faults at the ports that releases 1.2, 1.3 and 1.4 all carry:
+  a register access that races a core reset can be acknowledged after the core reset has acted, with
+  its write lost, and a CLEAR that executes at the sweep's last edge leaves `STATUS.sweep_active` at
+  1 until the next core reset. `make signoff` from a clean checkout of the release 1.5 commit has not
+  completed yet, so release 1.5 is not yet signed off as a release.
+- **Which release to take:** release 1.4 stays the latest signed-off release until the clean
+  checkout's `make signoff` of release 1.5 passes; a chip that takes it keeps to the two rules of
+  the integration notes (Known faults of releases 1.2 to 1.4) that keep its master clear of both
+  faults.
 - **Release 1.4 (leakage ECO 2, Vt swaps only) is signed off at commit `412ff2e`: `make signoff`
   from a clean checkout passes all three configurations, every own check and all 69 release 1.4
   target rows (`signoff-19`), and the release run of `ksip_eco2` passes with nothing open
@@ -29,7 +31,7 @@ flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM 
 
 What is still open, thin margins among it, is listed below.
 
-## Release 1.5 (sign-off open)
+## Release 1.5
 
 Release 1.5 is a functional ECO on release 1.4's final database that mends two faults which
 releases 1.2 to 1.4 carry (`doc/plan.rst`, Repair ECO 3; review rows F1 to F9 in
@@ -57,55 +59,41 @@ patch is derived by `flow/scripts/eco3_patch.py` and applied by `flow/scripts/ec
 release 1.4's final database; `signoff/ksip_eco3.toml` holds its `[frozen]` table and goals, and
 `scripts/release15_targets.py` its targets.
 
-The stage completes since `8d791fa` (`runs/eco3-2.rst`): 70 cells added, 35 start cells removed,
-116 nets of the patch and 5 neighbouring nets routed again, and a rule check after the route with
-the same 242 router markers as before it and no short. Two causes had kept it from completing or
-from passing: the start flop was renamed after the router had read the design, which left the net
-into the new flop open (DRT-0206, `runs/eco3-1.rst`), and the database was written after
-extraction, which rewrites every wire without the router's patch shapes, so the layout rule deck
-found enclosure and corner-spacing markers in every window.
+The stage (`runs/eco3-3.rst`, build `eco3-3` of `db6d68e`) adds 73 cells, removes 37 start cells and
+routes 118 nets of the patch and 40 neighbouring nets again; the rule check after the route finds
+the same 242 router markers as before it and no short. The seven new flops of the core's reset
+synchronizer (`u_reset_sync.gen_delay.delay[0]` to `[6]`) lie between its two start flops, which keep
+their names and places, so no start cell is renamed or moved. Earlier builds and what stopped
+them are in `runs/eco3-1.rst` (an open net after a rename) and `runs/eco3-2.rst` (patch shapes lost
+to extraction; one move read by name; a clock slew of 60.0 ps from a rerouted net's coupling).
 
-Sign-off of `ksip_eco3` on that build (`eco3-2`, with `--record`): 29 checks pass, among them
-`frozen` (ports, pins, pin order, outline, placement and clock tree unchanged outside the listed
-exceptions), `equiv`, `rtl`, `lvs`, `drc`, `slack`, `gatesim`, `power`, `ir` and `rebuilt`; `goals`
-fails on `cells_moved` = 1. The sign-off matches cells by name: the start flop
-`u_reset_sync.stages[1]` keeps its place and master as `stages[8]`, and the new second flop of the
-synchronizer takes the old name at another place, so the sign-off reads one move and one resize
-although no start cell changed place. The item is in `signoff/pending` with its reason, and a second run
-with that row in place ended SIGNOFF OPEN (30 passed, `record` 17 of 17; `runs/eco3-2/signoff_open.txt`). The repair named there, new flops named apart in the RTL patch so that both
-start flops keep their names, has not been made.
+Sign-off of `ksip_eco3` on that build with `--record` ended `SIGNOFF PASS ksip_eco3: 30 passed`
+(`runs/eco3-3/signoff.txt`), and `make signoff-own-eco3` passed (`runs/eco3-3/own_checks.txt`).
+The table is the release 1.5 targets check's, from that run (`scripts/release15_targets.py`); the
+figures of `ksip_eco3` are also its rows in `runs/signoff.csv`:
 
-Targets against the build `eco3-2` (ECO 3 stage of `8d791fa`, views `8528c5d`). The release 1.5
-targets check (`scripts/release15_targets.py`, part of `make signoff-own-eco3`) stopped at the own
-clock check's miss below and printed no table, so each figure here was read from the sign-off report
-(`build/signoff/ksip_eco3/report.json`, `runs/eco3-2/signoff.txt`) or the own check named beside it:
-
-| Figure | Release 1.4, `signoff-19` | Release 1.5 target | Release 1.5, `eco3-2` |
+| Figure | Release 1.4, `signoff-19` | Release 1.5 target | Release 1.5, `eco3-3` (`db6d68e`, views `cc5dade`) |
 |---|---|---|---|
-| `ksip_eco3` sign-off | none | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass with `--record`, 30 with `record` 17 of 17 after it (`frozen` 7 of 7, `equiv` 6 of 6, `rtl` 7 of 7, `lvs` 7 of 7, `drc` 3 of 3, `rebuilt` 4 of 4, `gatesim` 24 of 24); `goals` 8 of 9 |
-| Start cells moved | | 0 | **1 by sign-off's name match, a miss** (the old name `u_reset_sync.stages[1]` on the new flop); `frozen` placement 0 changes |
-| Cells added; start cells removed | | at most 78 (1.5 x 52 derived); the stage's list | 70; 35, as the stage listed them |
-| Nets of the patch routed again; all nets routed again | | at most 141 (1.5 x 94); at most 1,141 | 116; 153 (sign-off's `nets_rerouted`) |
-| Setup slack at SS | +26.0 ps | at least +25 ps | +25.8 ps |
-| Hold slack at FF and SS, both modes | +6.8 ps | not negative | +6.8 ps |
-| `clk` skew, latest sink, clock slew at SS (own clock check) | 41.7, 380.8, 59.4 ps | at most 60, 400, 60 ps | 42.1, 381.4 ps; **slew 60.0 ps at `u_datapath.u_result_queue.result_stall`'s clock pin, over 60 ps in both modes: a miss** (49.1 at TT, 46.9 at FF) |
+| `ksip_eco3` sign-off | none | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`frozen` 7 of 7, `equiv` 6 of 6, `lvs`, `drc`, `rebuilt` 4 of 4, `gatesim` 24 of 24, `goals` 9 of 9) |
+| Sign-off of releases 1.2 to 1.4 on the same build; their databases against `signoff-19` | PASS | PASS; 0 differ | PASS; 0 differ |
+| Start cells moved (sign-off's goal, by name) | | 0 | 0 |
+| Cells added; start cells removed | | at most 78 (1.5 x 52 derived); the stage's list | 73; 37, as the stage listed them |
+| Nets of the patch routed again; neighbouring nets; all nets (sign-off's `nets_rerouted`) | | at most 141 (1.5 x 94); at most 1,000; at most 1,141 | 118; 40; 158 |
+| Setup slack at SS | +26.0 ps | at least +25 ps | +25.7 ps |
+| Hold slack at FF, both modes | +6.8 ps | not negative | +6.8 ps |
+| Mean `clk` arrival at SS, TT, FF against the declared move | 335.41, 255.40, 211.10 ps | within 2 ps | 335.85, 255.74, 211.39 ps |
+| `clk` skew, latest sink at SS; clock slew, every corner and mode | 41.7, 380.8; 59.4 ps | at most 60, 400; 60 ps | 42.2, 381.4; 59.5 ps |
 | Workload power | 66.304 mW | at most 66.354 mW | 66.316 mW |
-| SS leakage of the standard cells | 0.242 mW | at most 0.727 mW | 0.242 mW (flops 0.056, logic 0.112, clock 0.074) |
-| Vt mix by placed cell count | RVT 88.6%, SLVT 0.9% | RVT at least 35%, SLVT at most 25% | RVT 88.6%, SLVT 0.9% of 60,278 |
-| Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0 (`routing`, `drc`), pass |
-| Scan shift through all nine chains, four-state reset | pass | pass on ECO 3's final netlist | pass (longest chain 1,097 flops), pass |
+| SS leakage of the standard cells | 0.242 mW | at most 0.727 mW | 0.242 mW |
+| Vt mix by placed cell count | RVT 88.6%, SLVT 0.9% | RVT at least 35%, SLVT at most 25% | RVT 88.6%, SLVT 0.9% |
+| Static IR drop | 1.09% | at most 2% | 1.09% |
+| Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0, pass |
+| Scan shift through all nine chains (longest chain), four-state reset | pass (1,097), pass | pass (at most 1,100) on ECO 3's final netlist | pass (1,097), pass |
 
-The clock slew miss is on a leaf that the patch does not touch (`clknet_leaf_10_clk_regs`; the new
-`clk` flops joined leaf 13): the net's pins and wire are the same as in release 1.4 (its DEF
-statement is identical). The rise from 59.4 ps has not been traced; the nets routed again nearby in
-the result queue, five of them in the router's DRT-1231 retry at a neighbouring flop, are the
-likely cause, through their coupling to it.
+The release 1.5 targets check was seen to refuse fourteen faulty copies of its inputs and to pass
+the unchanged copy (`tests/release15_targets/faults.sh`, run `targets-faults-2`).
 
-`make signoff` from a clean checkout has not run at the commit that holds this state. A clean clone
-of `a9c11c8` ran it through releases 1.2 to 1.4 (`SIGNOFF PASS` for `ksip`, `ksip_eco1` and
-`ksip_eco2` with their own checks) and built ECO 3; the same clone then took the three ECO 3 commits
-with `git pull`, and make rebuilt only the ECO 3 stage and what follows it (`runs/eco3-2.rst`). A
-second clean clone at `cc9b3aa` stopped when the machine ran out of memory while another run routed.
+`make signoff` from a clean checkout of the commit that holds release 1.5 has not completed.
 
 Every script and patch of releases 1.2 to 1.4 is still part of the build, since ECO 3 starts from
 release 1.4's final database, which make rebuilds; none has left it. CI no longer runs
@@ -297,16 +285,21 @@ Closed in release 1.4:
 - The release 1.4 targets check was seen to refuse eleven faulty copies of its inputs, one row of each
   kind, and to pass the unchanged copy (`tests/release14_targets/faults.sh`, run `targets-faults-1`).
 
-Open in release 1.5 (see Release 1.5 above):
-- `ksip_eco3` is SIGNOFF OPEN on `goals:cells_moved` (1 against 0, the renamed start flop's old
-  name on the new flop; row in `signoff/pending`), so release 1.5 is not signed off and releases 1.2
-  to 1.4 stay the signed-off ones, all three carrying both faults.
-- The own clock check misses at SS in both modes: `clk` slew 60.0 ps at
-  `u_datapath.u_result_queue.result_stall`'s clock pin, over the 60 ps target (59.4 ps in release
-  1.4), so `make signoff-own-eco3` fails and the release 1.5 targets check prints no table.
-- `make signoff` from a clean checkout of the commit that holds release 1.5 has not run; the run of
-  record built releases 1.2 to 1.4 from a clean clone of `a9c11c8` and ECO 3 after pulling its three
-  fixes (`runs/eco3-2.rst`).
+Closed in release 1.5 (see Release 1.5 above):
+- The repair of both faults in the RTL, bench and model patches of `eco/eco3/`, each with a bench
+  test that fails on release 1.4's RTL and passes on release 1.5's.
+- The ECO stage (`flow/scripts/eco3_patch.py`, `flow/scripts/eco3.tcl`), `signoff/ksip_eco3.toml`
+  with its `[frozen]` table and goals, the views in `views/eco3/` and the `ksip_eco3` rows of
+  `runs/signoff.csv`: SIGNOFF PASS with `signoff/pending` empty (`eco3-3`).
+- `make signoff-own-eco3` with every release 1.5 target row, and the fault cases of its targets
+  check (`targets-faults-2`).
+
+Open in release 1.5:
+- `make signoff` from a clean checkout of the release 1.5 commit has not completed.
+- Thin margins: the clock slew at `u_datapath.u_result_queue.result_stall`'s clock pin is 59.5 ps
+  against 60 ps, and it rests on where the router takes the nets that the patch touches: in
+  `eco3-2` a rerouted start net ran beside that leaf and made it 60.0 ps (`runs/eco3-3.rst`). The
+  stage does not keep rerouted nets away from clock leaves. Setup at SS is +25.7 ps against +25 ps.
 - The repair's margin when the front end's first synchronizer flop goes metastable (about 1 ns) is
   derived in the plan and not simulated; it rests on `cfg_clk` at 4.0 ns (review row F4).
 - `scan_en` is held constant in both sign-off modes: its change between shift and capture is not
