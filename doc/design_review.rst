@@ -374,8 +374,8 @@ The rows below were found while the repair of release 1.5 was worked out against
 specification and the plan (KSIP slice design, Repair ECO 3), before its stage was written. The fixes are in the RTL and bench patches in ``eco/eco3``, the plan and the
 interface specification. The covering checks are the bench runs of ``ksip_eco3``, which fail on
 release 1.4's RTL (``doc/verification.rst``, Repair ECO bench), and those of ``make signoff``, which
-now runs four sign-off configurations. The checks on the ECO's layout ran on build ``eco3-2``
-(``runs/eco3-2.rst``), whose ``ksip_eco3`` sign-off is open on one goal (README, Release 1.5).
+now runs four sign-off configurations. The checks on the ECO's layout ran on build ``eco3-3``
+(``runs/eco3-3.rst``), whose ``ksip_eco3`` sign-off passes (README, Release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +425,8 @@ now runs four sign-off configurations. The checks on the ECO's layout ran on bui
      - medium
      - The stage takes a hop only in a chain with room for the new flops.
      - the stage's chain table and the scan shift check through all nine chains on the final
-       netlist of ``eco3-2`` (chain 4 at 1,073 flops, chain 8 at 85, the longest chain 3 at 1,097),
-       and the release 1.5 targets check's longest-chain row
+       netlist of ``eco3-3`` (the longest chain at 1,097 flops), and the release 1.5 targets
+       check's longest-chain row
    * - F6
      - The front end takes the start of the core reset from its pin synchronizer and the end from
        the synchronized core reset. If the first fell before the second rose, a held access could be

@@ -278,8 +278,8 @@ Known faults of releases 1.2 to 1.4
 -----------------------------------
 
 Releases 1.2, 1.3 and 1.4 break two rules of the interface specification, which release 1.5
-repairs (KSIP slice design, Repair ECO 3). Release 1.5 has no layout yet, so a chip that takes
-release 1.4 keeps its master clear of both faults with these two rules:
+repairs (KSIP slice design, Repair ECO 3). A chip that takes release 1.4 keeps its master clear
+of both faults with these two rules:
 
 - A core reset that falls while a register access waits for ``reg_ack`` can let ``reg_ack`` rise
   3.5 to 10.5 ns after the fall of ``rst_n``, after the core reset has cleared the state, so that an

@@ -16,10 +16,10 @@ flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM 
   its write lost, and a CLEAR that executes at the sweep's last edge leaves `STATUS.sweep_active` at
   1 until the next core reset. `make signoff` from a clean checkout of the release 1.5 commit has not
   completed yet, so release 1.5 is not yet signed off as a release.
-- **Which release to take:** release 1.4 stays the latest signed-off release until the clean
-  checkout's `make signoff` of release 1.5 passes; a chip that takes it keeps to the two rules of
-  the integration notes (Known faults of releases 1.2 to 1.4) that keep its master clear of both
-  faults.
+- **Which release to take:** release 1.4 (commit `412ff2e`) is the last release signed off, and it
+  carries both faults; a chip that takes it keeps to the two rules of the integration notes (Known
+  faults of releases 1.2 to 1.4) that keep its master clear of them. The last finished layout of
+  release 1.5 is build `eco3-3` of commit `db6d68e`, which is not signed off as a release.
 - **Release 1.4 (leakage ECO 2, Vt swaps only) is signed off at commit `412ff2e`: `make signoff`
   from a clean checkout passes all three configurations, every own check and all 69 release 1.4
   target rows (`signoff-19`), and the release run of `ksip_eco2` passes with nothing open
