@@ -375,7 +375,9 @@ specification and the plan (KSIP slice design, Repair ECO 3), before its stage w
 interface specification. The covering checks are the bench runs of ``ksip_eco3``, which fail on
 release 1.4's RTL (``doc/verification.rst``, Repair ECO bench), and those of ``make signoff``, which
 now runs four sign-off configurations. The checks on the ECO's layout ran on build ``eco3-3``
-(``runs/eco3-3.rst``), whose ``ksip_eco3`` sign-off passes (README, Release 1.5).
+(``runs/eco3-3.rst``) and again on its clean-checkout rebuild ``signoff-20``
+(``runs/signoff-20.rst``), whose final database equals ``eco3-3``'s and whose release run of
+``ksip_eco3`` passes (README, Release 1.5).
 
 .. list-table::
    :header-rows: 1

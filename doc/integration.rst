@@ -6,8 +6,8 @@ endpoint on its south edge and takes its clocks, resets, register port and scan 
 Port widths, budgets and every rule at the ports are in the interface document (Interface of the
 KSIP slice). These notes collect what the chip level has to provide and what it can rely on.
 
-Figures that come from a run name it. These notes describe release 1.3, the functional ECO that adds
-``RESULT_STALL_COUNT`` at 0x1C and reports interface version 0x02 in ``ID`` (Interface of the KSIP
+Figures that come from a run name it. These notes describe releases 1.3 to 1.5, each below. Release
+1.3 is the functional ECO that adds ``RESULT_STALL_COUNT`` at 0x1C and reports interface version 0x02 in ``ID`` (Interface of the KSIP
 slice). Ports, pins, pin order, outline, budgets and the power pins are those of release 1.2
 (commit ``126291a``), and the ``frozen`` check of the ECO's sign-off holds them. The ECO edits a copy
 of release 1.2's final database (KSIP slice design, Functional ECO 1), and its figures are those of
@@ -40,6 +40,29 @@ are those of the build ``eco2-1`` (``runs/eco2-1.rst``), whose database, views a
 - The standard cells leak 0.242 mW at SS, against 1.012 mW (Vt mix and leakage).
 - Workload power is 66.304 mW, against 68.643 mW.
 - The hand-off views of release 1.4 are in ``views/eco2/``, built by ``make eco2-views``.
+
+Release 1.5 is a functional ECO on release 1.4's final database that repairs the two faults of
+releases 1.2 to 1.4 (Known faults of releases 1.2 to 1.4; KSIP slice design, Repair ECO 3). Ports,
+pins, pin order, outline, budgets and power pins are release 1.4's, and the ``frozen`` check of its
+sign-off holds them. Its figures are those of ``signoff-20`` (``runs/signoff-20.rst``), the
+clean-checkout ``make signoff`` of the release 1.5 commit ``862e0cb``, whose final database,
+netlist and views equal those of the stage's build ``eco3-3``. Release 1.5 changes for the chip
+level:
+
+- The core reset acts from the eleventh ``clk`` edge after ``rst_n`` falls, and every figure counted
+  from the release of ``rst_n`` is seven edges later (Resets and the register port).
+- Nine more flops: seven in the core's reset synchronizer on chain 4, which inverts again, and two
+  in the front end's synchronizer of ``rst_n`` on chain 8 (Scan).
+- Sign-off's mean ``clk`` arrival is 335.85 ps at SS, 255.74 ps at TT and 211.39 ps at FF, within
+  2 ps of the figures that ``signoff/interface_shift_eco2.txt`` declares, so the chip balances its
+  tree against those. ``clk`` reads 339.3 to 381.4 ps at SS (skew 42.2 ps), 257.0 to 293.4 ps at TT
+  (36.4 ps) and 209.0 to 246.4 ps at FF (37.4 ps), and ``cfg_clk`` 146.7 to 157.6, 108.1 to 117.0
+  and 86.7 to 94.0 ps, from ``scripts/clock_check.tcl`` as in the table of Clock insertion delay.
+  The worst tree slew is 59.5 ps at SS, at the clock pin of
+  ``u_datapath.u_result_queue.result_stall``.
+- Workload power is 66.316 mW, against 66.304 mW; the standard cells leak 0.242 mW at SS, as in
+  release 1.4.
+- The hand-off views of release 1.5 are in ``views/eco3/``, built by ``make eco3-views``.
 
 Pins
 ----
@@ -277,9 +300,9 @@ Resets and the register port
 Known faults of releases 1.2 to 1.4
 -----------------------------------
 
-Releases 1.2, 1.3 and 1.4 break two rules of the interface specification, which release 1.5
-repairs (KSIP slice design, Repair ECO 3). A chip that takes release 1.4 keeps its master clear
-of both faults with these two rules:
+Releases 1.2, 1.3 and 1.4 break two rules of the interface specification. Release 1.5 repairs
+both and does not carry them (KSIP slice design, Repair ECO 3). A chip that keeps one of releases
+1.2 to 1.4 keeps its master clear of both faults with these two rules:
 
 - A core reset that falls while a register access waits for ``reg_ack`` can let ``reg_ack`` rise
   3.5 to 10.5 ns after the fall of ``rst_n``, after the core reset has cleared the state, so that an
@@ -335,10 +358,13 @@ Scan
 ----
 
 Every flop of the slice is on one of nine chains. The SRAM and FIFO macros are not scanned. The
-table gives release 1.3, whose ECO added the 32 ``RESULT_STALL_COUNT`` flops to chain 3 and the
-stall event flop to chain 4 (``build/eco1/flow/reports/scan_chains.txt``, written by the ECO stage).
-A chain inverts when its length is odd, since every SDFH hop inverts, so chain 4 now returns the
-shifted pattern as it went in, where in release 1.2 it returned it inverted.
+table gives release 1.5 (``build/eco3/flow/reports/scan_chains.txt``, written by the repair ECO's
+stage). Release 1.3's ECO added the 32 ``RESULT_STALL_COUNT`` flops to chain 3 and the stall event
+flop to chain 4, release 1.4 changed no chain, and release 1.5's ECO added the seven new flops of
+the core's reset synchronizer to chain 4 and the two flops of the front end's synchronizer of
+``rst_n`` to chain 8. A chain inverts when its length is odd, since every SDFH hop inverts, so chain
+4 returns the shifted pattern inverted in releases 1.2 and 1.5, and as it went in in releases 1.3
+and 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +387,8 @@ shifted pattern as it went in, where in release 1.2 it returned it inverted.
      - ``scan_in[3]`` to ``scan_out[3]``
    * - 4
      - ``clk``
-     - 1,066 (1,065)
-     - no (yes)
+     - 1,073 (1,066 in releases 1.3 and 1.4, 1,065 in release 1.2)
+     - yes (no in releases 1.3 and 1.4)
      - ``scan_in[4]`` to ``scan_out[4]``
    * - 5 and 6
      - ``clk``
@@ -376,7 +402,7 @@ shifted pattern as it went in, where in release 1.2 it returned it inverted.
      - ``scan_in[7]`` to ``scan_out[7]``
    * - 8
      - ``cfg_clk``
-     - 83
+     - 85 (83 in releases 1.2 to 1.4)
      - yes
      - ``scan_in[8]`` to ``scan_out[8]``
 
@@ -392,7 +418,9 @@ tied low.
 Release 1.2 stitched the chains again on the built clock tree, grouped by clock gate and leaf. The
 ECO keeps that order. The counter flops form one serpentine behind their own gate, entered and left
 between two flops of ``u_regs.prime_q`` through a hold delay cell each way, and the event flop sits
-between ``credit_return`` and ``u_sequencer.credits[0]``, two flops of its own leaf.
+between ``credit_return`` and ``u_sequencer.credits[0]``, two flops of its own leaf. Release 1.5's
+seven new core synchronizer flops lie between ``u_reset_sync.stages[1]`` and ``stages[0]``, and its
+two new front-end flops between ``u_sync_ack.meta`` and ``u_sync_ack.sync_out``.
 
 Power
 -----

@@ -464,6 +464,27 @@ hold figures of placement runs are not judged.
      - n/a
      - n/a
      - n/a
+   * - ``signoff-20``
+     - ``862e0cb``
+     - ``make signoff`` from a clean checkout of the release 1.5 commit; release 1.2 to 1.4 databases
+       equal to ``signoff-17``'s and ``signoff-19``'s, release 1.5's final database, netlist, DEF
+       and views equal to ``eco3-3``'s; SIGNOFF PASS for ``ksip``, ``ksip_eco1``, ``ksip_eco2`` and
+       ``ksip_eco3``, every own check, the counter proof and all 39 release 1.5 target rows
+     - +25.7
+     - 0
+     - +6.8
+     - n/a
+     - 0 (``drc``, ``routing``)
+     - 8,991.8
+   * - ``release-8``
+     - ``862e0cb``
+     - ``signoff run signoff/ksip_eco3.toml --release`` on the ``signoff-20`` build
+     - +25.7
+     - 0
+     - +6.8
+     - n/a
+     - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
+     - 8,991.8
 
 Records of the runs that decided something:
 
@@ -526,3 +547,6 @@ Records of the runs that decided something:
   ``ksip_eco3`` sign-off (SIGNOFF PASS), own checks, the cause of ``eco3-2``'s clock slew miss, and
   the release 1.5 targets check's fault cases (``runs/eco3-3/``: layout picture, stage, sign-off and
   own-check excerpts, database hashes).
+- ``signoff-20.rst``: ``make signoff`` from a clean checkout of the release 1.5 commit, its release
+  run (``release-8``), and its databases against ``signoff-17``'s, ``signoff-19``'s and
+  ``eco3-3``'s (``runs/signoff-20/``: verdict lines, own checks, targets table, hashes).

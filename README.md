@@ -6,27 +6,23 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM macros.
 
-![Routed layout of release 1.5, the repair ECO's final database of build eco3-3](runs/eco3-3/layout.png)
+![Routed layout of release 1.5, the repair ECO's final database (build eco3-3, equal to signoff-20's)](runs/eco3-3/layout.png)
 
 **Status by release.**
-- **Release 1.5 (repair ECO 3) passes sign-off on its build `eco3-3`: `ksip_eco3` gives SIGNOFF
-  PASS with `signoff/pending` empty, and every own check and release 1.5 target row passes**
-  (Release 1.5 below). It repairs two faults at the ports that releases 1.2, 1.3 and 1.4 all carry:
-  a register access that races a core reset can be acknowledged after the core reset has acted, with
-  its write lost, and a CLEAR that executes at the sweep's last edge leaves `STATUS.sweep_active` at
-  1 until the next core reset. `make signoff` from a clean checkout of the release 1.5 commit has not
-  completed yet, so release 1.5 is not yet signed off as a release.
-- **Which release to take:** release 1.4 (commit `412ff2e`) is the last release signed off, and it
-  carries both faults; a chip that takes it keeps to the two rules of the integration notes (Known
-  faults of releases 1.2 to 1.4) that keep its master clear of them. The last finished layout of
-  release 1.5 is build `eco3-3` of commit `db6d68e`, which is not signed off as a release.
-- **Release 1.4 (leakage ECO 2, Vt swaps only) is signed off at commit `412ff2e`: `make signoff`
-  from a clean checkout passes all three configurations, every own check and all 69 release 1.4
-  target rows (`signoff-19`), and the release run of `ksip_eco2` passes with nothing open
-  (`release-7`).** Its stage, configuration and checks are in `aa6d589`, and its views and record
-  in `d0ca615`.
+- **Release 1.5 (repair ECO 3) is signed off at commit `862e0cb`: `make signoff` from a clean
+  checkout passes all four configurations, every own check and all 39 release 1.5 target rows
+  (`signoff-20`), and the release run of `ksip_eco3` passes with nothing open (`release-8`).** It
+  repairs two faults at the ports that releases 1.2, 1.3 and 1.4 all carry: a register access that
+  races a core reset can be acknowledged after the core reset has acted, with its write lost, and a
+  CLEAR that executes at the sweep's last edge leaves `STATUS.sweep_active` at 1 until the next core
+  reset. Its stage and configuration are in `db6d68e`, its views in `cc5dade` and its record in
+  `862e0cb`.
+- **Which release to take:** release 1.5. Releases 1.2 to 1.4 carry both faults; a chip that keeps
+  one of them keeps to the two rules of the integration notes (Known faults of releases 1.2 to 1.4).
+- Release 1.4 (leakage ECO 2, Vt swaps only) is signed off at commit `412ff2e` (`signoff-19`,
+  `release-7`). Its databases are unchanged by release 1.5's commits (`signoff-20`).
 - Release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is signed off at commit `5db7697`
-  (`signoff-17`, `release-5`). Its databases are unchanged by release 1.4's commits.
+  (`signoff-17`, `release-5`). Its databases are unchanged by release 1.4's and 1.5's commits.
 - Release 1.2 is signed off at commit `126291a` (`signoff-14`, `release-4`).
 
 What is still open, thin margins among it, is listed below.
@@ -63,18 +59,23 @@ The stage (`runs/eco3-3.rst`, build `eco3-3` of `db6d68e`) adds 73 cells, remove
 routes 118 nets of the patch and 40 neighbouring nets again; the rule check after the route finds
 the same 242 router markers as before it and no short. The seven new flops of the core's reset
 synchronizer (`u_reset_sync.gen_delay.delay[0]` to `[6]`) lie between its two start flops, which keep
-their names and places, so no start cell is renamed or moved. Earlier builds and what stopped
-them are in `runs/eco3-1.rst` (an open net after a rename) and `runs/eco3-2.rst` (patch shapes lost
-to extraction; one move read by name; a clock slew of 60.0 ps from a rerouted net's coupling).
+their names and places, so no start cell is renamed or moved. The builds of the stage are recorded
+in `runs/eco3-1.rst` to `runs/eco3-3.rst`.
 
-Sign-off of `ksip_eco3` on that build with `--record` ended `SIGNOFF PASS ksip_eco3: 30 passed`
-(`runs/eco3-3/signoff.txt`), and `make signoff-own-eco3` passed (`runs/eco3-3/own_checks.txt`).
-The table is the release 1.5 targets check's, from that run (`scripts/release15_targets.py`); the
+`make signoff` from a clean checkout of `862e0cb` with an empty build folder (`runs/signoff-20.rst`,
+3 hours 0 minutes) rebuilt releases 1.2 to 1.5 and passed all four configurations, their own checks
+and the counter's proof. Release 1.2 to 1.4 databases equal those of `signoff-17` and `signoff-19`,
+and release 1.5's final database, netlist, DEF and views equal those of `eco3-3`, the build of the
+stage's record (`runs/signoff-20/databases_check.txt`, which also gives why the synthesized netlist,
+the GDS and the two mode SDCs differ in their bytes). The release run of `ksip_eco3` on that build
+ended `SIGNOFF PASS ksip_eco3: 31 passed` with nothing open (`release-8`,
+`runs/signoff-20/release_summary.txt`). The table is the release 1.5 targets check's, from
+`signoff-20` (`runs/signoff-20/release15_targets.txt`, `scripts/release15_targets.py`); the
 figures of `ksip_eco3` are also its rows in `runs/signoff.csv`:
 
-| Figure | Release 1.4, `signoff-19` | Release 1.5 target | Release 1.5, `eco3-3` (`db6d68e`, views `cc5dade`) |
+| Figure | Release 1.4, `signoff-19` | Release 1.5 target | Release 1.5, `signoff-20` (`862e0cb`) |
 |---|---|---|---|
-| `ksip_eco3` sign-off | none | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`frozen` 7 of 7, `equiv` 6 of 6, `lvs`, `drc`, `rebuilt` 4 of 4, `gatesim` 24 of 24, `goals` 9 of 9) |
+| `ksip_eco3` sign-off | none | SIGNOFF PASS | SIGNOFF PASS, 31 passed (`lock` 3 of 3, `frozen` 7 of 7, `equiv` 6 of 6, `lvs`, `drc`, `rebuilt` 4 of 4, `gatesim` 24 of 24, `goals` 9 of 9, `record` 17 of 17); the release run the same, nothing open |
 | Sign-off of releases 1.2 to 1.4 on the same build; their databases against `signoff-19` | PASS | PASS; 0 differ | PASS; 0 differ |
 | Start cells moved (sign-off's goal, by name) | | 0 | 0 |
 | Cells added; start cells removed | | at most 78 (1.5 x 52 derived); the stage's list | 73; 37, as the stage listed them |
@@ -93,12 +94,10 @@ figures of `ksip_eco3` are also its rows in `runs/signoff.csv`:
 The release 1.5 targets check was seen to refuse fourteen faulty copies of its inputs and to pass
 the unchanged copy (`tests/release15_targets/faults.sh`, run `targets-faults-2`).
 
-`make signoff` from a clean checkout of the commit that holds release 1.5 has not completed.
-
 Every script and patch of releases 1.2 to 1.4 is still part of the build, since ECO 3 starts from
-release 1.4's final database, which make rebuilds; none has left it. CI no longer runs
-`ksip_eco1`'s bench or `ksip_eco2`'s lock and design checks; `make signoff` runs both
-configurations in full, and they last ran from CI at `a213c2d`.
+release 1.4's final database, which make rebuilds; none has left it, and all of them ran in
+`signoff-20` at `862e0cb`. CI no longer runs `ksip_eco1`'s bench or `ksip_eco2`'s lock and design
+checks; `make signoff` runs both configurations in full, and they last ran from CI at `a213c2d`.
 
 ## Release 1.4 against release 1.3
 
@@ -210,8 +209,13 @@ saved) before gate balancing (trial t11, `5dc9778`) met it by 0.044 mW.
 
 ## Targets and measured results
 
-This table is release 1.2's. Release 1.4's figures against the same specification are those of the
-first table above (`signoff-19`, `412ff2e`): the function, cell count, outline, coverage and mutant
+This table is release 1.2's. Release 1.5's figures against the same specification are those of the
+table in Release 1.5 above (`signoff-20`, `862e0cb`): the bench's limb cycles (1,536) and result
+latency (17 cycles) as release 1.2's, 59,267 synthesized and 60,279 placed cells, setup +25.7 ps at
+SS, hold +6.8 ps at FF, `clk` insertion 339.3 to 381.4 ps with 42.2 ps of skew, clock slew 59.5 ps,
+SLVT 0.9% and RVT 88.6%, 66.316 mW and 1.09% of IR drop. Release 1.4's figures against the same
+specification are those of the table in Release 1.4 against release 1.3 (`signoff-19`,
+`412ff2e`): the function, cell count, outline, coverage and mutant
 figures are release 1.3's, since only cell masters change; setup +26.0 ps at SS, hold +6.8 ps at FF,
 `clk` insertion 339.1 to 380.8 ps with 41.7 ps of skew, clock slew 59.4 ps, SLVT 0.9% and RVT 88.6%,
 66.304 mW and 1.09% of IR drop. Release 1.3's figures against the same specification are those of the
@@ -291,11 +295,15 @@ Closed in release 1.5 (see Release 1.5 above):
 - The ECO stage (`flow/scripts/eco3_patch.py`, `flow/scripts/eco3.tcl`), `signoff/ksip_eco3.toml`
   with its `[frozen]` table and goals, the views in `views/eco3/` and the `ksip_eco3` rows of
   `runs/signoff.csv`: SIGNOFF PASS with `signoff/pending` empty (`eco3-3`).
+- `make signoff` from a clean checkout of the release 1.5 commit `862e0cb` passes all four
+  configurations, every own check and the 39 release 1.5 target rows in 3 hours 0 minutes, and the
+  release run of `ksip_eco3` passes with nothing open (`signoff-20`, `release-8`). Every release 1.2
+  to 1.4 database equals `signoff-17`'s and `signoff-19`'s, and release 1.5's final database,
+  netlist and views equal `eco3-3`'s.
 - `make signoff-own-eco3` with every release 1.5 target row, and the fault cases of its targets
   check (`targets-faults-2`).
 
-Open in release 1.5:
-- `make signoff` from a clean checkout of the release 1.5 commit has not completed.
+Open in release 1.5 (sign-off has none: `signoff/pending` is empty):
 - Thin margins: the clock slew at `u_datapath.u_result_queue.result_stall`'s clock pin is 59.5 ps
   against 60 ps, and it rests on where the router takes the nets that the patch touches: in
   `eco3-2` a rerouted start net ran beside that leaf and made it 60.0 ps (`runs/eco3-3.rst`). The
@@ -463,7 +471,8 @@ run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8
 flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
 not run the routing stages or the whole sign-off, which `make signoff` does (1 hour 58 minutes
 from a clean checkout in `signoff-14` on this machine for release 1.2 alone, 2 hours 13 minutes in
-`signoff-17` for releases 1.2 and 1.3, 3 hours 10 minutes in `signoff-19` for all three releases).
+`signoff-17` for releases 1.2 and 1.3, 3 hours 10 minutes in `signoff-19` for releases 1.2 to 1.4,
+3 hours 0 minutes in `signoff-20` for releases 1.2 to 1.5).
 
 ## Tools
 
