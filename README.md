@@ -307,7 +307,12 @@ Open in release 1.5 (sign-off has none: `signoff/pending` is empty):
 - Thin margins: the clock slew at `u_datapath.u_result_queue.result_stall`'s clock pin is 59.5 ps
   against 60 ps, and it rests on where the router takes the nets that the patch touches: in
   `eco3-2` a rerouted start net ran beside that leaf and made it 60.0 ps (`runs/eco3-3.rst`). The
-  stage does not keep rerouted nets away from clock leaves. Setup at SS is +25.7 ps against +25 ps.
+  stage does not keep rerouted nets away from clock leaves; the clean-checkout rebuild `signoff-20`
+  gave a final database equal to `eco3-3`'s, so the figure repeated. Setup at SS is +25.7 ps against
+  +25 ps.
+- `signoff-20`'s GDS, whose header holds the time it was streamed, was compared with `eco3-3`'s only
+  through its sources (final database and DEF, both equal), since `eco3-3`'s GDS is not kept; the
+  views' mode SDCs differ from `eco3-3`'s in the order of two lines (`runs/signoff-20.rst`).
 - The repair's margin when the front end's first synchronizer flop goes metastable (about 1 ns) is
   derived in the plan and not simulated; it rests on `cfg_clk` at 4.0 ns (review row F4).
 - `scan_en` is held constant in both sign-off modes: its change between shift and capture is not
