@@ -466,14 +466,9 @@ then `signoff run signoff/ksip_eco3.toml --only lock,design,bench` on release 1.
 the flow through placement, the floorplan and Vt checks, the scan shift and four-state reset
 simulations, and `signoff run --early` on the placed database. Releases 1.3 and 1.4 are checked by
 `make signoff` only. The function checks run beside the flow, and the four checks of the placed
-design side by side. On a clean clone with an empty home folder it passed in 13.1 minutes at `15cadd0` with nothing else running, in 17.7 minutes at `c29d594` beside
-sign-off runs of releases 1.2 to 1.4, in 15.0 minutes at `0731409` beside the release 1.2 flow of a
-clean-checkout build, and earlier in 21.1 minutes at `4b54ff8` beside the routing of a clean-checkout `make signoff`, and at `4737484` beside an ECO route and
-a sign-off run, and in 16.1 minutes at `9470b04` with nothing else running and in 12.7 minutes beside a flow run (`5dc9778`); on earlier machines it
-passed in 26.9 minutes alone on the machine (commit
-`e74eabe`; 20.5 minutes at `f2263bd`), in 23.4 minutes (commit `71ba386`) with a sign-off
-run sharing the machine for the first 15 of them, and in 26.5 minutes (commit `8cbce1a`) beside two
-flow runs; synthesis and placement at the flow's eight threads take most of it. CI does
+design side by side. On a clean clone with an empty home folder and no variable set but PATH it passed
+in 15.8 minutes at `9ec4c19` with nothing else running; synthesis and placement at the flow's
+eight threads take most of it. CI does
 not run the routing stages or the whole sign-off, which `make signoff` does (1 hour 58 minutes
 from a clean checkout in `signoff-14` on this machine for release 1.2 alone, 2 hours 13 minutes in
 `signoff-17` for releases 1.2 and 1.3, 3 hours 10 minutes in `signoff-19` for releases 1.2 to 1.4,
