@@ -263,8 +263,9 @@ reset-check: $(RESET_NETLISTS)
 # main figures compared with runs/signoff.csv (the 'record' check), then the project's own checks of
 # what it doesn't measure: scan shift through every chain and the four-state reset on the final
 # netlist, the Vt mix (SLVT at most 25%, RVT at least 35%) and the utilization and floorplan of the
-# final database, and the clock trees (slew at every tree pin, a clock at every sink, insertion
-# delay and skew, and in the shift mode a hold check on every scan hop) at each corner in each mode,
+# final database, and the clock trees (slew at every tree pin and at every pin that drives a clock
+# net, a clock at every sink, insertion delay and skew, and in the shift mode a hold check on every
+# scan hop) at each corner in each mode,
 # the review of the hand-off views, and the release targets (1.2 for ksip, 1.3 for the ECO). Every
 # check runs even when one fails, and the target fails if any did.
 # signoff-record and signoff-record-eco1 run the command again with --record, which rewrites
@@ -277,7 +278,8 @@ ECO_CHECKS = CHECK_FLOW=$(ECO_FLOW) CHECK_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(EC
   --signoff $(ECO_SIGNOFF_OUT) --frozen-signoff $(SIGNOFF_OUT) --flow $(ECO_FLOW) \
   --hashes runs/signoff-14/databases.sha256"
 CLOCK_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
-FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) $(VIEW_REVIEWS) \
+CLOCK_DRIVER_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-drivers-$(c)-$(m)))
+FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) $(CLOCK_DRIVER_CHECKS) $(VIEW_REVIEWS) \
   final-targets
 
 .PHONY: signoff signoff-record signoff-own $(FINAL_CHECKS)
@@ -363,7 +365,7 @@ final-floorplan: $(CHECK_FLOW)/6_final.gds
 # report; the ECO's sign-off names the release 1.3 targets instead
 TARGETS_CHECK ?= python3 scripts/release_targets.py --checks $(CHECK_DIR) --signoff $(SIGNOFF_OUT)
 
-final-targets: vt-report $(CLOCK_CHECKS)
+final-targets: vt-report $(CLOCK_CHECKS) $(CLOCK_DRIVER_CHECKS)
 	$(TARGETS_CHECK)
 
 # The clock tree of the final database, sink by sink, with a summary by gate, stage and place
@@ -412,6 +414,13 @@ $(CLOCK_CHECKS): clock-%: $(CHECK_FLOW)/6_final.gds
 	CHECK_DB=$(CHECK_FLOW)/6_final.odb CHECK_SPEF=$(CHECK_FLOW)/6_final.spef \
 	  CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
 	  CHECK_REPORT=$(CHECK_DIR)/clock/$*.txt $(OPENROAD) scripts/clock_check.tcl
+
+# The slew at the pins that drive the clock nets, the port and the tree cells' outputs
+$(CLOCK_DRIVER_CHECKS): clock-drivers-%: $(CHECK_FLOW)/6_final.gds
+	@mkdir -p $(CHECK_DIR)/clock
+	CHECK_DB=$(CHECK_FLOW)/6_final.odb CHECK_SPEF=$(CHECK_FLOW)/6_final.spef \
+	  CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
+	  CHECK_REPORT=$(CHECK_DIR)/clock/drivers-$*.txt $(OPENROAD) scripts/clock_driver_check.tcl
 
 # FUNCTIONAL ECO 1 (RELEASE 1.3)
 # Release 1.2 stays as it is built above. The ECO's RTL, bench and model changes are patches in
@@ -616,11 +625,20 @@ $(ECO3_FLOW)/patch.tcl: $(ECO3_FLOW)/1_synth.v $(ECO2_FLOW)/6_final.gds \
 	python3 flow/scripts/eco3_patch.py --new $(ECO3_FLOW)/1_synth.v --old $(ECO2_FLOW)/6_final.v \
 	  $(ECO3_CHANGED) --out $@
 
-$(ECO3_FLOW)/5_recover.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl \
+$(ECO3_FLOW)/5_2_eco.odb: $(ECO2_FLOW)/6_final.gds $(ECO3_FLOW)/patch.tcl \
   $(call content,flow/scripts/eco3.tcl flow/scripts/eco_route.tcl) $(STAGE_DEPENDS)
 	@mkdir -p $(ECO3_FLOW)/logs
 	FLOW_DIR=$(ECO3_FLOW) ECO_START=$(ECO2_FLOW)/6_final.odb ECO_PATCH=$(ECO3_FLOW)/patch.tcl \
 	  $(OPENROAD) flow/scripts/eco3.tcl 2>&1 | tee $(ECO3_FLOW)/logs/5_2_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# The drivers of clock nets over the clock-path slew limit on the routed, extracted database take
+# their SLVT twins (flow/scripts/clock_drivers.tcl); no cell moves and no wire changes
+$(ECO3_FLOW)/5_recover.odb: $(ECO3_FLOW)/5_2_eco.odb $(call content,flow/scripts/clock_drivers.tcl \
+  flow/scripts/slack_table.tcl constraints/ksip_func.sdc) $(STAGE_DEPENDS)
+	FLOW_DIR=$(ECO3_FLOW) DRIVERS_START=$(ECO3_FLOW)/5_2_eco.odb DRIVERS_SPEF=$(ECO3_FLOW)/5_2_eco.spef \
+	  DRIVERS_OUT=$(ECO3_FLOW)/5_recover.odb DRIVERS_REPORT=$(ECO3_FLOW)/reports/eco3_drivers.txt \
+	  $(OPENROAD) flow/scripts/clock_drivers.tcl 2>&1 | tee $(ECO3_FLOW)/logs/5_3_drivers.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 $(ECO3_FLOW)/6_final.gds: export QT_QPA_PLATFORM = offscreen
 $(ECO3_FLOW)/6_final.gds: $(ECO3_FLOW)/5_recover.odb $(call content,flow/scripts/final.tcl flow/scripts/slack_table.tcl)

@@ -5,7 +5,7 @@ import json
 import re
 from pathlib import Path
 
-from release_targets import fail, find, read
+from release_targets import driver_slews, fail, find, read
 
 # RELEASE 1.2 FIGURES
 # From the clean-checkout build of commit 126291a (run signoff-14), in ps unless named otherwise
@@ -63,8 +63,11 @@ def declared_means(path):
     return declared
 
 
-# Skew and latest sink at SS in both modes, and the worst tree slew over every corner and mode, from
-# the own clock checks; before holds the earlier release's skew, latest sink and slew
+# Skew and latest sink at SS in both modes, and the worst clock slew over every corner and mode, at
+# the tree's input pins and sinks and at the pins that drive its nets, from the own clock checks;
+# before holds the earlier release's skew, latest sink and slew (that release's figure at input pins
+# and sinks, as its targets check read it). A driver check that misses still gives its figure, so
+# the slew row shows it and fails.
 def clock_targets(target, checks, before, skew_max, latest_max, slew_max):
     slews = []
     for corner in ("SS", "TT", "FF"):
@@ -83,7 +86,8 @@ def clock_targets(target, checks, before, skew_max, latest_max, slew_max):
                        skew <= skew_max)
                 target(f"latest clk sink SS {mode} (ps)", f"{before[1]:.1f}", f"{latest:.1f}",
                        f"<= {latest_max:.1f}", latest <= latest_max)
-    target("clock tree slew, every corner and mode (ps)", f"{before[2]:.1f}", f"{max(slews):.1f}",
+            slews += [slew for clock, slew in driver_slews(checks, corner, mode)]
+    target("clock slew at tree, sink and driver pins, every corner and mode (ps)", f"{before[2]:.1f}", f"{max(slews):.1f}",
            f"<= {slew_max:.1f}", max(slews) <= slew_max)
 
 

@@ -87,6 +87,11 @@ def main():
     removed = figure("cells_removed")
     target("start cells removed, sign-off against the stage's list", "", f"{removed:.0f}",
            f"{len(removed_listed)}", removed == len(removed_listed))
+    swapped = [line.split("\t")[0] for line in read(arguments.flow / "reports/eco3_drivers.txt").splitlines()
+               if line and not line.startswith("#")]
+    resized = figure("cells_resized")
+    target("start cells resized, sign-off against the clock driver stage's list", "", f"{resized:.0f}",
+           f"{len(swapped)}", resized == len(swapped))
     patch_nets = set(read(arguments.flow / "reports/eco3_nets.txt").split())
     neighbours = set(read(arguments.flow / "reports/eco3_neighbours.txt").split())
     rerouted = figure("nets_rerouted")

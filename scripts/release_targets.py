@@ -56,6 +56,19 @@ def find(pattern, text, where):
     return found
 
 
+# The worst slew of each clock at the pins that drive its nets, from one own driver check
+# (scripts/clock_driver_check.tcl); a check that misses still gives its figures
+def driver_slews(checks, corner, mode):
+    path = checks / f"clock/drivers-{corner}-{mode}.txt"
+    text = read(path)
+    if not text.rstrip().endswith(("PASS", "misses")):
+        fail(f"{path} has no verdict")
+    found = find(r"^(clk|cfg_clk)\s+\d+ driver pins, worst slew ([\d.]+) ps", text, path)
+    if len(found) != 2:
+        fail(f"{path}: {len(found)} driver lines, not 2")
+    return [(clock, float(slew)) for clock, slew in found]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Release 1.2 targets of one build")
     parser.add_argument("build", nargs="?", default="build", type=Path)
@@ -98,6 +111,8 @@ def main():
                 fail(f"{path} has no verdict")
             found = find(r"^(clk|cfg_clk)\s+\d+ tree and sink pins, worst slew ([\d.]+) ps", text, path)
             slews += [(float(slew), f"{clock} {corner} {mode}") for clock, slew in found]
+            slews += [(slew, f"{clock} {corner} {mode} driver")
+                      for clock, slew in driver_slews(checks, corner, mode)]
             found = find(r"^clk\s+\d+ sinks, insertion [\d.]+ ps at \S+ to ([\d.]+) ps at \S+, "
                          r"skew ([\d.]+) ps", text, path)
             sinks[corner, mode] = (float(found[0][0]), float(found[0][1]))
@@ -172,7 +187,7 @@ def main():
         target(f"hold slack {corner} {mode} (ps)", f"{before:+.1f}", f"{slack:+.1f}", ">= 0",
                slack >= 0)
     slew, where = max(slews)
-    target(f"clock tree slew, worst at {where} (ps)", f"{CLOCK_SLEW:.1f}", f"{slew:.1f}",
+    target(f"clock slew at tree, sink and driver pins, worst at {where} (ps)", f"{CLOCK_SLEW:.1f}", f"{slew:.1f}",
            f"<= {CLOCK_SLEW_MAX:.1f}", slew <= CLOCK_SLEW_MAX)
     power = figure("power_mw")
     target("workload power (mW)", f"{POWER_MW:.3f}", f"{power:.3f}", f"< {POWER_MW:.3f}",

@@ -606,8 +606,9 @@ puts $channel [join [lsort [lmap name [dict keys $rerouted_neighbours] {
 close $channel
 
 # The patch's cells start RVT, so no recovery follows, and the stage writes the database that the
-# finishing stage reads. It is written before extraction, which rewrites every net's wire without
-# the router's patch shapes, and is renamed once the timing report is written.
+# clock driver stage (flow/scripts/clock_drivers.tcl) reads with this extraction. It is written
+# before extraction, which rewrites every net's wire without the router's patch shapes, and is
+# renamed once the timing report is written.
 write_db $flow_dir/${stage}_unchecked.odb
 
 # EXTRACTED TIMING
@@ -623,4 +624,4 @@ report_checks -scenes ss -path_delay max -group_path_count 5 -sort_by_slack -dig
 report_checks -scenes ff -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area
-file rename -force $flow_dir/${stage}_unchecked.odb $flow_dir/5_recover.odb
+file rename -force $flow_dir/${stage}_unchecked.odb $flow_dir/${stage}.odb

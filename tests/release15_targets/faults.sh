@@ -16,7 +16,7 @@ for name in ksip ksip_eco1 ksip_eco2 ksip_eco3; do
   cp "$BUILD/signoff/$name/report.json" "$SCRATCH/base/so/$name/" || exit 1
 done
 cp -r "$BUILD/eco3/checks" "$SCRATCH/base/checks" || exit 1
-for report in eco3_removed.txt eco3_nets.txt eco3_neighbours.txt scan_chains.txt; do
+for report in eco3_removed.txt eco3_drivers.txt eco3_nets.txt eco3_neighbours.txt scan_chains.txt; do
   cp "$BUILD/eco3/flow/reports/$report" "$SCRATCH/base/flow/reports/" || exit 1
 done
 
@@ -53,7 +53,7 @@ PY
 }
 
 status=0
-for case in none verdict setup hold added removed nets power mean leakage hashes slew chain frozen missing; do
+for case in none verdict setup hold added removed resized nets power mean leakage hashes slew driver chain frozen missing; do
   copy=$SCRATCH/$case
   cp -r "$SCRATCH/base" "$copy"
   hashes=$HASHES
@@ -63,6 +63,7 @@ for case in none verdict setup hold added removed nets power mean leakage hashes
     hold) set_figure "$copy" hold_slack_func_FF_ns -0.001 ;;
     added) set_figure "$copy" cells_added 79 ;;
     removed) set_figure "$copy" cells_removed "x + 1" ;;
+    resized) set_figure "$copy" cells_resized "x + 1" ;;
     nets) for i in $(seq 1 142); do echo "fault_net_$i"; done >> "$copy/flow/reports/eco3_nets.txt" ;;
     power) set_figure "$copy" power_mw 66.355 ;;
     mean) set_figure "$copy" clock_arrival_clk_func_SS_ns "x + 0.0021" ;;
@@ -72,6 +73,8 @@ for case in none verdict setup hold added removed nets power mean leakage hashes
             hashes="runs/signoff-17/databases.sha256 $copy/hashes" ;;
     slew) sed -i 's/worst slew [0-9.]* ps at \(.*\), 0 over 60 ps/worst slew 60.6 ps at \1, 0 over 60 ps/' \
             "$copy/checks/clock/TT-shift.txt" ;;
+    driver) sed -i 's/worst slew [0-9.]* ps at \(.*\), 0 over 60 ps/worst slew 60.6 ps at \1, 1 over 60 ps/' \
+              "$copy/checks/clock/drivers-FF-func.txt" ;;
     chain) sed -i 's/^\(chain *3 *clk *\)[0-9]*/\11101/' "$copy/flow/reports/scan_chains.txt" ;;
     frozen) fail_frozen "$copy" ;;
     missing) rm "$copy/checks/vt/after.txt" ;;
