@@ -279,7 +279,7 @@ ECO_CHECKS = CHECK_FLOW=$(ECO_FLOW) CHECK_DIR=$(ECO_DIR)/checks SIGNOFF_OUT=$(EC
   --hashes runs/signoff-14/databases.sha256"
 CLOCK_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-$(c)-$(m)))
 CLOCK_DRIVER_CHECKS := $(foreach c,SS TT FF,$(foreach m,func shift,clock-drivers-$(c)-$(m)))
-FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) $(CLOCK_DRIVER_CHECKS) $(VIEW_REVIEWS) \
+FINAL_CHECKS := final-scan final-reset final-vt final-floorplan $(CLOCK_CHECKS) clock-drivers $(VIEW_REVIEWS) \
   final-targets
 
 .PHONY: signoff signoff-record signoff-own $(FINAL_CHECKS)
@@ -415,12 +415,23 @@ $(CLOCK_CHECKS): clock-%: $(CHECK_FLOW)/6_final.gds
 	  CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
 	  CHECK_REPORT=$(CHECK_DIR)/clock/$*.txt $(OPENROAD) scripts/clock_check.tcl
 
-# The slew at the pins that drive the clock nets, the port and the tree cells' outputs
+# The slew at the pins that drive the clock nets, the port and the tree cells' outputs. Each session
+# counts as made once it has written its verdict, PASS or its misses, so that the targets check
+# still reads the figures of a check that misses; clock-drivers then fails on any verdict but PASS.
 $(CLOCK_DRIVER_CHECKS): clock-drivers-%: $(CHECK_FLOW)/6_final.gds
 	@mkdir -p $(CHECK_DIR)/clock
+	rm -f $(CHECK_DIR)/clock/drivers-$*.txt
 	CHECK_DB=$(CHECK_FLOW)/6_final.odb CHECK_SPEF=$(CHECK_FLOW)/6_final.spef \
 	  CHECK_CORNER=$(word 1,$(subst -, ,$*)) CHECK_MODE=$(word 2,$(subst -, ,$*)) \
-	  CHECK_REPORT=$(CHECK_DIR)/clock/drivers-$*.txt $(OPENROAD) scripts/clock_driver_check.tcl
+	  CHECK_REPORT=$(CHECK_DIR)/clock/drivers-$*.txt $(OPENROAD) scripts/clock_driver_check.tcl \
+	  || tail -n 1 $(CHECK_DIR)/clock/drivers-$*.txt | grep -qx 'FAIL: [0-9]* misses'
+
+.PHONY: clock-drivers
+
+clock-drivers: $(CLOCK_DRIVER_CHECKS)
+	@status=0; for check in $(CLOCK_DRIVER_CHECKS:clock-drivers-%=%); do \
+	  verdict=$$(tail -n 1 $(CHECK_DIR)/clock/drivers-$$check.txt); echo "clock drivers $$check: $$verdict"; \
+	  [ "$$verdict" = PASS ] || status=1; done; exit $$status
 
 # FUNCTIONAL ECO 1 (RELEASE 1.3)
 # Release 1.2 stays as it is built above. The ECO's RTL, bench and model changes are patches in

@@ -87,7 +87,7 @@ def clock_targets(target, checks, before, skew_max, latest_max, slew_max):
                 target(f"latest clk sink SS {mode} (ps)", f"{before[1]:.1f}", f"{latest:.1f}",
                        f"<= {latest_max:.1f}", latest <= latest_max)
             slews += [slew for clock, slew in driver_slews(checks, corner, mode)]
-    target("clock slew at tree, sink and driver pins, every corner and mode (ps)", f"{before[2]:.1f}", f"{max(slews):.1f}",
+    target("clock slew, all pins, corners and modes (ps)", f"{before[2]:.1f}", f"{max(slews):.1f}",
            f"<= {slew_max:.1f}", max(slews) <= slew_max)
 
 

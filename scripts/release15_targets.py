@@ -20,7 +20,9 @@ RVT_PCT = 88.6
 SLVT_PCT = 0.9
 LONGEST_CHAIN = 1097
 
-# RELEASE 1.5 LIMITS
+# RELEASE 1.6 LIMITS
+# Release 1.5's targets, which release 1.6 keeps; its clock slew row reads the pins that drive the
+# clock nets too, and its resized cells are those that the clock driver stage lists
 # The cell and net bounds are 1.5 times the counts derived in doc/plan.rst
 SETUP_SLACK_MIN = 25.0
 SKEW_MAX = 60.0
@@ -42,7 +44,7 @@ INTERFACE_SHIFT = Path(__file__).resolve().parent.parent / "signoff/interface_sh
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Release 1.5 targets of one build")
+    parser = argparse.ArgumentParser(description="Release 1.6 targets of one build")
     parser.add_argument("--checks", type=Path, required=True, help="own check reports of ECO 3")
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off output of ksip_eco3")
     parser.add_argument("--frozen-signoff", type=Path, nargs=3, required=True,
@@ -90,7 +92,7 @@ def main():
     swapped = [line.split("\t")[0] for line in read(arguments.flow / "reports/eco3_drivers.txt").splitlines()
                if line and not line.startswith("#")]
     resized = figure("cells_resized")
-    target("start cells resized, sign-off against the clock driver stage's list", "", f"{resized:.0f}",
+    target("start cells resized, against the stage's list", "", f"{resized:.0f}",
            f"{len(swapped)}", resized == len(swapped))
     patch_nets = set(read(arguments.flow / "reports/eco3_nets.txt").split())
     neighbours = set(read(arguments.flow / "reports/eco3_neighbours.txt").split())
@@ -165,7 +167,7 @@ def main():
         print(f"{name:56} {before_text:>11} {measured:>12}  {limit:26} {'PASS' if passed else 'MISS'}")
     missed = sum(not passed for *_, passed in rows)
     if missed:
-        fail(f"{missed} of {len(rows)} release 1.5 targets missed")
+        fail(f"{missed} of {len(rows)} release 1.6 targets missed")
     print("PASS")
 
 

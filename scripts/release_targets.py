@@ -187,7 +187,7 @@ def main():
         target(f"hold slack {corner} {mode} (ps)", f"{before:+.1f}", f"{slack:+.1f}", ">= 0",
                slack >= 0)
     slew, where = max(slews)
-    target(f"clock slew at tree, sink and driver pins, worst at {where} (ps)", f"{CLOCK_SLEW:.1f}", f"{slew:.1f}",
+    target(f"clock slew, all pins, worst at {where} (ps)", f"{CLOCK_SLEW:.1f}", f"{slew:.1f}",
            f"<= {CLOCK_SLEW_MAX:.1f}", slew <= CLOCK_SLEW_MAX)
     power = figure("power_mw")
     target("workload power (mW)", f"{POWER_MW:.3f}", f"{power:.3f}", f"< {POWER_MW:.3f}",

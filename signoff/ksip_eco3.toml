@@ -148,21 +148,24 @@ reason = "simulation model of a kit macro, not part of the design"
 # join clock leaves between the two start flops of the core's synchronizer, which keep their places.
 # The start cells of the replaced next-state logic are removed, each named below as the stage lists
 # them (build/eco3/flow/reports/eco3_removed.txt). Fill comes out so that the new cells find free
-# sites and goes in again around them; the check does not count fill.
+# sites and goes in again around them; the check does not count fill. The two clock buffers of the
+# key FIFO register files take their SLVT twins in place, as the clock driver stage lists them
+# (build/eco3/flow/reports/eco3_drivers.txt).
 [frozen]
 start = "build/eco2/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_reset_sync.gen_delay.delay*", "u_pin_reset_sync.stages*",
+  "macro_clock_buffer_0", "macro_clock_buffer_1",
   "_068900_", "_068901_", "_068902_", "_103195_", "_103196_", "_103197_", "_103198_", "_103374_",
   "_103375_", "_103647_", "_103648_", "_103649_", "_103650_", "_103651_", "_103652_", "_103653_",
   "_103654_", "_103743_", "_103745_", "_103746_", "_103747_", "_103748_", "_103749_", "_103751_",
   "_103752_", "_103753_", "_103754_", "_103755_", "hold5124", "hold5125", "hold5127", "hold5128",
   "hold5130", "hold5132", "hold5134", "hold5136", "hold5137"
 ]
-reason = "the new synchronizer flops are the ECO's added clock sinks, and the removed cells are the replaced next-state logic"
+reason = "the new synchronizer flops are the ECO's added clock sinks, the removed cells are the replaced next-state logic, and the two macro clock buffers change only their Vt, to bring their output slew within the clock-path limit"
 
-# RELEASE 1.5 TARGETS
+# RELEASE 1.6 TARGETS, WHICH ARE RELEASE 1.5'S
 # Cells and nets of the patch within 1.5 times the counts derived in doc/plan.rst (52 cells, 94
 # nets), with at most 1,000 neighbouring nets routed again beside them
 [[goal]]
