@@ -6,7 +6,7 @@ endpoint on its south edge and takes its clocks, resets, register port and scan 
 Port widths, budgets and every rule at the ports are in the interface document (Interface of the
 KSIP slice). These notes collect what the chip level has to provide and what it can rely on.
 
-Figures that come from a run name it. These notes describe releases 1.3 to 1.5, each below. Release
+Figures that come from a run name it. These notes describe releases 1.3 to 1.6, each below. Release
 1.3 is the functional ECO that adds ``RESULT_STALL_COUNT`` at 0x1C and reports interface version 0x02 in ``ID`` (Interface of the KSIP
 slice). Ports, pins, pin order, outline, budgets and the power pins are those of release 1.2
 (commit ``126291a``), and the ``frozen`` check of the ECO's sign-off holds them. The ECO edits a copy
@@ -59,10 +59,31 @@ level:
   (36.4 ps) and 209.0 to 246.4 ps at FF (37.4 ps), and ``cfg_clk`` 146.7 to 157.6, 108.1 to 117.0
   and 86.7 to 94.0 ps, from ``scripts/clock_check.tcl`` as in the table of Clock insertion delay.
   The worst tree slew is 59.5 ps at SS, at the clock pin of
-  ``u_datapath.u_result_queue.result_stall``.
+  ``u_datapath.u_result_queue.result_stall``, among the tree's input pins and sinks; two driver
+  pins miss the limit at 63.8 and 63.7 ps (Clock driver slew of releases 1.2 to 1.5).
 - Workload power is 66.316 mW, against 66.304 mW; the standard cells leak 0.242 mW at SS, as in
   release 1.4.
-- The hand-off views of release 1.5 are in ``views/eco3/``, built by ``make eco3-views``.
+- The hand-off views of release 1.5 were in ``views/eco3/`` at ``862e0cb``; release 1.6's replace
+  them there.
+
+Release 1.6 is release 1.5 with the clock buffers of the two key FIFO register files,
+``macro_clock_buffer_0`` and ``macro_clock_buffer_1``, swapped in place from
+``BUFx12f_ASAP7_75t_L`` to ``BUFx12f_ASAP7_75t_SL``, so that their outputs meet the 60 ps
+clock-path slew limit (Clock driver slew of releases 1.2 to 1.5). No cell, place, pin, wire or via
+changes, and the function, ports, pins, chains, budgets and power pins are release 1.5's. Its
+figures are those of ``signoff-21`` (``runs/signoff-21.rst``). Release 1.6 changes for the chip
+level:
+
+- The two buffers' outputs read 56.1 and 56.0 ps at SS, against 63.8 and 63.7 ps; the worst clock
+  driver of the slice is 58.7 ps at SS (``macro_clock_buffer_4/Y``), and the worst slew at the
+  tree's input pins and sinks stays 59.5 ps.
+- The register files' clock pins are clocked about 3.6 ps earlier and are now the slice's earliest
+  ``clk`` sinks: ``clk`` reads 335.7 to 381.4 ps at SS (skew 45.7 ps), 253.6 to 293.4 ps at TT
+  (39.8 ps) and 207.1 to 246.4 ps at FF (39.3 ps). Sign-off's mean ``clk`` arrival, which counts
+  flops, stays 335.85, 255.74 and 211.39 ps, within 2 ps of the declared figures; ``cfg_clk`` is
+  unchanged.
+- Workload power is 66.317 mW; the standard cells leak 0.242 mW at SS.
+- The hand-off views of release 1.6 are in ``views/eco3/``, built by ``make eco3-views``.
 
 Pins
 ----
@@ -312,6 +333,30 @@ both and does not carry them (KSIP slice design, Repair ECO 3). A chip that keep
   ``STATUS.sweep_active`` at 1 until the next core reset, and ``GEOMETRY`` writes and later CLEARs
   are then refused or ignored. Write ``CONTROL`` with CLEAR only after a read of ``STATUS`` has
   returned ``sweep_active`` 0, with no core reset since that read.
+
+Clock driver slew of releases 1.2 to 1.5
+----------------------------------------
+
+Releases 1.2 to 1.5 miss the 60 ps limit that the constraints set on clock paths
+(``set_max_transition -clock_path 60``) at two pins, at SS in both modes: the outputs of the
+``BUFx12f_ASAP7_75t_L`` buffers that clock the two key FIFO register files, each driving one
+macro's ``rclk`` and ``wclk``. The sign-off command passes all four configurations, but its
+``electrical`` check does not report these pins. Listed by the sign-off configurations' names, the
+known issues are:
+
+- ``ksip:electrical:slew/func/SS`` and ``ksip:electrical:slew/shift/SS`` (release 1.2),
+- ``ksip_eco1:electrical:slew/func/SS`` and ``ksip_eco1:electrical:slew/shift/SS`` (release 1.3),
+- ``ksip_eco2:electrical:slew/func/SS`` and ``ksip_eco2:electrical:slew/shift/SS`` (release 1.4),
+- and, on release 1.5 as signed off at ``862e0cb``, ``ksip_eco3:electrical:slew/func/SS`` and
+  ``ksip_eco3:electrical:slew/shift/SS``.
+
+Each is 63.8 ps at ``macro_clock_buffer_1/Y`` and 63.7 ps at ``macro_clock_buffer_0/Y``, against at
+most 60 ps: for releases 1.2 to 1.4 from ``scripts/clock_driver_check.tcl`` on their final databases
+in ``signoff-21``, which equal the signed-off ones, and for release 1.5 from the clock driver stage
+of ``signoff-21`` before its swap, on a routed database byte-equal to release 1.5's. In releases 1.2
+to 1.4 the same pins read 43.9 ps at TT and 33.1 ps at FF. The slew at the register files' own clock pins, which
+``scripts/clock_check.tcl`` reads, is within the limit. Release 1.6 mends both pins (Release 1.6
+above); the databases of releases 1.2 to 1.5 stay as they were signed off.
 
 Programming sequence
 --------------------

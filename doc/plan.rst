@@ -817,6 +817,24 @@ route, DRC and LVS. No start cell moves. The new flops add clock pins and little
 workload power may rise by 0.05 mW over release 1.4's 66.304 mW. The mean ``clk`` arrival must stay
 within 2 ps of release 1.4's declared mean, so that the declared budgets still hold.
 
+Clock drivers of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints hold every clock path to 60 ps of slew (``set_max_transition -clock_path``). The
+flow's own constraints set no such limit, and the stages read clock slew only at the trees' input
+pins, so the outputs of the two buffers that clock the key FIFO register files were never held to
+it: each ``BUFx12f_ASAP7_75t_L`` drives one register file's ``rclk`` and ``wclk`` and reads 63.8 and
+63.7 ps at SS in releases 1.2 to 1.5. Release 1.6 is release 1.5 with a scripted stage on its routed
+and extracted database (``flow/scripts/clock_drivers.tcl``): every cell that drives a clock net
+over the limit takes its SLVT twin. The twin shares the footprint, pins and place, so nothing moves
+and no wire changes, which is cheaper and safer than a larger buffer, whose wider cell would have to
+be placed and routed again beside the register files' pins. From the kit's SS table,
+``BUFx12f_ASAP7_75t_SL`` drives the register files' load with about 56 ps, where the LVT buffer
+gives 63. The register files are then clocked a few picoseconds earlier, which the targets of
+release 1.5 absorb (at most 60 ps of skew). The stage stops if a driver stays over the limit or has
+no faster twin. Release 1.6 keeps release 1.5's targets, reads the clock slew at driver pins as well
+(``scripts/clock_driver_check.tcl``), and allows only the resized cells that the stage lists.
+
 Budgets and estimates
 ---------------------
 

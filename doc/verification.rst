@@ -173,6 +173,13 @@ command:
      - a trial tree of ``runs/route-1.rst`` (33 tree pins over 60 ps, 93.9 ps at the tree root); the
        kit's Liberty in the shift mode (8,372 unclocked flops and 8,487 unchecked scan inputs,
        ``runs/shift-1.rst``)
+   * - ``scripts/clock_driver_check.tcl``
+     - at SS, TT and FF in both modes: slew at most 60 ps at every pin that drives a clock tree net,
+       the clock ports and the outputs of the tree's buffers, inverters and clock gates, which
+       ``clock_check.tcl`` does not read
+     - release 1.2's final database (``signoff-21``): 63.8 and 63.7 ps at SS on
+       ``macro_clock_buffer_1/Y`` and ``macro_clock_buffer_0/Y``, the same on the final databases of
+       releases 1.3 and 1.4
    * - ``scripts/view_review.tcl``
      - the abstract's pins against the pin plan (side, layer, order), its obstructions and supply
        pins, and at SS, TT and FF the Liberty view's port figures against the final database within
@@ -442,3 +449,21 @@ The four-state reset check (``tests/reset_tb.sv``) takes the same figures from i
 ``CORE_DELAY`` (the synchronizer's flops beyond two), which ``make`` sets to 7 for release 1.5's
 netlist. With 0 it fails on release 1.5's synthesized netlist (``key_ready does not rise at r+2 or
 r+3``, ``digit_ready does not rise between r+257 and r+264``), and with 7 it passes.
+
+Release 1.6 targets check
+-------------------------
+
+``scripts/release15_targets.py`` holds the release 1.6 targets, which are release 1.5's with two
+rows changed: the clock slew row reads ``scripts/clock_driver_check.tcl`` as well as
+``scripts/clock_check.tcl``, and a row compares sign-off's ``cells_resized`` with the clock driver
+stage's list (``build/eco3/flow/reports/eco3_drivers.txt``). The targets checks of releases 1.2 to
+1.4 read the driver check in their clock slew rows too, and each of them misses that row on its
+release's database with 63.8 ps (``runs/signoff-21/release12_14_targets.txt``).
+``tests/release15_targets/faults.sh [BUILD]`` puts one fault into each copy of the check's inputs.
+Run ``targets-faults-3`` on the ``signoff-21`` build (``runs/signoff-21/targets_faults.txt``): the
+unchanged copy passed all 40 rows, and each of the sixteen faults was refused with exit status 1,
+among them the worst ``clk`` driver slew of the FF functional-mode driver check set to 60.6 ps
+(``clock slew, all pins, corners and modes (ps)``: 60.6 against at most 60.0) and ``cells_resized``
+raised by one (``start cells resized, against the stage's list``: 3 against 2). The script is not
+part of ``make signoff`` or CI. ``tests/release14_targets/faults.sh`` was not run again: its
+unchanged copy of a release 1.4 build now misses the clock slew row.

@@ -485,6 +485,30 @@ hold figures of placement runs are not judged.
      - n/a
      - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
      - 8,991.8
+   * - ``signoff-21``
+     - ``ff41e70``
+     - ``make signoff`` over a build folder of the checkout (stages built at ``4edd0a8``, sign-off
+       and own checks again at ``ff41e70``): release 1.6's clock driver stage swapped
+       ``macro_clock_buffer_0`` and ``_1`` to SLVT (63.7 and 63.8 to 56.0 and 56.1 ps at SS);
+       SIGNOFF PASS for all four configurations, every release 1.6 own check and target; the clock
+       driver check and the clock slew target row fail on releases 1.2 to 1.4, whose databases equal
+       ``signoff-17``'s and ``signoff-19``'s
+     - +25.7
+     - 0
+     - +6.8
+     - n/a
+     - 0 (``drc``, ``routing``)
+     - 8,991.8
+   * - ``targets-faults-3``
+     - ``ff41e70``
+     - ``tests/release15_targets/faults.sh`` on the ``signoff-21`` build: sixteen faulty copies of the
+       release 1.6 targets check's inputs refused, the unchanged copy passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records of the runs that decided something:
 
@@ -550,3 +574,6 @@ Records of the runs that decided something:
 - ``signoff-20.rst``: ``make signoff`` from a clean checkout of the release 1.5 commit, its release
   run (``release-8``), and its databases against ``signoff-17``'s, ``signoff-19``'s and
   ``eco3-3``'s (``runs/signoff-20/``: verdict lines, own checks, targets table, hashes).
+- ``signoff-21.rst``: release 1.6's clock driver stage, the clock driver check on every release, and
+  ``make signoff`` over the checkout's build folder (``runs/signoff-21/``: layout picture, verdict
+  lines, own checks, targets tables, the stage's report, fault cases, hashes).

@@ -6,26 +6,109 @@ in two multiplier lanes, keeps the unreduced 64-bit sums in four 256x128 accumul
 each sum once per prime with two Barrett reducers. Residues are 28-bit and canonical. The slice is one
 flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM macros.
 
-![Routed layout of release 1.5, the repair ECO's final database (build eco3-3, equal to signoff-20's)](runs/eco3-3/layout.png)
+![Routed layout of release 1.6, the final database of build signoff-21](runs/signoff-21/layout.png)
 
 **Status by release.**
-- **Release 1.5 (repair ECO 3) is signed off at commit `862e0cb`: `make signoff` from a clean
-  checkout passes all four configurations, every own check and all 39 release 1.5 target rows
-  (`signoff-20`), and the release run of `ksip_eco3` passes with nothing open (`release-8`).** It
+- **Release 1.6 is release 1.5 with the two clock drivers that missed the clock-path slew limit
+  swapped to their SLVT twins, built by the `ksip_eco3` configuration at commit `ff41e70`.**
+  `make signoff` over a build folder of this checkout (`signoff-21`) gave `ksip_eco3` SIGNOFF PASS,
+  and every own check and release target of release 1.6 passed. No cell moved and no wire changed.
+  `make signoff` itself ends with a failure, because the own checks of releases 1.2 to 1.4, which it
+  still runs, find the clock driver miss in each of them (Known issues). `make signoff` was not
+  rerun from a clean checkout of this commit (What is closed and what is open).
+- **Which release to take:** release 1.6. Releases 1.2 to 1.5 miss the clock-path slew limit at the
+  outputs of the two key FIFO register files' clock buffers (Known issues), and releases 1.2 to 1.4
+  also carry the two port faults that release 1.5 repaired; a chip that keeps one of them keeps to
+  the rules of the integration notes (Known faults of releases 1.2 to 1.4).
+- Release 1.5 (repair ECO 3) was signed off at commit `862e0cb` (`signoff-20`, `release-8`). It
   repairs two faults at the ports that releases 1.2, 1.3 and 1.4 all carry: a register access that
   races a core reset can be acknowledged after the core reset has acted, with its write lost, and a
   CLEAR that executes at the sweep's last edge leaves `STATUS.sweep_active` at 1 until the next core
-  reset. Its stage and configuration are in `db6d68e`, its views in `cc5dade` and its record in
-  `862e0cb`.
-- **Which release to take:** release 1.5. Releases 1.2 to 1.4 carry both faults; a chip that keeps
-  one of them keeps to the two rules of the integration notes (Known faults of releases 1.2 to 1.4).
-- Release 1.4 (leakage ECO 2, Vt swaps only) is signed off at commit `412ff2e` (`signoff-19`,
-  `release-7`). Its databases are unchanged by release 1.5's commits (`signoff-20`).
-- Release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) is signed off at commit `5db7697`
-  (`signoff-17`, `release-5`). Its databases are unchanged by release 1.4's and 1.5's commits.
-- Release 1.2 is signed off at commit `126291a` (`signoff-14`, `release-4`).
+  reset. It carries the clock driver miss.
+- Release 1.4 (leakage ECO 2, Vt swaps only) was signed off at commit `412ff2e` (`signoff-19`,
+  `release-7`). Its databases are unchanged by later commits (`signoff-21`).
+- Release 1.3 (functional ECO 1, `RESULT_STALL_COUNT`) was signed off at commit `5db7697`
+  (`signoff-17`, `release-5`). Its databases are unchanged by later commits.
+- Release 1.2 was signed off at commit `126291a` (`signoff-14`, `release-4`).
 
-What is still open, thin margins among it, is listed below.
+The sign-off command still passes `ksip`, `ksip_eco1` and `ksip_eco2`, whose databases are those
+that were signed off; its `electrical` check does not report the two clock drivers, which the own
+check `scripts/clock_driver_check.tcl` measures. What is still open, thin margins among it, is
+listed below.
+
+## Known issues
+
+Releases 1.2 to 1.5 miss the 60 ps that the constraints set on clock paths
+(`set_max_transition -clock_path 60`) at two pins, at SS in both modes. By the names of the sign-off
+configurations that build them:
+
+| Item | Release | Figure at SS (limit 60 ps) |
+|---|---|---|
+| `ksip:electrical:slew/func/SS`, `ksip:electrical:slew/shift/SS` | 1.2 | 63.8 ps at `macro_clock_buffer_1/Y`, 63.7 ps at `macro_clock_buffer_0/Y` |
+| `ksip_eco1:electrical:slew/func/SS`, `ksip_eco1:electrical:slew/shift/SS` | 1.3 | the same |
+| `ksip_eco2:electrical:slew/func/SS`, `ksip_eco2:electrical:slew/shift/SS` | 1.4 | the same |
+| `ksip_eco3:electrical:slew/func/SS`, `ksip_eco3:electrical:slew/shift/SS` | 1.5 (`862e0cb`) | the same; mended in release 1.6 |
+
+The figures of releases 1.2 to 1.4 are those of `scripts/clock_driver_check.tcl` on their final
+databases in `signoff-21` (`runs/signoff-21/own_checks.txt`), which equal the signed-off databases.
+Release 1.5's are those that the clock driver stage read before its swap on release 1.5's routed
+database (`5_recover.odb` of `862e0cb`, byte-equal to `signoff-21`'s `5_2_eco.odb`), with the same
+wires as its final database; the own check did not run on release 1.5's final database. Both buffers are `BUFx12f_ASAP7_75t_L`, each
+driving one key FIFO register file's `rclk` and `wclk`; in releases 1.2 to 1.4 they read 43.9 and 33.1 ps at TT and FF, and
+the slew at the register files' clock pins is within the limit. The databases of releases 1.2 to 1.4
+stay as signed off, since each later release is built from its predecessor's final database, so
+`make signoff` keeps reporting these misses in their own checks and release targets: the clock
+driver check fails at SS in both modes, and the clock slew row of the release 1.2, 1.3 and 1.4
+targets misses (63.8 against at most 60 ps). They are not rows of `signoff/pending`, because the
+sign-off command passes these configurations.
+
+## Release 1.6
+
+Release 1.6 is release 1.5 with the two clock buffers of the key FIFO register files,
+`macro_clock_buffer_0` and `macro_clock_buffer_1`, changed from `BUFx12f_ASAP7_75t_L` to their SLVT
+twins `BUFx12f_ASAP7_75t_SL`. Each drives one register file's `rclk` and `wclk`, and their outputs
+read 63.7 and 63.8 ps at SS, over the 60 ps that the constraints set on clock paths (Known issues).
+The twin has the same footprint, pins and place, so no cell moves, no wire or via changes and the
+router does not run; the function, RTL, bench, ports, pins and chains are release 1.5's.
+
+The change is a scripted stage of the ECO 3 flow, `flow/scripts/clock_drivers.tcl`. `eco3.tcl`
+writes its routed database as `5_2_eco.odb` with its extraction; the new stage reads both with the
+functional mode's constraints at SS and FF, walks each clock tree from its port, swaps every cell
+whose output slew is over 60 ps to its SLVT twin, times the drivers again on the same wires, and
+stops if one is still over the limit or has no faster twin. It writes `5_recover.odb`, which the
+finishing stage reads as before, and lists the swaps in `build/eco3/flow/reports/eco3_drivers.txt`:
+two cells, 63.8 to 56.1 ps and 63.7 to 56.0 ps. In `signoff-21` the stage's `5_2_eco.odb` was byte
+for byte release 1.5's `5_recover.odb` (`runs/eco3-3/databases.sha256`), so the two swaps are the
+only change. `signoff/ksip_eco3.toml` names both buffers under `[frozen]` `except`, and the release
+1.6 targets check (`scripts/release15_targets.py`) counts sign-off's resized cells against the
+stage's list and reads the new own check, `scripts/clock_driver_check.tcl`, in its clock slew row.
+
+Figures are from `signoff-21` (`runs/signoff-21.rst`), `make signoff` at `ff41e70` over a build
+folder of the same checkout: `ksip_eco3` sign-off, the own checks (`runs/signoff-21/own_checks.txt`)
+and the release 1.6 targets (`runs/signoff-21/release16_targets.txt`); the `ksip_eco3` rows of
+`runs/signoff.csv` are release 1.5's and sign-off's `record` check found its figures within 2% of
+them.
+
+| Figure | Release 1.5, `signoff-20` (`862e0cb`) | Release 1.6 target | Release 1.6, `signoff-21` (`ff41e70`) |
+|---|---|---|---|
+| `ksip_eco3` sign-off | SIGNOFF PASS, 31 passed | SIGNOFF PASS | SIGNOFF PASS, 31 passed (`frozen` 7 of 7, `goals` 9 of 9, `record` 17 of 17, `rebuilt` 4 of 4) |
+| Clock slew at the pins that drive the clock nets, every corner and mode | 63.8 ps at `macro_clock_buffer_1/Y` (SS), not measured then | at most 60 ps | 58.7 ps at `macro_clock_buffer_4/Y` (SS); the two swapped buffers 56.1 and 56.0 ps |
+| Clock slew at the tree's input pins and sinks, every corner and mode | 59.5 ps | at most 60 ps | 59.5 ps, at `u_datapath.u_result_queue.result_stall`'s clock pin (SS) |
+| Cells resized; moved; added; start cells removed | 0 beyond the patch; 0; 73; 37 | the stage's list; 0; at most 78; the stage's list | 2, as the stage listed them; 0; 73; 37 |
+| Nets of the patch routed again; neighbouring nets | 118; 40 | at most 141; at most 1,000 | 118; 40 (no net routed by the new stage) |
+| Setup slack at SS | +25.7 ps | at least +25 ps | +25.7 ps |
+| Hold slack at FF, both modes | +6.8 ps | not negative | +6.8 ps |
+| Mean `clk` arrival at SS, TT, FF against the declared move | 335.85, 255.74, 211.39 ps | within 2 ps | 335.85, 255.74, 211.39 ps |
+| `clk` insertion and skew at SS | 339.3 to 381.4 ps, 42.2 ps | latest at most 400 ps, skew at most 60 ps | 335.7 to 381.4 ps, 45.7 ps (the register files' clock pins are now the earliest sinks) |
+| Workload power; SS leakage of the standard cells | 66.316 mW; 0.242 mW | at most 66.354 mW; at most 0.727 mW | 66.317 mW; 0.242 mW |
+| Vt mix by placed cell count | RVT 88.6%, SLVT 0.9% | RVT at least 35%, SLVT at most 25% | RVT 88.6%, SLVT 0.9% |
+| Static IR drop | 1.09% | at most 2% | 1.10% |
+| Router violations, DRC, LVS | 0, 0, pass | the same | 0, 0, pass |
+| Scan shift through all nine chains (longest chain), four-state reset | pass (1,097), pass | pass (at most 1,100) | pass (1,097), pass |
+
+The release 1.6 targets check was seen to refuse sixteen faulty copies of its inputs, among them a
+driver slew of 60.6 ps and one resized cell more than the stage's list, and to pass the unchanged
+copy (`tests/release15_targets/faults.sh`, run `targets-faults-3`, `runs/signoff-21/targets_faults.txt`).
 
 ## Release 1.5
 
@@ -83,7 +166,7 @@ figures of `ksip_eco3` are also its rows in `runs/signoff.csv`:
 | Setup slack at SS | +26.0 ps | at least +25 ps | +25.7 ps |
 | Hold slack at FF, both modes | +6.8 ps | not negative | +6.8 ps |
 | Mean `clk` arrival at SS, TT, FF against the declared move | 335.41, 255.40, 211.10 ps | within 2 ps | 335.85, 255.74, 211.39 ps |
-| `clk` skew, latest sink at SS; clock slew, every corner and mode | 41.7, 380.8; 59.4 ps | at most 60, 400; 60 ps | 42.2, 381.4; 59.5 ps |
+| `clk` skew, latest sink at SS; clock slew, every corner and mode | 41.7, 380.8; 59.4 ps | at most 60, 400; 60 ps | 42.2, 381.4; 59.5 ps at the tree's input pins and sinks; 63.8 ps at two driver pins, which the targets check did not read then (Known issues) |
 | Workload power | 66.304 mW | at most 66.354 mW | 66.316 mW |
 | SS leakage of the standard cells | 0.242 mW | at most 0.727 mW | 0.242 mW |
 | Vt mix by placed cell count | RVT 88.6%, SLVT 0.9% | RVT at least 35%, SLVT at most 25% | RVT 88.6%, SLVT 0.9% |
@@ -127,7 +210,7 @@ passes), so their figures are the same.
 | Vt mix by placed cell count | LVT 55.1%, SLVT 6.4%, RVT 38.5% | SLVT at most 25%, RVT at least 35% | LVT 10.6%, SLVT 0.9%, RVT 88.6% of 60,243 |
 | Setup slack at SS | +30.5 ps | at least +25 ps | +26.0 ps |
 | Hold slack at FF and SS, both modes | +5.8 ps | not negative | +6.8 ps at FF, +25.2 ps at SS |
-| `clk` skew, latest sink, clock slew at SS | 37.3, 356.7, 55.1 ps | at most 60, 400, 60 ps; slew at every corner and mode | 41.7, 380.8, 59.4 ps (slew 48.6 at TT, 46.9 at FF) |
+| `clk` skew, latest sink, clock slew at SS | 37.3, 356.7, 55.1 ps | at most 60, 400, 60 ps; slew at every corner and mode | 41.7, 380.8, 59.4 ps (slew 48.6 at TT, 46.9 at FF) at the tree's input pins and sinks; 63.8 ps at two driver pins, not read then (Known issues) |
 | Sign-off mean `clk` arrival, SS, TT, FF | 313.06, 242.20, 204.21 ps | declared | 335.41, 255.40, 211.10 ps (+22.35, +13.20, +6.89), declared in `signoff/interface_shift_eco2.txt` |
 | Workload power | 68.643 mW | not higher | 66.304 mW |
 | Static IR drop | 1.09% | at most 2% | 1.09% |
@@ -172,7 +255,7 @@ became LVT.
 | Neighbouring nets moved by the router | | counted, at most 1,000 | 86 (sign-off's `nets_rerouted` 348 less the 262) |
 | Setup slack at SS | +32.0 ps | at least +25 ps | +30.5 ps (the counter's carry chain, recovered to a 30 ps guard) |
 | Hold slack at FF and SS, both modes | +5.8 ps | not negative | +5.8 ps at FF, +25.7 ps at SS |
-| `clk` skew, latest sink, clock slew at SS | 37.3, 356.8, 51.1 ps | at most 60, 360, 60 ps | 37.3, 356.7, 55.1 ps (the slew at the event flop's clock pin) |
+| `clk` skew, latest sink, clock slew at SS | 37.3, 356.8, 51.1 ps | at most 60, 360, 60 ps | 37.3, 356.7, 55.1 ps (the slew at the event flop's clock pin); 63.8 ps at two driver pins, not read then (Known issues) |
 | Sign-off mean `clk` arrival, SS, TT, FF | 313.0, 242.2, 204.2 ps | within 10 ps of 303.2, 238.1, 204.1 ps, or declared | 313.06, 242.20, 204.21 ps (+9.86, +4.10, +0.11); not declared |
 | Workload power | 68.730 mW | at most 68.83 mW | 68.643 mW |
 | RVT, SLVT share of placed cells | 38.4%, 6.4% | at least 35%, at most 25% | 38.5%, 6.4% of 60,243; the ECO's 4 leaf buffers LVT |
@@ -196,7 +279,7 @@ clock check, `make vt-report` and `make final-targets`, which holds each row to 
 | Port-register mean `clk` arrival, SS, TT, FF | 303.2, 238.1, 204.1 ps | within 10 ps, or declared | 313.0, 242.2, 204.2 ps (+9.8, +4.1, +0.1); within 10 ps, so not declared, and stated in the integration notes |
 | Setup slack at SS | +12.3 ps | at least +25 ps | +32.0 ps |
 | Hold slack at FF and SS, both modes | +9.6 ps | not negative | +5.8 ps at FF, +25.7 ps at SS |
-| Clock-tree slew, every pin, corner and mode | 54.3 ps | at most 60 ps, no clock buffer after routing | 51.1 ps at SS; the ECO stage added no clock buffer |
+| Clock-tree slew, every pin, corner and mode | 54.3 ps | at most 60 ps, no clock buffer after routing | 51.1 ps at SS at the tree's input pins and sinks; 63.8 ps at two driver pins, not read then (Known issues); the ECO stage added no clock buffer |
 | Workload power | 68.774 mW | lower | 68.730 mW |
 | SS leakage | 1.815 mW | not higher | 1.783 mW |
 | RVT after recovery, SLVT | 38.4%, 6.1% | at least 35%, at most 25% | 38.4%, 6.4% |
@@ -209,15 +292,20 @@ saved) before gate balancing (trial t11, `5dc9778`) met it by 0.044 mW.
 
 ## Targets and measured results
 
-This table is release 1.2's. Release 1.5's figures against the same specification are those of the
+This table is release 1.2's. Release 1.6's figures against the same specification are those of the
+table in Release 1.6 above (`signoff-21`): release 1.5's, except the clock slew at the pins that
+drive the clock nets (at most 58.7 ps), `clk` insertion 335.7 to 381.4 ps with 45.7 ps of skew,
+66.317 mW and 1.10% of IR drop. Release 1.5's figures against the same specification are those of the
 table in Release 1.5 above (`signoff-20`, `862e0cb`): the bench's limb cycles (1,536) and result
 latency (17 cycles) as release 1.2's, 59,267 synthesized and 60,279 placed cells, setup +25.7 ps at
-SS, hold +6.8 ps at FF, `clk` insertion 339.3 to 381.4 ps with 42.2 ps of skew, clock slew 59.5 ps,
+SS, hold +6.8 ps at FF, `clk` insertion 339.3 to 381.4 ps with 42.2 ps of skew, clock slew 59.5 ps
+at the tree's input pins and sinks and 63.8 ps at two driver pins (Known issues),
 SLVT 0.9% and RVT 88.6%, 66.316 mW and 1.09% of IR drop. Release 1.4's figures against the same
 specification are those of the table in Release 1.4 against release 1.3 (`signoff-19`,
 `412ff2e`): the function, cell count, outline, coverage and mutant
 figures are release 1.3's, since only cell masters change; setup +26.0 ps at SS, hold +6.8 ps at FF,
-`clk` insertion 339.1 to 380.8 ps with 41.7 ps of skew, clock slew 59.4 ps, SLVT 0.9% and RVT 88.6%,
+`clk` insertion 339.1 to 380.8 ps with 41.7 ps of skew, clock slew 59.4 ps at the tree's input pins
+and sinks and 63.8 ps at two driver pins (Known issues), SLVT 0.9% and RVT 88.6%,
 66.304 mW and 1.09% of IR drop. Release 1.3's figures against the same specification are those of the
 table above and of `runs/eco1-2.rst` (`eco1-2`, whose databases `signoff-17` rebuilt): the same clock and function
 figures within 0.1 ps where they are not listed there, setup +30.5 ps at SS (+207.9 TT, +288.5 FF),
@@ -234,7 +322,7 @@ Figures are from `signoff-14`, the clean-checkout `make signoff` of the release 
 |---|---|---|---|
 | Core clock, setup at SS with OCV and 30 ps uncertainty | slack >= 0 at 1.0 GHz | +32.0 ps at SS (+208.6 TT, +288.0 FF; shift mode +281.3 at SS), extracted wires | `signoff-14`, `126291a` |
 | Hold at FF (and SS), both modes | slack >= 0 | +5.8 ps at FF, +25.7 at SS, +13.8 at TT; every scan hop timed in the shift mode | `signoff-14`, `126291a` |
-| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | 51.1 ps at SS, 46.6 at TT, 47.6 at FF (own check, both modes) | `signoff-14`, `126291a` |
+| Clock-path slew, every tree pin, every corner and mode | at most 60 ps | missed: 63.8 ps at SS at `macro_clock_buffer_1/Y` and 63.7 at `macro_clock_buffer_0/Y`, both modes (Known issues); 51.1 ps at SS, 46.6 at TT, 47.6 at FF at the tree's input pins and sinks | driver pins `signoff-21` (`scripts/clock_driver_check.tcl`, database equal to `signoff-14`'s); input pins `signoff-14`, `126291a` |
 | `clk` insertion delay and skew at SS | at most 400 ps and 100 ps | 319.5 to 356.8 ps, skew 37.3 ps (both modes) | `signoff-14`, `126291a` |
 | Limb of 1,024 coefficients, three digits, limb-major | at most 1,536 cycles | 1,536 | bench `workload`, `signoff-14` |
 | Result latency after the last digit | at most 20 cycles | 17 | bench `workload`, `signoff-14` |
@@ -263,6 +351,46 @@ Vt mix by placed standard cells (`make vt-report`, `signoff-13` databases):
 | Leakage at SS, slice | 1.947 mW | 1.783 mW |
 
 ## What is closed and what is open
+
+Closed in release 1.6 (see Release 1.6 above):
+- The own check `scripts/clock_driver_check.tcl`: the slew at the clock ports and at every output
+  that drives a clock tree net, at SS, TT and FF in both modes, in `make signoff-own` for every
+  release (`clock-drivers`). It fails on the final databases of releases 1.2 to 1.5 with 63.8 and
+  63.7 ps, and the clock slew rows of every release's targets check read it.
+- The clock driver stage of ECO 3 (`flow/scripts/clock_drivers.tcl`), its `[frozen]` exceptions in
+  `signoff/ksip_eco3.toml` and the resized-cell row of the release 1.6 targets check.
+- `make signoff` at `ff41e70` (`signoff-21`): `ksip_eco3` SIGNOFF PASS, every own check and release
+  target of release 1.6 passes; `ksip`, `ksip_eco1` and `ksip_eco2` SIGNOFF PASS with their
+  databases equal to `signoff-17`'s and `signoff-19`'s.
+
+Open in release 1.6:
+- `make signoff` ends with a failure, by design of the known issues: the own checks of releases 1.2
+  to 1.4 fail the clock driver check at SS, and their release targets miss the clock slew row
+  (Known issues). Their databases stay as signed off.
+- `signoff-21` ran over a build folder of this checkout, not from a clean checkout: its stages were
+  built at `d3a6488` (release 1.2) and `4edd0a8` (ECO 1 to ECO 3), whose stage scripts equal
+  `ff41e70`'s, and only the sign-off runs, own checks and targets ran again at `ff41e70`
+  (`runs/signoff-21.rst`). A clean-checkout `make signoff` of
+  `ff41e70` has not run.
+- The sign-off command's `electrical` check passes the configurations whose drivers miss the limit;
+  the own check stands in for it at the drivers.
+- Thin margins: the worst clock driver is `macro_clock_buffer_4/Y` at 58.7 ps at SS (an accumulator
+  bank's buffer, not swapped, since it is within the limit); the clock slew at
+  `u_datapath.u_result_queue.result_stall`'s clock pin is 59.5 ps; setup at SS is +25.7 ps against
+  +25 ps.
+- The flow's own constraints (`constraints/ksip_flow.sdc`) set no clock-path slew limit, and the
+  tree, ECO and finishing stages of releases 1.2 to 1.5 read clock slew at input pins only; they
+  stay as they are, since an edit would rebuild the signed-off releases. The new stage holds the
+  drivers of release 1.6 only.
+- `tests/release14_targets/faults.sh` copies a release 1.4 build whose clock slew row now misses, so
+  its unchanged copy fails; it has not run since.
+- Release 1.1's clock drivers were not measured.
+- Repeated code (`duplicates --change --base d3a6488`): `scripts/clock_driver_check.tcl` repeats the
+  session set-up and report procedures of `scripts/clock_check.tcl` (the report procedures also
+  stand in `scripts/view_review.tcl`), and `flow/scripts/clock_drivers.tcl` its tree walk; an edit
+  of `clock_check.tcl` would rerun release 1.4's stage, which reads it.
+- As in release 1.5: the metastability margin (F4), `scan_en` timing (F9) and the repeated code
+  listed there.
 
 Closed in release 1.4:
 - The leakage ECO stage (`flow/scripts/eco2.py`). What its sessions need of the procedures that
@@ -303,7 +431,7 @@ Closed in release 1.5 (see Release 1.5 above):
 - `make signoff-own-eco3` with every release 1.5 target row, and the fault cases of its targets
   check (`targets-faults-2`).
 
-Open in release 1.5 (sign-off has none: `signoff/pending` is empty):
+Open in release 1.5 (sign-off had none: `signoff/pending` is empty), besides the clock driver miss:
 - Thin margins: the clock slew at `u_datapath.u_result_queue.result_stall`'s clock pin is 59.5 ps
   against 60 ps, and it rests on where the router takes the nets that the patch touches: in
   `eco3-2` a rerouted start net ran beside that leaf and made it 60.0 ps (`runs/eco3-3.rst`). The
@@ -424,7 +552,8 @@ make eco3-sources    # copies of rtl/, tb/ and model/ with the patches of eco/ a
                      # in build/eco3/src
 make eco3-synth      # release 1.5's patched RTL synthesized with release 1.2's settings
 make eco3            # the repair ECO: patch derived (eco3_patch.py) against release 1.4's final
-                     # netlist, applied to a copy of its final database (eco3.tcl), fill, GDS
+                     # netlist, applied to a copy of its final database (eco3.tcl), clock drivers
+                     # over 60 ps to SLVT (clock_drivers.tcl), fill, GDS
 make eco3-views      # the repair ECO's hand-off set in build/eco3/flow/views
 make eco3-views-commit # copy its abstract and Liberty views into views/eco3/ (committed)
 make signoff         # everything above; release 1.2's sign-off and own checks beside ECO 1's stage,
@@ -434,7 +563,7 @@ make signoff-record  # signoff run --record for ksip: rewrites its rows of runs/
 make signoff-record-eco1 # the same for ksip_eco1
 make signoff-record-eco2 # the same for ksip_eco2
 make signoff-record-eco3 # the same for ksip_eco3
-make signoff-own-eco3 # the own checks and release 1.5 targets on ECO 3's final database
+make signoff-own-eco3 # the own checks and release 1.6 targets on ECO 3's final database
 make signoff-own-eco2 # the own checks and release 1.4 targets on ECO 2's final database
 make signoff-own-eco1 # the own checks and release 1.3 targets on the ECO's final database
 make eco1-counter-proof # RESULT_STALL_COUNT by k-induction on the patched RTL, and three mutants
@@ -467,8 +596,8 @@ the flow through placement, the floorplan and Vt checks, the scan shift and four
 simulations, and `signoff run --early` on the placed database. Releases 1.3 and 1.4 are checked by
 `make signoff` only. The function checks run beside the flow, and the four checks of the placed
 design side by side. On a clean clone with an empty home folder and no variable set but PATH it passed
-in 15.8 minutes at `9ec4c19` with nothing else running; synthesis and placement at the flow's
-eight threads take most of it. CI does
+in 16.4 minutes at `5bf4173`, beside a `make signoff` sign-off run at seven threads; synthesis and
+placement at the flow's eight threads take most of it. CI does
 not run the routing stages or the whole sign-off, which `make signoff` does (1 hour 58 minutes
 from a clean checkout in `signoff-14` on this machine for release 1.2 alone, 2 hours 13 minutes in
 `signoff-17` for releases 1.2 and 1.3, 3 hours 10 minutes in `signoff-19` for releases 1.2 to 1.4,
