@@ -499,6 +499,15 @@ hold figures of placement runs are not judged.
      - n/a
      - 0 (``drc``, ``routing``)
      - 8,991.8
+   * - ``release-9``
+     - ``63384dc``
+     - ``signoff run signoff/ksip_eco3.toml --release`` on the ``signoff-21`` build
+     - +25.7
+     - 0
+     - +6.8
+     - n/a
+     - 0; SIGNOFF PASS with the release bars, nothing open (31 passed, ``lock`` compared)
+     - 8,991.8
    * - ``targets-faults-3``
      - ``ff41e70``
      - ``tests/release15_targets/faults.sh`` on the ``signoff-21`` build: sixteen faulty copies of the

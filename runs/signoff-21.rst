@@ -112,6 +112,13 @@ copy (run ``targets-faults-3``, ``signoff-21/targets_faults.txt``), among them a
 The release 1.2, 1.3 and 1.4 targets each miss one row, the clock slew at all pins, with 63.8 ps
 against at most 60 ps (``signoff-21/release12_14_targets.txt``); every other row of theirs passes.
 
+Release run
+-----------
+
+``signoff run signoff/ksip_eco3.toml --release -j 7`` on this build folder at ``63384dc``, whose
+design files are ``ff41e70``'s (run ``release-9``, 22:51 to 23:13, beside a CI run), ended
+``SIGNOFF PASS ksip_eco3: 31 passed`` with nothing open (``signoff-21/release_summary.txt``).
+
 Layout
 ------
 

@@ -12,7 +12,8 @@ flat block on ASAP7 at 1.0 GHz, about 60,000 placed standard cells and six SRAM 
 - **Release 1.6 is release 1.5 with the two clock drivers that missed the clock-path slew limit
   swapped to their SLVT twins, built by the `ksip_eco3` configuration at commit `ff41e70`.**
   `make signoff` over a build folder of this checkout (`signoff-21`) gave `ksip_eco3` SIGNOFF PASS,
-  and every own check and release target of release 1.6 passed. No cell moved and no wire changed.
+  and every own check and release target of release 1.6 passed; the release run of `ksip_eco3` on
+  that build passed with nothing open (`release-9`). No cell moved and no wire changed.
   `make signoff` itself ends with a failure, because the own checks of releases 1.2 to 1.4, which it
   still runs, find the clock driver miss in each of them (Known issues). `make signoff` was not
   rerun from a clean checkout of this commit (What is closed and what is open).
@@ -596,7 +597,7 @@ the flow through placement, the floorplan and Vt checks, the scan shift and four
 simulations, and `signoff run --early` on the placed database. Releases 1.3 and 1.4 are checked by
 `make signoff` only. The function checks run beside the flow, and the four checks of the placed
 design side by side. On a clean clone with an empty home folder and no variable set but PATH it passed
-in 16.4 minutes at `5bf4173`, beside a `make signoff` sign-off run at seven threads; synthesis and
+in 15.3 minutes at `63384dc`, beside a sign-off run at seven threads; synthesis and
 placement at the flow's eight threads take most of it. CI does
 not run the routing stages or the whole sign-off, which `make signoff` does (1 hour 58 minutes
 from a clean checkout in `signoff-14` on this machine for release 1.2 alone, 2 hours 13 minutes in
